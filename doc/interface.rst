@@ -529,14 +529,26 @@ a core reset or by CONTROL bit 2.
 
 A register access crosses to ``core_clk`` by a request and acknowledge
 handshake. The reply leaves the node 6 ``ring_clk`` cycles after the request
-was on ``ring_in``, and the node passes other beats meanwhile. If the core
-reset is asserted, or has been asserted at any time since the request
-arrived, the access ends with a reply that has the error bit set, and a
-write may or may not have taken effect. A core reset that starts in the
-last ``ring_clk`` cycle before the reply leaves may or may not set the error
-bit. A request that arrives while ``core_rst_n`` is low gets the error
-reply. The first access that arrives after the core
-reset ends is served normally.
+was on ``ring_in``, or in the first later cycle in which no other beat leaves
+the node, and the node passes other beats meanwhile. An error reply caused by
+a core reset leaves at the same time.
+
+If the core reset is asserted, or has been asserted at any time since the
+request arrived, the access ends with a reply that has the error bit set. A
+write that ends this way is never performed after the reset. Either it took
+effect before the reset, which then cleared it, or it did not take effect. A
+core reset that starts in the last ``ring_clk`` cycle before the reply leaves
+may or may not set the error bit. A request that arrives while
+``core_rst_n`` is low gets the error reply. A request that the node takes
+within 2 ``ring_clk`` cycles after ``core_rst_n`` rises is served normally,
+and its reply may leave up to 2 cycles late. Later accesses are served
+normally.
+
+The core side takes a request only after it has seen the request low at
+least 7 ``core_clk`` cycles after the core reset was released. This covers
+one ``ring_clk`` period, the synchronizer and a cycle of margin, so it holds
+for a ring period of at most 8 core cycles, which the clock periods of
+section 2.1 meet. In ``shift`` mode the node runs on ``core_clk``.
 
 A reply echoes the request's address, has kind = request kind + 2 and hops
 = 0, and carries zero data in a write reply and in every error reply.

@@ -25,6 +25,8 @@ module ring_node (
     LINK_REQUEST = 2'd2
   } link_state_t;
 
+  localparam logic [2:0] REPLY_SLOT = 3'd4;
+
   link_state_t state;
   link_state_t next_state;
 
@@ -35,8 +37,9 @@ module ring_node (
   logic [6:0]  in_hops;
   logic        in_flight;
   logic        node_busy;
-  logic [1:0]  wait_cycles;
+  logic [2:0]  access_cycles;
   logic        wait_expired;
+  logic        reply_slot;
   logic        accept;
   logic        refuse;
   logic        abort;
@@ -84,7 +87,7 @@ module ring_node (
   assign node_busy  = in_flight | reply_pending;
   assign accept     = in_for_node & ~node_busy & ~ring_reset;
   assign refuse     = in_for_node & node_busy;
-  assign send_reply = reply_pending & ~ring_in_valid;
+  assign send_reply = reply_pending & reply_slot & ~ring_in_valid;
 
   // ==========================================================================
   // Link state
@@ -99,15 +102,20 @@ module ring_node (
   // which is as long as the ring domain takes to see a release. A reset
   // held longer ends the access with the error reply, so the ring never
   // stalls behind a core that is held in reset.
+  //
+  // The same count holds every reply until the cycle in which a served
+  // access replies, so an access that a core reset ends early still
+  // replies 6 cycles after its request.
   always_ff @(posedge ring_clk) begin
-    if (ring_reset || state != LINK_WAIT) begin
-      wait_cycles <= 2'd0;
-    end else if (!wait_expired) begin
-      wait_cycles <= wait_cycles + 2'd1;
+    if (ring_reset || !node_busy) begin
+      access_cycles <= 3'd0;
+    end else if (!reply_slot) begin
+      access_cycles <= access_cycles + 3'd1;
     end
   end
 
-  assign wait_expired = (wait_cycles == 2'd2);
+  assign wait_expired = (access_cycles >= 3'd2);
+  assign reply_slot   = (access_cycles == REPLY_SLOT);
 
   assign abort   = core_reset_seen & (((state == LINK_WAIT) & wait_expired) | (state == LINK_REQUEST));
   assign capture = (state == LINK_REQUEST) & acknowledge_sync;

@@ -28,10 +28,12 @@ module ring_registers #(
   output logic                    launch_enable
 );
 
-  localparam logic [31:0] IDENTITY = 32'h5EC0_0000 + 32'(256 * WAVE_SLOTS) + 32'd1;
-  localparam int          COUNTERS = 8;
+  localparam logic [31:0] IDENTITY  = 32'h5EC0_0000 + 32'(256 * WAVE_SLOTS) + 32'd1;
+  localparam int          COUNTERS  = 8;
+  localparam logic [2:0]  ARM_DELAY = 3'd7;
 
   logic                request_sync;
+  logic [2:0]          arm_cycles;
   logic                armed;
   logic                take;
   logic                access_valid;
@@ -64,10 +66,26 @@ module ring_registers #(
 
   // After a core reset the side is armed only once it has seen the request
   // low, so a request left up from before the reset is not served twice.
+  //
+  // The ring node can raise a request on the first ring_clk edge after the
+  // core reset starts, before its copy of the reset shows it, and drops it
+  // one ring cycle later. After a short reset that request reaches
+  // request_sync only after the release, so arming waits ARM_DELAY cycles.
+  // With the shortest reset of 3 cycles this covers one ring_clk period (8
+  // cycles) from the start of the reset plus the synchronizer, so such a
+  // request is seen up and is never taken.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      arm_cycles <= ARM_DELAY;
+    end else if (arm_cycles != 3'd0) begin
+      arm_cycles <= arm_cycles - 3'd1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       armed <= 1'b0;
-    end else if (!request_sync) begin
+    end else if (arm_cycles == 3'd0 && !request_sync) begin
       armed <= 1'b1;
     end
   end
