@@ -8,8 +8,16 @@ source $::env(PROJECT_SCRIPTS)/scan.tcl
 # Macro clock pins
 # ------------------------------------------------------------------------------
 
-# Each macro clock pin joins the leaf net of the nearest register that the tree
-# clocks straight from the same root, through buffers alone.
+# A leaf buffer of the register tree drives up to a few hundred um of wire, and
+# three macros hung on one leaf saw 390 ps of slew and arrived 200 ps after
+# their data sources. Each macro gets a buffer of its own at its clock pins,
+# fed from the net one level above the leaf nearest to them, so that it is
+# clocked close to its registers.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc tree_root {net} {
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
@@ -21,37 +29,79 @@ proc tree_root {net} {
     return $net
 }
 
-set leaves {}
-foreach inst [[ord::get_db_block] getInsts] {
+set block [ord::get_db_block]
+
+# Leaf buffers by root, each with the net that feeds it
+set leaf_buffers {}
+foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
-    set root [tree_root [$clock getNet]]
-    if {$root ne "NULL"} {
-        dict lappend leaves [$root getName] [list {*}[scan::centre $inst] [$clock getNet]]
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![scan::is_repeater [$driver getInst]]} {
+        continue
     }
+    set buffer [$driver getInst]
+    set feed [[lindex [scan::signal_inputs $buffer] 0] getNet]
+    set root [tree_root [$clock getNet]]
+    dict set leaf_buffers [$root getName] [$buffer getName] [list {*}[scan::centre $buffer] $feed]
 }
 
+# Macro clock pins by instance
+set macro_pins {}
 foreach entry $::macro_clock_pins {
     lassign $entry iterm root
-    set name [$root getName]
-    if {![dict exists $leaves $name]} {
-        error "cts_repair: no register on the tree of $name for [[$iterm getInst] getName]"
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+    dict set macro_roots [[$iterm getInst] getName] [$root getName]
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+foreach name [dict keys $macro_pins] {
+    set iterms [dict get $macro_pins $name]
+    set root [dict get $macro_roots $name]
+    if {![dict exists $leaf_buffers $root]} {
+        error "cts_repair: no leaf buffer on the tree of $root for $name"
     }
-    lassign [scan::centre [$iterm getInst]] x y
-    set best ""
-    set best_distance Inf
-    foreach leaf [dict get $leaves $name] {
-        lassign $leaf lx ly net
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [pin_centre $iterm] px py
+        set x [expr {$x + $px / [llength $iterms]}]
+        set y [expr {$y + $py / [llength $iterms]}]
+    }
+
+    set feed ""
+    set best Inf
+    dict for {buffer entry} [dict get $leaf_buffers $root] {
+        lassign $entry bx by net
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set feed $net
         }
     }
-    $iterm connect $best
+
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "Clock tree: %s on clknet_macro_%d from %s, %.1f um from its leaf buffer" \
+              $name $index [$feed getName] [expr {$best / 1000.0}]]
+    incr index
 }
+
+# The macro buffers land on the pins' edge inside the halo. Legalize them
+# before any estimate.
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Constraints and repair

@@ -6,6 +6,7 @@ namespace eval scan {
     variable chains      8
     variable scan_master {^SDF[HL]x\d+_ASAP7_75t_\w+$}
     variable lockup_cell DLLx1_ASAP7_75t_L
+    variable input_buffer BUFx2_ASAP7_75t_L
 
     # --------------------------------------------------------------------------
     # Netlist helpers
@@ -268,6 +269,7 @@ namespace eval scan {
         variable chains
         variable scan_master
         variable lockup_cell
+        variable input_buffer
         set db    [ord::get_db]
         set block [ord::get_db_block]
 
@@ -314,7 +316,15 @@ namespace eval scan {
                 dict lappend by_root [[clock_root [lindex $segment 0]] getName] $segment
             }
 
-            set net [port_net "scan_in\[$k\]"]
+            # The port buffers were placed before the chains existed, so
+            # scan_in gets its buffer here. Without one, hold repair cannot
+            # delay the first flop's SI behind the port.
+            set buffer [odb::dbInst_create $block [$db findMaster $input_buffer] "scan_in_buffer_$k"]
+            $buffer setLocation {*}[lmap value $start {expr {int($value)}}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect [port_net "scan_in\[$k\]"]
+            set net [output_net $buffer Y]
+
             set previous ""
             set position 0
             foreach root [lsort [dict keys $by_root]] {
