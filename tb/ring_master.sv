@@ -131,7 +131,7 @@ module ring_master (
         3: begin
           logic [47:0] expected;
           expected = {requester.kind == 0 ? 2'd2 : 2'd3, 1'b1, 7'd0, 6'(requester.address), 32'd0};
-          if (ring_out_valid !== 1'b1 || ring_out_beat[47:45] !== expected[47:45] || ring_out_beat[37:32] !== expected[37:32]) begin
+          if (ring_out_valid !== 1'b1 || ring_out_beat !== expected) begin
             fail($sformatf("request %h sent while the node was busy: expected an error reply at once, the node sent valid %b beat %h",
                            beat, ring_out_valid, ring_out_beat));
           end
@@ -155,9 +155,13 @@ module ring_master (
               // with the node on core_clk in test mode. The node's copy of
               // the core reset is released on ring_clk, so a request taken
               // within two ring cycles of the release may be served later.
-              if (ring_reply_fixed && ring_edges != reply_due && !near_core_release(active) && !ring_out_beat[45]) begin
-                fail($sformatf("reply %h left the node %0d ring cycles after request %h was on ring_in, expected %0d",
+              if (ring_reply_fixed && ring_edges != reply_due && !near_core_release(active)) begin
+                fail($sformatf("ring_out_beat: reply %h left the node %0d ring cycles after request %h was on ring_in, expected %0d",
                                ring_out_beat, ring_edges - active.sent_edge - 1, request_beat(active), reply_due - active.sent_edge - 1));
+              end
+              if (ring_out_beat[44:38] != 7'd0 || ((ring_out_beat[47:46] == 2'd3 || ring_out_beat[45]) && ring_out_beat[31:0] != 32'd0)) begin
+                fail($sformatf("ring_out_beat: reply %h to request %h must have hops 0, and zero data if it is a write or error reply",
+                               ring_out_beat, request_beat(active)));
               end
               active.reply      = ring_out_beat;
               active.reply_edge = ring_edges;

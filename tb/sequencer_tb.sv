@@ -564,10 +564,12 @@ module sequencer_tb;
   task automatic check_size();
     logic [31:0] value;
     bit          error;
+    string       reply = "";
     ring_read(REG_ID, value, error);
+    if (error) reply = " with an error reply";
     if (error || value !== ID_VALUE) begin
       $display("ERROR: the bench is built for WAVE_SLOTS = %0d (ID %h); the block's ID reads %h%s, which is WAVE_SLOTS = %0d",
-               WAVE_SLOTS, ID_VALUE, value, error ? " with an error reply" : "", int'((value - 32'h5EC0_0001) / 256));
+               WAVE_SLOTS, ID_VALUE, value, reply, int'((value - 32'h5EC0_0001) / 256));
       $display("BENCH FAIL: size mismatch");
       $finish;
     end
@@ -597,13 +599,14 @@ module sequencer_tb;
   localparam int ANCHOR_POSITION     = 5;
 
   // Every SIMD runs the same eight waves, oldest first, one letter per
-  // instruction (see pattern_letter). The first loop issues VALU in all but
-  // four of its 15 slots. Each of the next four has one VALU instruction,
-  // which can only take one of those four slots, so it anchors that wave's
-  // phase to the first loop. In the resulting 15-slot schedule the five
-  // loops issue every VALU, VMEM and LDS slot and all but five of the SALU
-  // and export slots, and the straight-line waves of never-taken branches
-  // and NOPs fill those five.
+  // instruction (see pattern_letter). Each loop takes 15 slots, its 14
+  // instructions and the slot lost after its branch. The first loop issues
+  // VALU in 11 of them. Each of the next four has a single VALU
+  // instruction, which can only issue in one of the other four slots, so
+  // it holds that wave's phase to the first loop. Together the five loops
+  // issue in every VALU, VMEM and LDS slot and in all SALU and export slots
+  // but the five lost after branches, which the straight-line waves of
+  // never-taken branches and NOPs fill. The eighth wave waits behind them.
   string workload_waves = {"VVVVcVVVVVNVVB,MMLMLMLMLMLVcB,MLMLMLMMLMVcnB,LMLLVcNnEEEENB,EEENMLLMLNVcNB,",
                            "=n,=N,=N"};
 
@@ -625,6 +628,10 @@ module sequencer_tb;
     longint      export_before;
     longint      end_before;
     longint      fetch_before;
+    longint      valu_window;
+    longint      vmem_window;
+    longint      lds_window;
+    longint      export_window;
     real         valu_rate;
     real         vmem_rate;
     real         lds_rate;
@@ -702,10 +709,14 @@ module sequencer_tb;
     end_before    = end_total;
     fetch_before  = loop_fetches;
     cycles(WORKLOAD_WINDOW);
-    valu_rate        = real'(valu_total - valu_before) / WORKLOAD_WINDOW;
-    vmem_rate        = real'(vmem_total - vmem_before) / WORKLOAD_WINDOW;
-    lds_rate         = real'(lds_total - lds_before) / WORKLOAD_WINDOW;
-    export_port_rate = real'(export_total - export_before) / WORKLOAD_WINDOW;
+    valu_window      = valu_total - valu_before;
+    vmem_window      = vmem_total - vmem_before;
+    lds_window       = lds_total - lds_before;
+    export_window    = export_total - export_before;
+    valu_rate        = real'(valu_window) / WORKLOAD_WINDOW;
+    vmem_rate        = real'(vmem_window) / WORKLOAD_WINDOW;
+    lds_rate         = real'(lds_window) / WORKLOAD_WINDOW;
+    export_port_rate = real'(export_window) / WORKLOAD_WINDOW;
     if (end_total != end_before) fail("workload: waves ended inside the measurement window");
     if (loop_fetches != fetch_before) begin
       fail($sformatf("workload: %0d fetch requests for loop lines inside the window, where every loop fits its buffer",
@@ -740,7 +751,7 @@ module sequencer_tb;
     end
 
     $display("NOTE: workload window of %0d cycles: %0d VALU, %0d VMEM, %0d LDS and %0d export packets; over %0d counted cycles %0d SALU and %0d export-type issues",
-             WORKLOAD_WINDOW, valu_total - valu_before, vmem_total - vmem_before, lds_total - lds_before, export_total - export_before,
+             WORKLOAD_WINDOW, valu_window, vmem_window, lds_window, export_window,
              counts[REG_CYCLE_COUNT], counts[REG_SALU_COUNT], counts[REG_EXPORT_COUNT]);
     $display("FIGURE valu_issues_per_cycle %0.3f", valu_rate);
     $display("FIGURE salu_issues_per_cycle %0.3f", salu_rate);
@@ -1307,11 +1318,11 @@ module sequencer_tb;
     check_register(REG_SCRATCH);
   endtask
 
-  // A write to SCRATCH with a short core reset that starts shortly before
-  // or after the node takes it, so that the node's request to the core is
-  // still up when the reset ends. The write may land before the reset,
-  // which clears it, or after it, but the next access must be served
-  // normally, so ID is read first.
+  // A write to SCRATCH with a short core reset that starts before or after
+  // the node takes it, so that the node's request to the core may still be
+  // up when the reset ends. A write that ends with an error reply is never
+  // performed after the reset, so SCRATCH then reads 0. The next access
+  // must be served normally, so ID is read first.
   task automatic ring_write_across_reset(real delay, int length, logic [31:0] pattern);
     ring_access access = new();
     realtime    fall;
@@ -1354,6 +1365,9 @@ module sequencer_tb;
     if (error || (value !== 32'd0 && value !== pattern)) begin
       fail($sformatf("SCRATCH reads %h (error %b) after a write of %h met a core reset, expected 0 or the written value",
                      value, error, pattern));
+    end else if (access.reply[45] && value !== 32'd0) begin
+      fail($sformatf("SCRATCH reads %h after a write that met a core reset (%0.1f to %0.1f ns after the node took it) and replied with an error: the write was performed after the reset",
+                     value, fall - take, rise - take));
     end
     board.registers.scratch = value;
   endtask
@@ -1489,6 +1503,10 @@ module sequencer_tb;
     // Short resets around the node taking a write, with the request up
     // through the whole reset in some of them
     for (int step = 0; step < 14; step++) ring_write_across_reset(1.25 * step - 7.5, 3 + step % 2, 32'h5EED_0000 + 32'(step));
+
+    // Short resets once the write's request is up, before and after the
+    // core has done the write and while its acknowledge crosses back
+    for (int step = 0; step < 10; step++) ring_write_across_reset(10.0 + 2.0 * step, 3 + step % 2, 32'h5EED_0100 + 32'(step));
 
     // A request taken while the core is in reset
     begin

@@ -68,15 +68,13 @@ package test_programs_pkg;
     endfunction
 
     // One instruction for each letter of a workload pattern: V VALU, N
-    // no-operation class, c loop count, W wait for the VMEM count to reach
-    // zero, M VMEM, L LDS, E export, n branch that is never taken, B the
-    // loop's branch.
+    // no-operation class, c loop count, M VMEM, L LDS, E export, n branch
+    // that is never taken, B the loop's branch.
     static function automatic void pattern_letter(program_builder builder, byte letter, int position, logic [47:0] loop);
       case (letter)
         "V":     void'(builder.valu(1 + position % 14, 2, 0, 1'b0, 32'd0, 5'(position)));
         "N":     void'(builder.nop(CLASS_NOP + position % 7));
         "c":     void'(builder.salu_imm(OP_SUB, 2, 2, 1));
-        "W":     void'(builder.wait_counts(0, 15, 7));
         "M":     void'(builder.vmem(position % 16, 32'h0000_0100 + 32'(position)));
         "L":     void'(builder.lds(position % 16, 32'h0000_0200 + 32'(position)));
         "E":     void'(builder.export_data(position % 16, 32'h0000_0300 + 32'(position)));
