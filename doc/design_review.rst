@@ -40,8 +40,9 @@ first review and DR11 to DR15 from the second.
      - The ring node sees the core reset and ends the access with an error
        reply. The core side takes a new request only after it has seen the
        request low.
-     - bench run ``test=ring``
-     - closed: ``test=ring`` passes (commit 71a6e66)
+     - bench run ``test=ring``, with short core resets while a write's
+       request is up
+     - closed: ``test=ring`` passes (commits 2fcd14c, 8a01b0f)
    * - DR2
      - high
      - A core reset alone with fetches and scalar loads outstanding. The

@@ -106,16 +106,12 @@ The list below gives what is not done, and the weaknesses found so far.
   same block at 8 slots measured 0.956 on a uniform ten-instruction loop,
   because a taken branch costs its wave a slot and memory instructions wait
   for the VGPR latency after a VALU of the same wave.
-- A stricter ring check, not yet committed, shows two things. Error replies
-  caused by a core reset leave the node after 4 or 5 ring cycles, where
-  section 7.3 of the interface specification gives 6 for every reply. A
-  write request held up through a 3 to 4 cycle core reset is executed after
-  the reset. Section 7.3 allows that ("may or may not have taken effect"),
-  but it is the case that review finding DR1 meant to exclude. Either the
-  ring RTL or section 7.3 must change, and DR1 should be reopened.
-- Two mutants survive the bench (the bar of 26 of 30 and 14 of 20 is met):
-  a stuck bit in the scalar ALU's scalar-load class compare, and the
-  synchronized request as the condition that arms the ring registers after a
-  core reset. Each still needs a sharper test.
+- One mutant survives the bench (the bar of 26 of 30 and 14 of 20 is met):
+  bit 0 of the class compare for scalar loads in the scalar ALU, stuck at 0,
+  which makes class 3 (VMEM) match as well. The arbiter decodes class 3 to
+  the VMEM issue type, so such a word never reaches the scalar ALU, and a
+  monitor bound into the ALU saw none in about 44,000 SALU dispatches over
+  the 12 runs. No port shows the change, and the mutant tool's proof did not
+  end in its time, so it stands as a survivor without a sharper test.
 - The outline change (`sequencer_reduced`) waits for base closure, and RTL
   freeze is not declared.
