@@ -34,8 +34,9 @@ INPUTS_synth     = $(RTL_FILES) flow/constraints/func.sdc
 INPUTS_floorplan = $(addprefix $(SCRIPTS)/,outline.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl \
                        scan.tcl vt_share.tcl parasitics.tcl)
 INPUTS_place     = $(addprefix $(SCRIPTS)/,corner.tcl place.tcl outline.tcl scan.tcl repair_end.tcl vt_share.tcl)
-INPUTS_cts       = $(addprefix $(SCRIPTS)/,cts.tcl cts_repair.tcl scan.tcl repair_end.tcl vt_share.tcl)
-INPUTS_route     = $(addprefix $(SCRIPTS)/,repair_end.tcl vt_share.tcl)
+INPUTS_cts       = $(addprefix $(SCRIPTS)/,cts.tcl cts_repair.tcl scan.tcl hold_leftovers.tcl repair_end.tcl \
+                       vt_share.tcl)
+INPUTS_route     = $(addprefix $(SCRIPTS)/,grt_repair.tcl hold_leftovers.tcl repair_end.tcl vt_share.tcl)
 INPUTS_final     = $(SCRIPTS)/final.tcl
 SETTINGS_synth   = $(DONT_USE_SYNTH) $(NUM_CORES)
 SETTINGS_flow    = $(DONT_USE_FLOW) $(NUM_CORES)
@@ -117,35 +118,69 @@ picture:
 	PICTURE_BOXES=$(PICTURE_PNG:.png=.boxes) PICTURE_PNG=$(PICTURE_PNG) \
 	    $${PYTHON_EXE:-python3} $(SCRIPTS)/picture.py
 
-early: $(STAMPS)/place.done
+early: $(STAMPS)/place.done macro-liberty
 	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole sign-off run on the final database, then the project's own checks.
+# Both run, and either fails the target.
+SIGNOFF_OUT ?= build/signoff/sequencer
+OWN_CHECKS   = check-floorplan check-reset-x check-scan check-vt check-clocks
+
+.PHONY: signoff own-checks
+
+signoff: $(STAMPS)/final.done macro-liberty
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: $(STAMPS)/final.done
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "==== $$check"; \
+	    $(MAKE) --no-print-directory $$check CHECK_ODB=$(RESULTS)/6_final.odb || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
+	done; \
+	echo "own checks: $$failed failed"; \
+	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The bench, the flow through global placement, the early sign-off run on the
-# placed database and the floorplan check. Every step runs, and each counts.
-CI_STEPS = ci-bench ci-flow ci-early ci-floorplan
+# The bench with coverage and mutants, the flow through global placement, the
+# early sign-off run on the placed database and the floorplan check. The bench
+# runs beside the flow, on its own threads. Every step runs, and each counts.
+CI_STEPS      = ci-flow ci-early ci-floorplan
+CI_BENCH_LOG  = build/ci/bench.log
+CI_BENCH_JOBS = 4
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(dir $(CI_BENCH_LOG))
+	@$(MAKE) --no-print-directory ci-bench > $(CI_BENCH_LOG) 2>&1 & bench=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "==== $$step failed"; fi; \
 	done; \
+	echo "==== ci-bench"; \
+	if wait $$bench; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	cat $(CI_BENCH_LOG); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 .PHONY: ci-bench ci-flow ci-early ci-floorplan
 
 ci-bench:
-	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out build/ci/bench
+	$(SIGNOFF) run $(CONFIG) -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/bench
 
 ci-flow: $(STAMPS)/global_place.done
 
-ci-early:
+ci-early: macro-liberty
 	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early
 
 ci-floorplan:
@@ -153,6 +188,9 @@ ci-floorplan:
 
 # Project checks: four-state reset, scan shift, SLVT share, clocks
 include mk/checks.mk
+
+# Hand-off views of the final database
+include mk/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Housekeeping

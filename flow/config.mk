@@ -115,10 +115,19 @@ export PRE_CTS_TCL            = $(PROJECT_SCRIPTS)/cts.tcl
 export POST_CTS_TCL           = $(PROJECT_SCRIPTS)/cts_repair.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
+# Hold repair stops improving past about 5,000 buffers and then keeps adding
+# buffers that change nothing, so it is bounded, and each endpoint it leaves
+# gets a buffer of its own where setup can take it.
+export HOLD_BUFFER_PERCENT    = 7
+export HOLD_BUFFER            = BUFx2_ASAP7_75t_L
+export HOLD_LEFTOVER_MARGIN   = 5
+export HOLD_SETUP_RESERVE     = 100
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_SCRIPTS)/grt_repair.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_SCRIPTS)/repair_end.tcl
 
 # ------------------------------------------------------------------------------

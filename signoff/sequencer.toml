@@ -2,7 +2,7 @@
 # sequencer.toml : sign-off configuration of the base outline
 # ==============================================================================
 
-include  = "signoff/sequencer.limits.toml"
+include  = ["signoff/sequencer.limits.toml", "signoff/own_checks.toml"]
 design   = "design.json"
 patience = 3
 
@@ -47,13 +47,18 @@ output_pct = [0.0, 40.0]
 # Macros
 # ------------------------------------------------------------------------------
 
+# The macros' Liberty is read from copies without power groups, made by
+# 'make macro-liberty', since the specification's macro power is their whole
+# power (review row DR9).
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["model/fakeregfile_64x64.sv"]
+lib   = "build/liberty/fakeregfile_64x64.lib"
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
+lib   = "build/liberty/fakeregfile_128x64.lib"
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -114,7 +114,17 @@ source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# The database before repair is kept for reading the hold paths.
+write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
+
+# Setup first, then hold with a bound on its buffers. Past about 5,000
+# buffers hold repair stops improving here and keeps adding buffers that
+# change nothing (runs/R07). What it leaves gets a buffer at each endpoint.
+repair_timing_helper -setup
+source $::env(PROJECT_SCRIPTS)/hold_leftovers.tcl
+bounded_hold_repair placement
+fix_hold_leftovers $::env(HOLD_LEFTOVER_MARGIN) $::env(HOLD_SETUP_RESERVE) 6
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -slack_max 0 -format end
 detailed_placement
 check_placement -verbose
 

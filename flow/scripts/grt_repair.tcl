@@ -1,0 +1,20 @@
+# ==============================================================================
+# grt_repair.tcl : bounded hold repair at global route
+# ==============================================================================
+
+# The stock global-route step repairs setup and hold in one call, and its hold
+# repair can add buffers without end here, as after the tree. Its helper is
+# replaced for this session by setup repair, hold repair bounded in buffers
+# and a buffer at each endpoint left, as in cts_repair.tcl.
+source $::env(PROJECT_SCRIPTS)/hold_leftovers.tcl
+
+rename ::repair_timing_helper ::stock_repair_timing_helper
+
+proc ::repair_timing_helper {args} {
+    if {[lsearch -exact $args -hold] >= 0} {
+        return [::stock_repair_timing_helper {*}$args]
+    }
+    ::stock_repair_timing_helper -setup {*}$args
+    bounded_hold_repair global_routing {*}$args
+    fix_hold_leftovers $::env(HOLD_LEFTOVER_MARGIN) $::env(HOLD_SETUP_RESERVE) 6 global_routing
+}
