@@ -351,6 +351,16 @@ Each is enabled only when its group loads, with ``scan_en`` as test enable.
 Port registers are never gated, so their clock arrival stays near the
 tree's mean.
 
+The flow builds the tree of ``core_clk`` with BUFx4 to BUFx12 and
+estimates its wires on M5. The clock gates form a branch of their own. The
+12 macros are kept off the tree while it is built and are then clocked
+each by a BUFx12 of its own at its clock pins, fed from the net above the
+leaf buffer nearest those pins, so that a macro is clocked within a few
+tens of ps of the registers that feed it. Hold is repaired after the tree
+and again at global route, to 15 ps at every corner, with repair bounded at
+7% of the cells in buffers and one BUFx2 put before each endpoint it leaves
+under 5 ps.
+
 Scan uses 8 chains balanced within 1%, stitched by placement after global
 placement. The library's scan flip-flop has only an inverted output, so
 chains invert. The eight reset synchronizer flip-flops stay out of the

@@ -128,6 +128,7 @@ export HOLD_SETUP_RESERVE     = 100
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_SCRIPTS)/grt_repair.tcl
+export HOLD_GRT_MARGIN        = 5
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_SCRIPTS)/repair_end.tcl
 
 # ------------------------------------------------------------------------------

@@ -5,7 +5,9 @@
 # The stock global-route step repairs setup and hold in one call, and its hold
 # repair can add buffers without end here, as after the tree. Its helper is
 # replaced for this session by setup repair, hold repair bounded in buffers
-# and a buffer at each endpoint left, as in cts_repair.tcl.
+# and a buffer at each endpoint left, as in cts_repair.tcl. Hold is repaired
+# here to a smaller margin than after the tree: at 15 ps it took about one
+# second an endpoint for 9,521 endpoints, all of them already above zero.
 source $::env(PROJECT_SCRIPTS)/hold_leftovers.tcl
 
 rename ::repair_timing_helper ::stock_repair_timing_helper
@@ -15,6 +17,6 @@ proc ::repair_timing_helper {args} {
         return [::stock_repair_timing_helper {*}$args]
     }
     ::stock_repair_timing_helper -setup {*}$args
-    bounded_hold_repair global_routing {*}$args
+    bounded_hold_repair global_routing -hold_margin $::env(HOLD_GRT_MARGIN) {*}$args
     fix_hold_leftovers $::env(HOLD_LEFTOVER_MARGIN) $::env(HOLD_SETUP_RESERVE) 6 global_routing
 }
