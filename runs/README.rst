@@ -19,8 +19,14 @@ R02    83f3605    flat mapping     ---       ---        ---             ---     
 R03    f5d87ee    detailed place   -83.3     -1,895     -12.6 (FF)      0           ---    10,954 um2, 42.0%
 R04    1887363    detailed place   +27.0     0          not run         not run     ---    10,935 um2, 41.5%
 R05    f5d87ee    clock tree       +0.1      0          -131 (FF)       not run     ---    stopped in hold repair
+R06    1887363    clock tree       ---       ---        -43.6 (macro)   not run     ---    study, repair stopped
+R07    2fcd14c    global route     +0.9      0          >= +5.0         0           ---    81,485 cells
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
 on a copy of R03's placed database and was stopped (its record gives why).
-No run has reached detailed routing, so no DRC count exists yet.
+R06 read the clock tree of R04's database before repair; its hold figure
+is the worst macro input before repair. R07's timing is from repair at
+global route, on estimated parasitics, with hold above its 5 ps margin at
+both corners. R07's detailed routing was still running when this table was
+written, so no DRC count exists yet.

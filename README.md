@@ -10,36 +10,64 @@ instructions on four SGPR bank macros. The outline is an L whose north-east
 notch is left for the instruction and scalar caches that two compute units
 share.
 
-![Placed layout](runs/place.png)
+![Layout after global route](runs/grt.png)
 
-The picture shows run R04 after detailed placement: the eight
+The picture shows run R07 after global routing: the eight
 instruction-buffer macros along the north edge, the four SGPR banks at the
-south centre, the hatched notch, and the SIMD packet registers along the
-south pins.
+south centre, the hatched notch, and the cells (blue) with the SIMD packet
+registers along the south pins.
 
-**Status: not signed off.** The design is placed, not yet routed. No full
-`signoff run` has passed; the open items are listed in `signoff/pending`.
+**Status: not signed off.** RTL is frozen. The block has run through clock
+tree and global route with setup and hold met on estimated parasitics, and
+detailed routing was running when this landed (runs/R07). No full
+`signoff run` has completed on a routed database, so every check that needs
+one stands open in `signoff/pending`.
+
+## RTL Freeze
+
+RTL is frozen at commit 2fcd14c. Later RTL changes need a reason from a
+report, a review or a failing test, named in their commit. The figures of
+the frozen design are below.
+
+| Item | Value | Source |
+|---|---|---|
+| `WAVE_SLOTS` | 8 | `rtl/sequencer_pkg.sv` |
+| Cells after synthesis | 66,461 (12,638 um2) in the flow's synthesis; 52,350 in a flat mapping | R07, R02 |
+| Outline box | 253.44 x 158.4 um (W = 1.6 H) | `flow/config.mk` |
+| Notch | 88.704 x 63.36 um at the north-east corner, from (164.736, 95.04) | doc/spec.rst 9.2 |
+| Die area (the L) | 34,524.6 um2 | |
+| Core area (the L, 1.08 um margin) | 33,609 um2, 41.3% utilization at floorplan | R04 |
+
+The planned size is about 50,000 cells. The accepted value of `WAVE_SLOTS`
+nearest to it, 8, gives 52,350 cells in a flat mapping and 66,461 cells in
+the flow's synthesis, which maps for speed with `-noabc` and no adder map
+(doc/spec.rst 9.1). The design is neither padded nor cut to meet the
+estimate.
 
 ## Targets and Results
 
 Each figure names the run that produced it (runs/README.rst) and the commit
-of the design it measured.
+of the design it measured. Timing after the tree and at global route rests
+on estimated parasitics, and every figure that involves the macros rests on
+their typical-only placeholder model, so these are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 800 MHz, setup WNS >= 0 after routing | not routed yet | |
-| Placed setup WNS, slow corner | >= -62 ps (5% of the period) | +27.0 ps, TNS 0 (ideal clocks, scan flops in) | R04, 1887363 |
-| Ring clock | 100 MHz, asynchronous | constrained; not routed yet | R03 |
-| Scan shift | 100 MHz, 8 chains within 1% | 8 chains of 1,951 to 1,952 flops | R04 |
+| Core clock, slow corner | 800 MHz, setup WNS >= 0 after routing | +0.88 ps after repair at global route (estimated parasitics); not extracted yet | R07 |
+| Hold, every corner | >= 0 after routing | +5 ps margin after repair at global route (estimated) | R07 |
+| Ring clock | 100 MHz, asynchronous | tree of 136 sinks, skew 2.6 ps | R07 |
+| Scan shift | 100 MHz, 8 chains within 1% | 8 chains of 1,951 to 1,952 flops, 2 lockup latches | R07 |
+| Clock tree, `core_clk` | port registers within 62.5 ps of the mean | 367 to 462 ps insertion at the slow corner, port registers -33.0 to +34.4 ps | R07 |
 | Uncertainty | 38 ps setup, 8 ps hold | in both SDCs | R03 |
-| Hold, fast corner | >= 0 after routing | -131 ps at macro inputs after a tree trial, repair stopped | R05 |
-| Size | about 50,000 cells | 52,350 cells in a flat mapping, 63,157 logic cells in the flow's synthesis (WAVE_SLOTS = 8) | R02, R03 |
-| Starting utilization of the L | 42% | 41.3% at floorplan, 41.5% placed | R04 |
-| Outline | L in a 1.6:1 box, notch 35% x 40% | 253.44 x 158.4 um, notch 88.704 x 63.36 um | R03 |
-| Signal layers, pin layers | M1 to M7, pins M4 to M6 | routing M2 to M7, pins M4 to M6 (floorplan check) | R03 |
-| SLVT share | at most 25% of cells | 8 cells at placement | R03 |
+| Size | about 50,000 cells | see RTL Freeze; 81,485 cells after global route, about 11,300 of them hold buffers | R07 |
+| Starting utilization of the L | 42% | 41.3% at floorplan | R04, R07 |
+| Signal layers, pin layers | M1 to M7, pins M4 to M6 | routing M2 to M7, pins M4 to M6 (floorplan check) | R07 |
+| Global route | no overflow | 0 overflow, 28.8% usage | R07 |
+| SLVT share | at most 25% of cells | 439 of 81,485 cells (0.5%) after global route | R07 |
 | Static IR drop | at most 2.5% per rail | not run (no routed database) | |
-| Issue rate, workload run | 1.0 of each of the five types | 1.000 for VALU, SALU, VMEM, LDS and export | bench `test=workload`, 71a6e66 |
+| Macro power for the grid | 10 mW (1.1 and 0.7 mW a macro) | 10.0 mW from the Liberty copies without power groups, in OpenSTA on the placed database | DR9 |
+| Issue rate, workload run | 1.0 of each of the five types | 1.000 for VALU, SALU, VMEM, LDS and export | bench `test=workload`, 8a01b0f |
+| Coverage | 90% of lines and branches | 100% of 842 lines and 317 branches | `signoff --only coverage`, 8a01b0f |
 | Port budgets | 450 to 650 ps, ring 40% | in the SDC from the tree's mean arrival; `--early` passes | R03 |
 
 ## Repository
@@ -68,27 +96,43 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/sequencer.toml --only lock,design,bench,mutants`,
-the flow through global placement, `signoff run --early` on the placed
-database and the floorplan check, and ends with a line `N passed, N failed`.
+It runs `signoff run signoff/sequencer.toml --only
+lock,design,bench,coverage,mutants` beside the flow through global
+placement, then `signoff run --early` on the placed database and the
+floorplan check, and ends with a line `N passed, N failed`. On a fresh clone
+with an empty HOME it took about 30 minutes at 3 flow threads.
+
+`make signoff` builds the final database from a clean checkout, runs the
+whole `signoff run` on it and then the project's own checks
+(`check-floorplan`, `check-reset-x`, `check-scan`, `check-vt`,
+`check-clocks`). It takes hours and is not part of CI. `make handoff` writes
+the hand-off views of the final database into `build/handoff/`: GDS, LEF
+abstract with the L outline, Liberty timing models for the slow, typical and
+fast corners (one session each), netlist, SPEF per corner and SDC per mode.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
-(each stage reruns when the content of its inputs changes), `check-floorplan`,
-`check-reset-x`, `check-scan`, `check-vt`, `check-clocks`, `picture` and
-`early`. `build/` holds every result and is not committed.
+(each stage reruns when the content of its inputs changes), `macro-liberty`,
+`picture` and `early`. `build/` holds every result and is not committed.
+
+Each own check has a fault entry in `signoff/own_checks.toml` that plants a
+bad input and expects the check to fail with its message. All five were
+seen to fail so, in `signoff run --only faults`.
 
 ## Open
 
 The list below gives what is not done, and the weaknesses found so far.
 
-- Clock tree, routing, GDS, the hand-off views and a full sign-off run have
-  not run on the delivered netlist. The checks of `signoff` that need a
-  routed database stand open in `signoff/pending`, with the project's own
-  checks not yet run on one.
-- A clock-tree trial on the earlier netlist (runs/R05) met setup after the
-  tree but left hold at the instruction-buffer macro inputs 131 to 158 ps
-  short at the fast corner, and its repair did not converge. The macro clock
-  hook-up is the first suspect.
+- Detailed routing, GDS, the hand-off views on a routed database and a full
+  sign-off run are not done. The checks of `signoff` that need a routed
+  database stand open in `signoff/pending`.
+- The own checks ran on placed and clock-tree databases only, through their
+  fault entries and the clock check of R07. The scan shift simulation and
+  the four-state reset simulation have not run on a final netlist.
+- Hold needs about 11,300 buffers, most of them on scan shift paths, because
+  the tree's gated and free branches differ by up to 95 ps at the slow
+  corner. The flow's hold repair stopped improving past about 5,000 buffers
+  and is bounded, with a buffer put at each endpoint it leaves (runs/R07). A
+  tree that balances the gated branches better would save most of them.
 - The SIMD packet registers sit at the south pins, inside the strip that the
   outline change removes, so that change will move them. The reduced south
   edge (12.672 um up) is on the M4 and M6 grid but not on the 0.27 um row
@@ -113,5 +157,5 @@ The list below gives what is not done, and the weaknesses found so far.
   monitor bound into the ALU saw none in about 44,000 SALU dispatches over
   the 12 runs. No port shows the change, and the mutant tool's proof did not
   end in its time, so it stands as a survivor without a sharper test.
-- The outline change (`sequencer_reduced`) waits for base closure, and RTL
-  freeze is not declared.
+- The outline change (`sequencer_reduced`) waits for base closure; review
+  rows DR4 and DR10 wait for it.
