@@ -109,7 +109,10 @@ first review and DR11 to DR15 from the second.
      - Power analysis reads a build-time copy of the macros' Liberty without
        power groups. The IR figure is an estimate.
      - ``signoff run`` power and ir, macro power checked against 10 mW
-     - open: needs a routed database
+     - open: ``make macro-liberty`` makes the copies, which the sign-off
+       configuration names, and OpenSTA gives 10.0 mW of macro power with
+       them on the placed database (53 mW with the kit's files). The
+       ``signoff run`` of power and ir needs the routed database.
    * - DR10
      - medium
      - The strip of 0.08 H is not on the M6 grid, so a reduced floorplan
