@@ -93,3 +93,51 @@ Hold, worst                   >= +5 ps        >= +5 ps
 Cells                         80,701          81,485
 Hold buffers (total)          10,579          11,298
 ============================  ==============  ==============
+
+Checks on the databases of R07
+------------------------------
+
+The project's own checks and an early sign-off run were run on the
+databases that exist. All passed.
+
+==============================  ========================================  ====================================
+Check                           Input                                     Result
+==============================  ========================================  ====================================
+Floorplan and scan targets      database after global route               8 of 8, placed utilization 45.8%
+SLVT share                      database after global route               0.5%, limit 25%
+Scan shift simulation           netlist written after global route        8 chains, 256 bits each, no error
+Four-state reset                synthesized netlist                       22 control outputs known
+Clocks, slow and fast           database after the tree                   pass, see the table above
+``signoff --early``             database after global route               lock, placement, sdc, constrained,
+                                                                          exceptions pass
+``signoff --only faults``       placed and tree databases                 5 of 5 faults caught
+==============================  ========================================  ====================================
+
+The hand-off targets wrote the LEF abstract (14 layers cut to the L, notch
+free), Liberty models at the slow, typical and fast corners from the built
+tree, netlist, SPEF and the SDC of both modes from the database after
+global route, with parasitics estimated from placement. GDS waits for the
+final database.
+
+Detailed route
+--------------
+
+Detailed routing started with 81,485 cells on 8 threads. Its first pass
+was slow and its memory grew with it::
+
+    Completing 30% with 11293 violations.
+    elapsed time = 00:13:57, memory = 23246.82 (MB).
+    Completing 60% with 22274 violations.
+    elapsed time = 00:50:40, memory = 26190.22 (MB).
+    Completing 70% with 22274 violations.
+    elapsed time = 01:12:58, memory = 28394.90 (MB).
+
+It had not finished when this record was written, so no final database,
+GDS or sign-off run exists from R07. Where the violations lie was not read,
+since the router writes its report only at the end of a pass. The picture
+after global route shows the cells packed in bands at the placer's target
+density of 0.62, with the 11,300 hold buffers added on top, while most of
+the south-west of the core stays nearly empty. That packing is the likely
+cause, not yet confirmed. The next run should first read the router's
+report, and then spread the cells with a lower placement density, which the
+45.8% placed utilization allows.

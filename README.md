@@ -124,7 +124,12 @@ The list below gives what is not done, and the weaknesses found so far.
 
 - Detailed routing, GDS, the hand-off views on a routed database and a full
   sign-off run are not done. The checks of `signoff` that need a routed
-  database stand open in `signoff/pending`.
+  database stand open in `signoff/pending`. Detailed routing of R07 was
+  slow (70% of its first pass in 73 minutes, 28 GB, 22,274 violations) and
+  had not finished when this landed. The cells sit packed in bands at the
+  placer's density target of 0.62 while the south-west of the core is
+  nearly empty; the next run should read the router's report and lower the
+  placement density.
 - The own checks ran on placed and clock-tree databases only, through their
   fault entries and the clock check of R07. The scan shift simulation and
   the four-state reset simulation have not run on a final netlist.
