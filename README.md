@@ -79,7 +79,8 @@ their typical-only placeholder model, so these are estimates.
 | `tb/` | self-checking testbench and partner models |
 | `tests/` | four-state reset simulation, scan shift simulation, planted faults for the own checks |
 | `flow/` | constraints by mode, ORFS settings and the project's Tcl hooks |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `mk/` | make rules of the own checks and the hand-off views |
+| `signoff/` | sign-off configuration, fault entries of the own checks, locked limits and the list of open items |
 | `doc/` | specification, interface specification, integration notes, review record |
 | `runs/` | table of runs, a record of each run that decided something, layout picture |
 
