@@ -131,6 +131,8 @@ was slow and its memory grew with it::
     elapsed time = 00:50:40, memory = 26190.22 (MB).
     Completing 70% with 22274 violations.
     elapsed time = 01:12:58, memory = 28394.90 (MB).
+    Completing 80% with 29744 violations.
+    elapsed time = 01:21:28, memory = 30812.93 (MB).
 
 It had not finished when this record was written, so no final database,
 GDS or sign-off run exists from R07. Where the violations lie was not read,

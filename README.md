@@ -126,7 +126,7 @@ The list below gives what is not done, and the weaknesses found so far.
 - Detailed routing, GDS, the hand-off views on a routed database and a full
   sign-off run are not done. The checks of `signoff` that need a routed
   database stand open in `signoff/pending`. Detailed routing of R07 was
-  slow (70% of its first pass in 73 minutes, 28 GB, 22,274 violations) and
+  slow (80% of its first pass in 81 minutes, 31 GB, 29,744 violations) and
   had not finished when this landed. The cells sit packed in bands at the
   placer's density target of 0.62 while the south-west of the core is
   nearly empty; the next run should read the router's report and lower the
