@@ -31,12 +31,12 @@ the frozen design are below.
 
 | Item | Value | Source |
 |---|---|---|
-| `WAVE_SLOTS` | 8 | `rtl/sequencer_pkg.sv` |
+| `WAVE_SLOTS` | 8 | parameter of `rtl/sequencer.sv` |
 | Cells after synthesis | 66,461 (12,638 um2) in the flow's synthesis; 52,350 in a flat mapping | R07, R02 |
 | Outline box | 253.44 x 158.4 um (W = 1.6 H) | `flow/config.mk` |
 | Notch | 88.704 x 63.36 um at the north-east corner, from (164.736, 95.04) | doc/spec.rst 9.2 |
 | Die area (the L) | 34,524.6 um2 | |
-| Core area (the L, 1.08 um margin) | 33,609 um2, 41.3% utilization at floorplan | R04 |
+| Core area (the L, 1.08 um margin) | 33,609 um2, 41.2% utilization at floorplan | R07 |
 
 The planned size is about 50,000 cells. The accepted value of `WAVE_SLOTS`
 nearest to it, 8, gives 52,350 cells in a flat mapping and 66,461 cells in
@@ -60,7 +60,7 @@ their typical-only placeholder model, so these are estimates.
 | Clock tree, `core_clk` | port registers within 62.5 ps of the mean | 367 to 462 ps insertion at the slow corner, port registers -33.0 to +34.4 ps | R07 |
 | Uncertainty | 38 ps setup, 8 ps hold | in both SDCs | R03 |
 | Size | about 50,000 cells | see RTL Freeze; 81,485 cells after global route, about 11,300 of them hold buffers | R07 |
-| Starting utilization of the L | 42% | 41.3% at floorplan | R04, R07 |
+| Starting utilization of the L | 42% | 41.2% at floorplan, 45.8% after global route | R07 |
 | Signal layers, pin layers | M1 to M7, pins M4 to M6 | routing M2 to M7, pins M4 to M6 (floorplan check) | R07 |
 | Global route | no overflow | 0 overflow, 28.8% usage | R07 |
 | SLVT share | at most 25% of cells | 439 of 81,485 cells (0.5%) after global route | R07 |
