@@ -97,7 +97,12 @@ export HOLD_SLACK_MARGIN   = 15
 # The placer's own congestion estimate stays above its target here however far
 # it inflates cells, while the global router finds no overflow at about 26%
 # usage on the same placement. Routability is left to the global router.
-export PLACE_DENSITY          = 0.62
+# At a target of 0.62 the cells packed into a band across the middle of the L
+# at about that density, with the south of the core nearly empty, and the
+# detailed router had done 80% of its first pass after 81 minutes (R07). The
+# cells fill 37% of the rows after the floorplan and about 46% once the tree
+# and hold repair are in, so the target is set just above the latter.
+export PLACE_DENSITY          = 0.48
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL   = $(PROJECT_SCRIPTS)/corner.tcl
@@ -128,6 +133,8 @@ export HOLD_SETUP_RESERVE     = 100
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_SCRIPTS)/grt_repair.tcl
+export GRT_ADJUST_M2          = 0.5
+export GRT_ADJUST_M3          = 0.4
 export HOLD_GRT_MARGIN        = 5
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_SCRIPTS)/repair_end.tcl
 

@@ -10,6 +10,14 @@
 # second an endpoint for 9,521 endpoints, all of them already above zero.
 source $::env(PROJECT_SCRIPTS)/hold_leftovers.tcl
 
+# The platform derates every layer by 0.25. With that, M2 carried the most
+# global routes (42.5% of its tracks, against 14% on M5 and 1.5% on M7) and
+# the first pass of detailed routing on the pins' own layers was slow (R07).
+# M2 and M3 are derated further here, after the floorplan's setting, so that
+# global routes move up to M4 to M7 and leave the lower tracks for pin access.
+set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
+set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
+
 rename ::repair_timing_helper ::stock_repair_timing_helper
 
 proc ::repair_timing_helper {args} {

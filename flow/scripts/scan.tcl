@@ -87,6 +87,27 @@ namespace eval scan {
         return $net
     }
 
+    # The clock gate that a register sits behind, through repeaters; empty for
+    # a register on the free branch of its root
+    proc clock_gate {inst} {
+        set net [[$inst findITerm CLK] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set cell [$driver getInst]
+            if {[string match ICG* [[$cell getMaster] getName]]} {
+                return [$cell getName]
+            }
+            if {![is_repeater $cell]} {
+                break
+            }
+            set net [[lindex [signal_inputs $cell] 0] getNet]
+        }
+        return ""
+    }
+
     # The one register whose D the output of inst reaches through repeaters
     # alone, with no other load on the way; NULL if there is none
     proc pipeline_successor {inst} {
@@ -239,6 +260,50 @@ namespace eval scan {
         return $ordered
     }
 
+    # Registers behind one clock gate share a small subtree and arrive within
+    # a few ps of each other, while the tree puts gated and free branches tens
+    # of ps apart. In a trial tree on the placement of R08 the gated registers
+    # were clocked about 60 ps before the free ones at the fast corner, 70% of
+    # the shift links joined registers of different gates, and a shift path
+    # from a gated register to a free one missed hold by up to 47 ps, as 6,798
+    # of the 7,658 endpoints under 5 ps were scan inputs. The chain therefore
+    # takes the free registers first and then each gate's registers in a
+    # run, the next gate being the one nearest to the chain's last register,
+    # so that the chain crosses between subtrees once a gate and passes from
+    # the free branch to a gated one only once.
+    proc order_by_gate {segments start} {
+        set by_gate {}
+        foreach segment $segments {
+            dict lappend by_gate [clock_gate [lindex $segment 0]] $segment
+        }
+        set ordered {}
+        if {[dict exists $by_gate ""]} {
+            set ordered [order_segments [dict get $by_gate ""] $start]
+            set start [centre [lindex $ordered end]]
+            dict unset by_gate ""
+        }
+        while {[dict size $by_gate]} {
+            lassign $start x y
+            set best ""
+            set best_distance Inf
+            dict for {gate group} $by_gate {
+                foreach segment $group {
+                    lassign [centre [lindex $segment 0]] sx sy
+                    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+                    if {$distance < $best_distance} {
+                        set best $gate
+                        set best_distance $distance
+                    }
+                }
+            }
+            set run [order_segments [dict get $by_gate $best] $start]
+            lappend ordered {*}$run
+            set start [centre [lindex $run end]]
+            dict unset by_gate $best
+        }
+        return $ordered
+    }
+
     # The chain's last register drives scan_out in place of the RTL's tie cell,
     # through whatever port buffer the flow put in.
     proc drive_scan_out {port_name source_net} {
@@ -328,7 +393,7 @@ namespace eval scan {
             set previous ""
             set position 0
             foreach root [lsort [dict keys $by_root]] {
-                foreach flop [order_segments [dict get $by_root $root] $start] {
+                foreach flop [order_by_gate [dict get $by_root $root] $start] {
                     if {$previous ne "" && [clock_root $previous] ne [clock_root $flop]} {
                         set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] "scan_lockup_${k}_$lockups"]
                         $latch setLocation {*}[centre $previous]
