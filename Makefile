@@ -19,7 +19,7 @@ DONT_USE_SYNTH = $(DONT_USE_FLOW) *_ASAP7_75t_SL
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final check-floorplan picture early ci clean FORCE
+.PHONY: synth floorplan place cts route eco final check-floorplan picture early ci clean FORCE
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -37,6 +37,7 @@ INPUTS_place     = $(addprefix $(SCRIPTS)/,corner.tcl place.tcl outline.tcl scan
 INPUTS_cts       = $(addprefix $(SCRIPTS)/,cts.tcl cts_repair.tcl scan.tcl hold_leftovers.tcl repair_end.tcl \
                        vt_share.tcl)
 INPUTS_route     = $(addprefix $(SCRIPTS)/,grt_repair.tcl hold_leftovers.tcl repair_end.tcl vt_share.tcl)
+INPUTS_eco       = $(addprefix $(SCRIPTS)/,eco_extract.tcl eco.tcl hold_leftovers.tcl final.tcl)
 INPUTS_final     = $(SCRIPTS)/final.tcl
 SETTINGS_synth   = $(DONT_USE_SYNTH) $(NUM_CORES)
 SETTINGS_flow    = $(DONT_USE_FLOW) $(NUM_CORES)
@@ -47,6 +48,7 @@ CONFIG_floorplan = $(call config_section,Floorplan)
 CONFIG_place     = $(call config_section,Placement)
 CONFIG_cts       = $(call config_section,Clock tree)
 CONFIG_route     = $(call config_section,Routing)
+CONFIG_eco       = $(call config_section,ECO)
 CONFIG_final     = $(call config_section,Final)
 
 FORCE:
@@ -86,7 +88,15 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.hash
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' do-route
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash
+# Timing ECO on the routed database: extraction in a session of its own, then
+# repair, legalization of the changed cells and routing of their nets. It
+# starts from the router's database each time and writes 5_route.odb.
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco_extract.tcl
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.hash
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' do-finish do-gds
 	touch $@
 
@@ -95,6 +105,7 @@ floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
+eco:       $(STAMPS)/eco.done
 final:     $(STAMPS)/final.done
 
 # ------------------------------------------------------------------------------

@@ -139,6 +139,15 @@ export HOLD_GRT_MARGIN        = 5
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_SCRIPTS)/repair_end.tcl
 
 # ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Margins of the timing ECO on the routed database, read with its extracted
+# parasitics (ps). Setup is repaired at the slow corner and hold at the fast.
+export ECO_SETUP_MARGIN       = 0
+export ECO_HOLD_MARGIN        = 2
+
+# ------------------------------------------------------------------------------
 # Final
 # ------------------------------------------------------------------------------
 
