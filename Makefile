@@ -19,7 +19,7 @@ DONT_USE_SYNTH = $(DONT_USE_FLOW) *_ASAP7_75t_SL
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route eco final check-floorplan picture early ci clean FORCE
+.PHONY: synth floorplan place cts grt route eco final check-floorplan picture early ci clean FORCE
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -37,6 +37,7 @@ INPUTS_place     = $(addprefix $(SCRIPTS)/,corner.tcl place.tcl outline.tcl scan
 INPUTS_cts       = $(addprefix $(SCRIPTS)/,cts.tcl cts_repair.tcl scan.tcl hold_leftovers.tcl repair_end.tcl \
                        vt_share.tcl)
 INPUTS_route     = $(addprefix $(SCRIPTS)/,grt_repair.tcl hold_leftovers.tcl repair_end.tcl vt_share.tcl)
+INPUTS_droute    =
 INPUTS_eco       = $(addprefix $(SCRIPTS)/,eco_extract.tcl eco.tcl hold_leftovers.tcl final.tcl)
 INPUTS_final     = $(SCRIPTS)/final.tcl
 SETTINGS_synth   = $(DONT_USE_SYNTH) $(NUM_CORES)
@@ -48,6 +49,7 @@ CONFIG_floorplan = $(call config_section,Floorplan)
 CONFIG_place     = $(call config_section,Placement)
 CONFIG_cts       = $(call config_section,Clock tree)
 CONFIG_route     = $(call config_section,Routing)
+CONFIG_droute    = $(call config_section,Detailed routing)
 CONFIG_eco       = $(call config_section,ECO)
 CONFIG_final     = $(call config_section,Final)
 
@@ -84,8 +86,14 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.hash
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' do-cts
 	touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.hash
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' do-route
+# Global and detailed routing are stamped apart, so that detailed routing,
+# the longest step, can start again from the saved global route.
+$(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/route.hash
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/droute.hash
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Timing ECO on the routed database: extraction in a session of its own, then
@@ -104,6 +112,7 @@ synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
+grt:       $(STAMPS)/grt.done
 route:     $(STAMPS)/route.done
 eco:       $(STAMPS)/eco.done
 final:     $(STAMPS)/final.done

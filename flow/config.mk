@@ -139,6 +139,14 @@ export HOLD_GRT_MARGIN        = 5
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_SCRIPTS)/repair_end.tcl
 
 # ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+# The router's own settings stay the platform's. Its iteration limit is the
+# flow's default of 64.
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
 

@@ -21,6 +21,7 @@ R04    1887363    detailed place   +27.0     0          not run         not run 
 R05    f5d87ee    clock tree       +0.1      0          -131 (FF)       not run     ---    stopped in hold repair
 R06    1887363    clock tree       ---       ---        -43.6 (macro)   not run     ---    study, repair stopped
 R07    2fcd14c    global route     +0.9      0          >= +5.0         0           ---    81,485 cells
+R08    352d96c    global route     +0.9      0          >= +5.0         0           ---    76,966 cells
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -28,5 +29,8 @@ on a copy of R03's placed database and was stopped (its record gives why).
 R06 read the clock tree of R04's database before repair; its hold figure
 is the worst macro input before repair. R07's timing is from repair at
 global route, on estimated parasitics, with hold above its 5 ps margin at
-both corners. R07's detailed routing was still running when this table was
-written, so no DRC count exists yet.
+both corners. R07's detailed routing was still running when that run's
+record was written and ended with the session, so no DRC count exists for
+it. R08 is the same RTL with the cells spread and the scan chains grouped
+by clock gate; its figures are also from global route, and its detailed
+routing is in its record.

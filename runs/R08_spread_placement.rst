@@ -1,0 +1,138 @@
+.. ==========================================================================
+.. R08_spread_placement.rst : spread placement, gate-grouped chains, routing
+.. ==========================================================================
+
+==================================================
+R08 Spread Placement and Gate-Grouped Scan Chains
+==================================================
+
+The frozen RTL of commit 2fcd14c ran again from synthesis, at 8 threads,
+with three changes that R07's record called for (commit 352d96c):
+
+- placement density target 0.48 in place of 0.62;
+- scan chains that take a chain's free registers first and then each clock
+  gate's registers in one run;
+- global-route derating of 0.5 on M2 and 0.4 on M3 (0.25 elsewhere, the
+  platform's).
+
+Placement
+---------
+
+Synthesis gave the same 66,461 cells. The floorplan leaves 37.0% of the
+rows' area to the cells and the placer started from 40.1%. At a target of
+0.48 the placer used about 86% of the free space: the cells now fill the
+L from the south pins to the instruction-buffer macros, where R07 packed
+them into a band with the south-west nearly empty.
+
+A trial tree was built on this placement before the chains changed (a copy
+of the database, not part of the flow), with the old chain order, and read
+before any repair:
+
+=====================================  =====================
+Trial tree, old chain order            Fast corner
+=====================================  =====================
+Hold endpoints under 0 / 5 / 15 ps     4,559 / 7,658 / 12,450
+Of those under 5 ps, scan inputs       6,798
+Shift links across clock gates         10,873 of 15,591
+Worst shift path                       -46.7 ps, gated register (218 ps) to free register (280 ps)
+=====================================  =====================
+
+The tree builder's own option for level balance is obsolete in this build
+(CTS-0132), and its latency balancer is always on; it gave the same tree
+with and without the option. The gated registers arrive earlier than the
+free ones, so each chain now shifts from the free registers into the gated
+ones, one gate's registers at a time. The chain order adds about 58,000 um
+of half-perimeter wire length (582,558 to 639,896 um after detailed
+placement), and the chains stay within 0.05% of each other (1,951 to 1,952
+flops, 2 lockup latches).
+
+Clock tree and repair
+---------------------
+
+==========================================  ==============  ==============
+Figure                                      R07             R08
+==========================================  ==============  ==============
+Hold endpoints under the 15 ps margin       12,154          3,752
+Hold buffers after the tree                 10,579          5,423
+Hold buffers at global route                719             155
+Cells after the tree                        80,701          76,613
+Cells after global route                    81,485          76,966
+Setup WNS after repair, tree / global rt.   +0.095 / +0.883 +0.002 / +0.942 ps
+SLVT share after global route               0.5%            0.5%
+==========================================  ==============  ==============
+
+The project's clock check read the tree with parasitics estimated from
+placement (written by ``estimate_parasitics -spef_file``):
+
+============  ======  ===================  ==========  ==============
+Clock         Sinks   Insertion, slow ps   Skew slow   Port registers
+============  ======  ===================  ==========  ==============
+core_clk      15,497  392.4 to 468.2       75.8 ps     -24.9 to +34.9 ps
+ring_clk      136     131.1 to 132.6       1.5 ps      -0.8 to +0.7 ps
+============  ======  ===================  ==========  ==============
+
+At the fast corner the ``core_clk`` skew is 52.0 ps and its port registers
+lie within -13.8 to +17.6 ps of the mean. Both corners pass the check.
+
+Hold repair still reaches its bound of 7% buffers after the tree (5,389),
+because it repairs to 15 ps; 34 endpoints were left under 5 ps and got a
+buffer each. At global route it repaired 87 endpoints to 5 ps with 155
+buffers, with none left.
+
+Global route
+------------
+
+No overflow, at 38.3% usage. The spread placement and the longer chains
+raise the demand by 18%, while M2's share falls::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              514760        285172           55.40%             0 /  0 /  0
+    M3              830843        401254           48.29%             0 /  0 /  0
+    M4              837240        416714           49.77%             0 /  0 /  0
+    M5              834804        226676           27.15%             0 /  0 /  0
+    M6              562100        222073           39.51%             0 /  0 /  0
+    M7              566600         35990            6.35%             0 /  0 /  0
+    Total          4146347       1587879           38.30%             0 /  0 /  0
+
+Checks on the database after global route: floorplan 8 of 8 (placed
+utilization 44.7%), SLVT 0.5%, scan shift simulation 8 chains of 256 bits
+on the netlist written from it, and ``signoff run --early`` on it (lock,
+placement, sdc, constrained and exceptions pass).
+
+Detailed route
+--------------
+
+The first pass took 47.7 minutes (R07: 80% of it in 81 minutes) and ended
+with 36,546 violations, most of them end-of-line keep-out on M2::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    610      0    462      0    128      0     44      0
+    EOL                  0   1690      0    286      0    328      0     51      0     13      0      3
+    Metal Spacing      334    764      0   1851      0   1449      0    378      0     90      0      9
+    Recheck             28   5102      0   3191      0   1051      0    318      0    103      0     13
+    Short                0   2172     95    687     33   1120     77    363     29    305     13     22
+    eolKeepOut           0  10359      0   1027      0   1603      0    267      0     69      0      9
+
+The later passes, at 8 threads:
+
+=========  ============  ==========  =============
+Pass       Minutes       Violations  Peak memory
+=========  ============  ==========  =============
+0          47.7          36,546      32.1 GB
+1          54.2          6,332       38.1 GB
+2          43.8          5,432       38.1 GB
+3          29.9          286         38.1 GB
+4          8.4           45          38.1 GB
+5          9.8           12          38.1 GB
+=========  ============  ==========  =============
+
+The first three passes rip up and reroute whole tiles and took 2.4 hours;
+from the fourth on only the tiles with violations are redone. The M1
+spacing violations of the first passes (201 after pass 1) point at pin
+access in dense rows, where the router has little room beside each pin.
+
+A trial of cell padding (one site each side in global and detailed
+placement, density target 0.56; its own work folder, not part of the flow)
+reached global route with 1.7% more demand (1,615,446 against 1,587,879)
+and was stopped there, to leave the cores to this run's routing; whether
+padding shortens the router's first passes is not known.

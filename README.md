@@ -12,16 +12,19 @@ share.
 
 ![Layout after global route](runs/grt.png)
 
-The picture shows run R07 after global routing: the eight
+The picture shows run R08 after global routing: the eight
 instruction-buffer macros along the north edge, the four SGPR banks at the
-south centre, the hatched notch, and the cells (blue) with the SIMD packet
-registers along the south pins.
+south centre, the hatched notch, and the cells (blue) spread over the L,
+with the SIMD packet registers along the south pins.
 
 **Status: not signed off.** RTL is frozen. The block has run through clock
-tree and global route with setup and hold met on estimated parasitics, and
-detailed routing was running when this landed (runs/R07). No full
-`signoff run` has completed on a routed database, so every check that needs
-one stands open in `signoff/pending`.
+tree and global route with setup and hold met on estimated parasitics
+(runs/R08). Detailed routing has not finished in any run: R08's router
+needed 48 minutes for its first pass and about 45 for each of the next,
+with 36,546, then 6,332, 5,432 and about 4,000 violations left, and was
+still running when this landed. No full `signoff run` has completed on a
+routed database, so every check that needs one stands open in
+`signoff/pending`.
 
 ## RTL Freeze
 
@@ -53,17 +56,18 @@ their typical-only placeholder model, so these are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 800 MHz, setup WNS >= 0 after routing | +0.88 ps after repair at global route (estimated parasitics); not extracted yet | R07 |
-| Hold, every corner | >= 0 after routing | +5 ps margin after repair at global route (estimated) | R07 |
-| Ring clock | 100 MHz, asynchronous | tree of 136 sinks, skew 2.6 ps | R07 |
-| Scan shift | 100 MHz, 8 chains within 1% | 8 chains of 1,951 to 1,952 flops, 2 lockup latches | R07 |
-| Clock tree, `core_clk` | port registers within 62.5 ps of the mean | 367 to 462 ps insertion at the slow corner, port registers -33.0 to +34.4 ps | R07 |
+| Core clock, slow corner | 800 MHz, setup WNS >= 0 after routing | +0.94 ps after repair at global route (estimated parasitics); not extracted yet | R08 |
+| Hold, every corner | >= 0 after routing | +5 ps margin after repair at global route (estimated) | R08 |
+| Ring clock | 100 MHz, asynchronous | tree of 136 sinks, skew 1.5 ps | R08 |
+| Scan shift | 100 MHz, 8 chains within 1% | 8 chains of 1,951 to 1,952 flops, 2 lockup latches; shift simulation passes on the netlist after global route | R08 |
+| Clock tree, `core_clk` | port registers within 62.5 ps of the mean | 392 to 468 ps insertion at the slow corner (skew 75.8 ps), port registers -24.9 to +34.9 ps; fast corner skew 52.0 ps, port registers -13.8 to +17.6 ps (estimated parasitics) | R08 |
 | Uncertainty | 38 ps setup, 8 ps hold | in both SDCs | R03 |
-| Size | about 50,000 cells | see RTL Freeze; 81,485 cells after global route, about 11,300 of them hold buffers | R07 |
-| Starting utilization of the L | 42% | 41.2% at floorplan, 45.8% after global route | R07 |
-| Signal layers, pin layers | M1 to M7, pins M4 to M6 | routing M2 to M7, pins M4 to M6 (floorplan check) | R07 |
-| Global route | no overflow | 0 overflow, 28.8% usage | R07 |
-| SLVT share | at most 25% of cells | 439 of 81,485 cells (0.5%) after global route | R07 |
+| Size | about 50,000 cells | see RTL Freeze; 76,966 cells after global route, 5,578 of them hold buffers | R08 |
+| Starting utilization of the L | 42% | 41.2% at floorplan, 44.7% after global route | R08 |
+| Signal layers, pin layers | M1 to M7, pins M4 to M6 | routing M2 to M7, pins M4 to M6 (floorplan check) | R08 |
+| Global route | no overflow | 0 overflow, 38.3% usage | R08 |
+| Detailed route | no violation | not finished: about 4,000 violations after 3 of up to 64 passes | R08 |
+| SLVT share | at most 25% of cells | 417 of 76,157 standard cells (0.5%) after global route | R08 |
 | Static IR drop | at most 2.5% per rail | not run (no routed database) | |
 | Macro power for the grid | 10 mW (1.1 and 0.7 mW a macro) | 10.0 mW from the Liberty copies without power groups, in OpenSTA on the placed database | DR9 |
 | Issue rate, workload run | 1.0 of each of the five types | 1.000 for VALU, SALU, VMEM, LDS and export | bench `test=workload`, 8a01b0f |
@@ -111,9 +115,10 @@ the hand-off views of the final database into `build/handoff/`: GDS, LEF
 abstract with the L outline, Liberty timing models for the slow, typical and
 fast corners (one session each), netlist, SPEF per corner and SDC per mode.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
-(each stage reruns when the content of its inputs changes), `macro-liberty`,
-`picture` and `early`. `build/` holds every result and is not committed.
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt` (global
+route), `route` (detailed route and fill), `eco` (timing ECO on the routed
+database) and `final` (each stage reruns when the content of its inputs
+changes), `macro-liberty`, `picture` and `early`. `build/` holds every result and is not committed.
 
 Each own check has a fault entry in `signoff/own_checks.toml` that plants a
 bad input and expects the check to fail with its message. All five were
@@ -125,20 +130,25 @@ The list below gives what is not done, and the weaknesses found so far.
 
 - Detailed routing, GDS, the hand-off views on a routed database and a full
   sign-off run are not done. The checks of `signoff` that need a routed
-  database stand open in `signoff/pending`. Detailed routing of R07 was
-  slow (80% of its first pass in 81 minutes, 31 GB, 29,744 violations) and
-  had not finished when this landed. The cells sit packed in bands at the
-  placer's density target of 0.62 while the south-west of the core is
-  nearly empty; the next run should read the router's report and lower the
-  placement density.
-- The own checks ran on placed and clock-tree databases only, through their
-  fault entries and the clock check of R07. The scan shift simulation and
-  the four-state reset simulation have not run on a final netlist.
-- Hold needs about 11,300 buffers, most of them on scan shift paths, because
-  the tree's gated and free branches differ by up to 95 ps at the slow
-  corner. The flow's hold repair stopped improving past about 5,000 buffers
-  and is bounded, with a buffer put at each endpoint it leaves (runs/R07). A
-  tree that balances the gated branches better would save most of them.
+  database stand open in `signoff/pending`. R08's router took 2.4 hours
+  for its first three passes on 8 threads (36,546, 6,332 and 5,432
+  violations) and was down to about 10 violations after its seventh when
+  this landed (runs/R08). At the session's pace, synthesis to global route
+  takes about 40 minutes and detailed routing about 3 hours, so a full pass
+  with sign-off needs a session of its own from a clean build. Cell padding
+  for pin access and fewer hold buffers are the next candidates to shorten
+  the router's first passes; a padding trial reached global route only.
+- The ECO stage (`make eco`) has run only its status report, on the database
+  after global route; its repair path has not yet run on a routed database.
+- The own checks ran on the databases after the tree and after global route
+  of R08, and through their fault entries. The scan shift simulation passed
+  on the netlist after global route; the four-state reset simulation has
+  not run on a final netlist.
+- Hold needs 5,578 buffers (R08), down from about 11,300 in R07 since each
+  scan chain now crosses between clock-gate subtrees once a gate. Hold
+  repair after the tree still reaches its bound of 7% buffers, because it
+  repairs to 15 ps, and the gated registers are still clocked tens of ps
+  before the free ones (52 ps of skew at the fast corner).
 - The SIMD packet registers sit at the south pins, inside the strip that the
   outline change removes, so that change will move them. The reduced south
   edge (12.672 um up) is on the M4 and M6 grid but not on the 0.27 um row
