@@ -131,6 +131,19 @@ from the fourth on only the tiles with violations are redone. The M1
 spacing violations of the first passes (201 after pass 1) point at pin
 access in dense rows, where the router has little room beside each pin.
 
+The router's report after pass 5 (12 violations) was read. All 12 lie in
+one spot, x 131 to 135 um and y 111 to 136 um, below the macro
+``u_ibuf_simd3_odd``: shorts, spacing and cut spacing on M4 to M6 between
+the clock nets of the wave slots' gated subtrees (``clknet_0_...``,
+``clknet_2_3_0_...``, ``clknet_3_6_...`` of the odd and even gates of
+several SIMDs), and one between a signal net and that macro's pin. The
+clock gates themselves lie elsewhere (none of the 228 in x 125 to 140, y
+105 to 140 um), but 268 of the 3,922 clock buffers do, 4.4 times their
+mean density over the core: the builder puts the top buffers of many gated
+subtrees into that spot, and their root nets carry the doubled spacing of
+the clock rule. Passes 6 and 7 left 10 of
+them, and the router went on to its stubborn-tile passes.
+
 A trial of cell padding (one site each side in global and detailed
 placement, density target 0.56; its own work folder, not part of the flow)
 reached global route with 1.7% more demand (1,615,446 against 1,587,879)

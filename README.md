@@ -138,6 +138,10 @@ The list below gives what is not done, and the weaknesses found so far.
   with sign-off needs a session of its own from a clean build. Cell padding
   for pin access and fewer hold buffers are the next candidates to shorten
   the router's first passes; a padding trial reached global route only.
+  The violations left after the fifth pass all lie in one spot below the
+  instruction-buffer macro of SIMD 3, where the tree builder put the top
+  buffers of many gated subtrees (268 clock buffers, 4.4 times their mean
+  density), on nets with the clock rule's doubled spacing.
 - The ECO stage (`make eco`) has run only its status report, on the database
   after global route; its repair path has not yet run on a routed database.
 - The own checks ran on the databases after the tree and after global route
