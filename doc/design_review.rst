@@ -109,10 +109,11 @@ first review and DR11 to DR15 from the second.
      - Power analysis reads a build-time copy of the macros' Liberty without
        power groups. The IR figure is an estimate.
      - ``signoff run`` power and ir, macro power checked against 10 mW
-     - open: ``make macro-liberty`` makes the copies, which the sign-off
-       configuration names, and OpenSTA gives 10.0 mW of macro power with
-       them on the placed database (53 mW with the kit's files). The
-       ``signoff run`` of power and ir needs the routed database.
+     - closed: the full ``signoff run`` of R08 on the routed database
+       passes power and ir with the copies from ``make macro-liberty``:
+       28.16 mW in all, 10.29 mW of it in the macros (53 mW with the kit's
+       files on the placed database), and a static drop of 1.31% on VDD
+       and 1.22% on VSS against the limit of 2.5%.
    * - DR10
      - medium
      - The strip of 0.08 H is not on the M6 grid, so a reduced floorplan

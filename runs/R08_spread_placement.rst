@@ -113,7 +113,7 @@ with 36,546 violations, most of them end-of-line keep-out on M2::
     Short                0   2172     95    687     33   1120     77    363     29    305     13     22
     eolKeepOut           0  10359      0   1027      0   1603      0    267      0     69      0      9
 
-The later passes, at 8 threads:
+The later passes, at 8 threads, until no violation was left:
 
 =========  ============  ==========  =============
 Pass       Minutes       Violations  Peak memory
@@ -124,7 +124,14 @@ Pass       Minutes       Violations  Peak memory
 3          29.9          286         38.1 GB
 4          8.4           45          38.1 GB
 5          9.8           12          38.1 GB
+6          about 6       10          38.1 GB
+7          about 6       10          38.1 GB
+8          about 17      8           38.1 GB
+9          short         0           38.1 GB
 =========  ============  ==========  =============
+
+Detailed routing took about 3 hours 45 minutes in all and ended with no
+violation.
 
 The first three passes rip up and reroute whole tiles and took 2.4 hours;
 from the fourth on only the tiles with violations are redone. The M1
@@ -149,3 +156,75 @@ placement, density target 0.56; its own work folder, not part of the flow)
 reached global route with 1.7% more demand (1,615,446 against 1,587,879)
 and was stopped there, to leave the cores to this run's routing; whether
 padding shortens the router's first passes is not known.
+
+Final stage and sign-off
+------------------------
+
+The final stage (fill, final report, GDS) ran on the router's database
+directly, with the ORFS targets that ``make final`` calls; the ECO stage,
+new in this run's commits, did not run. ``signoff run
+signoff/sequencer.toml`` then ran in full on ``6_final.odb`` and
+``6_final.gds`` (25 minutes at ``-j 9``). Its pending list still held the
+rows of R07, so every check that passed under one of them reads FAIL with
+"nothing fails under the pending row"; those rows are now gone. Apart from
+that the run gave:
+
+=============  ======  =====================================================
+Check          Result  Figure
+=============  ======  =====================================================
+lock, design   pass
+bench          pass    issue rates 1.000 for all five types
+coverage       pass
+mutants        pass    96.7% of 30, 100% of the control mutants
+gatesim        pass    synthesized and final netlist
+size           pass    66,449 cells in the synthesized netlist
+equiv, rtl     pass    scan_en = 0, test_mode = 0; scan_out not compared
+structure      open    35 constant outputs and 3 unread inputs not listed
+crossings      open    scan_out[5], scan_out[6] end on ring node registers
+placement      pass    76,966 cells, 12,079 um2, utilization 38.9% of the core box
+macros, grid   pass
+routing        pass    0 violations, 911,389 um of wire, 1,018,158 vias
+antenna        n/a     the kit has no antenna rules
+power          pass    28.16 mW (macros 10.29, clock 6.55, leakage 0.13)
+ir             pass    1.31% on VDD (9.18 mV), 1.22% on VSS (limit 2.5%)
+drc            pass    84 of 416 windows; 68,021 markers in 17 rules not judged
+lvs            pass    metal traced to pins; ASAP7 has no LVS deck
+corners        pass    one set of RC rules for slow and fast
+parasitics     pass
+slack          open    setup func SS -14.4 ps (26 endpoints); hold shift -481 ps
+clocks         open    clock-pin slew 117.4 ps at TT on 17 pins (limit 60)
+electrical     open    slew over 0.32 ns on 169 pins at SS; 3 scan_out without buffer
+sdc            pass
+constrained    pass
+exceptions     pass
+goals          pass    5 of 5
+faults         pass    5 of 5
+record         open    runs/signoff.csv had no row; written by a --record run
+=============  ======  =====================================================
+
+Slack by mode and corner (ns):
+
+=====  ======  =========  =========
+Mode   Corner  Setup      Hold
+=====  ======  =========  =========
+func   SS      -0.0144    +0.0129
+func   TT      +0.1889    +0.0062
+func   FF      +0.2816    +0.0012
+shift  SS      +4.7731    -0.4815
+shift  TT      +4.8317    -0.3536
+shift  FF      +4.8646    -0.2830
+=====  ======  =========  =========
+
+Functional hold is met at every corner after routing, by 1.2 ps at FF. The
+setup miss at SS is 26 endpoints on paths into the branch unit's line
+registers, which global route had repaired to +0.9 ps on estimated
+parasitics. The shift-mode hold misses are the 125 paths between the ring
+and core domains, whose clocks both come from the test clock in shift mode,
+with the core tree about 300 ps later than the ring tree; the worst is the
+ring acknowledge into its synchronizer's first stage. The clock-slew and
+slew misses lie in the gated subtrees whose buffers crowd below the SIMD 3
+macro, where the router's last violations were.
+
+The project's own checks on the final database: floorplan, four-state
+reset, scan shift (final netlist), SLVT share and clocks; their results are
+in the README's table.

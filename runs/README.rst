@@ -21,7 +21,7 @@ R04    1887363    detailed place   +27.0     0          not run         not run 
 R05    f5d87ee    clock tree       +0.1      0          -131 (FF)       not run     ---    stopped in hold repair
 R06    1887363    clock tree       ---       ---        -43.6 (macro)   not run     ---    study, repair stopped
 R07    2fcd14c    global route     +0.9      0          >= +5.0         0           ---    81,485 cells
-R08    352d96c    global route     +0.9      0          >= +5.0         0           ---    76,966 cells
+R08    352d96c    sign-off run     -14.4     -196       +1.2 / -481.5   0           0      76,966 cells, 12,079 um2
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -32,5 +32,7 @@ global route, on estimated parasitics, with hold above its 5 ps margin at
 both corners. R07's detailed routing was still running when that run's
 record was written and ended with the session, so no DRC count exists for
 it. R08 is the same RTL with the cells spread and the scan chains grouped
-by clock gate; its figures are also from global route, and its detailed
-routing is in its record.
+by clock gate, routed to no violation; its timing is from the full
+``signoff run`` on the final database (extracted parasitics, slow corner
+for setup), and its hold figure gives functional mode at FF and shift mode
+at SS.

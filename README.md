@@ -17,14 +17,15 @@ instruction-buffer macros along the north edge, the four SGPR banks at the
 south centre, the hatched notch, and the cells (blue) spread over the L,
 with the SIMD packet registers along the south pins.
 
-**Status: not signed off.** RTL is frozen. The block has run through clock
-tree and global route with setup and hold met on estimated parasitics
-(runs/R08). Detailed routing has not finished in any run: R08's router
-needed 48 minutes for its first pass and about 45 for each of the next,
-with 36,546, then 6,332, 5,432 and about 4,000 violations left, and was
-still running when this landed. No full `signoff run` has completed on a
-routed database, so every check that needs one stands open in
-`signoff/pending`.
+**Status: not signed off.** RTL is frozen. Run R08 took the block through
+detailed routing (no violation), fill and GDS, and a full `signoff run`
+completed on that database (runs/R08). Functional hold is met at every
+corner after routing, power is 28.2 mW and static drop 1.31%. Open are
+setup at the slow corner (-14.4 ps on 26 endpoints), hold in shift mode on
+the paths between the ring and core domains (-481 ps), slew on 169 pins
+and clock-pin slew on 17, three scan outputs without a port buffer, the
+structure and crossing lists, and the record of figures; each stands in
+`signoff/pending` with its figure.
 
 ## RTL Freeze
 
@@ -56,8 +57,8 @@ their typical-only placeholder model, so these are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 800 MHz, setup WNS >= 0 after routing | +0.94 ps after repair at global route (estimated parasitics); not extracted yet | R08 |
-| Hold, every corner | >= 0 after routing | +5 ps margin after repair at global route (estimated) | R08 |
+| Core clock, slow corner | 800 MHz, setup WNS >= 0 after routing | -14.4 ps at SS after routing (26 endpoints); +188.9 at TT, +281.6 at FF | R08, `signoff run` |
+| Hold, every corner | >= 0 after routing | functional mode +12.9 (SS), +6.2 (TT), +1.2 ps (FF); shift mode -481.5 ps on 125 ring-to-core paths | R08, `signoff run` |
 | Ring clock | 100 MHz, asynchronous | tree of 136 sinks, skew 1.5 ps | R08 |
 | Scan shift | 100 MHz, 8 chains within 1% | 8 chains of 1,951 to 1,952 flops, 2 lockup latches; shift simulation passes on the netlist after global route | R08 |
 | Clock tree, `core_clk` | port registers within 62.5 ps of the mean | 392 to 468 ps insertion at the slow corner (skew 75.8 ps), port registers -24.9 to +34.9 ps; fast corner skew 52.0 ps, port registers -13.8 to +17.6 ps (estimated parasitics) | R08 |
@@ -66,13 +67,24 @@ their typical-only placeholder model, so these are estimates.
 | Starting utilization of the L | 42% | 41.2% at floorplan, 44.7% after global route | R08 |
 | Signal layers, pin layers | M1 to M7, pins M4 to M6 | routing M2 to M7, pins M4 to M6 (floorplan check) | R08 |
 | Global route | no overflow | 0 overflow, 38.3% usage | R08 |
-| Detailed route | no violation | not finished: about 4,000 violations after 3 of up to 64 passes | R08 |
+| Detailed route | no violation | 0 violations after 10 passes (about 3.75 hours at 8 threads); `signoff` routing check passes | R08 |
 | SLVT share | at most 25% of cells | 417 of 76,157 standard cells (0.5%) after global route | R08 |
-| Static IR drop | at most 2.5% per rail | not run (no routed database) | |
-| Macro power for the grid | 10 mW (1.1 and 0.7 mW a macro) | 10.0 mW from the Liberty copies without power groups, in OpenSTA on the placed database | DR9 |
+| Static IR drop | at most 2.5% per rail | 1.31% on VDD (9.18 mV), 1.22% on VSS | R08, `signoff run` |
+| Power | (for the grid) | 28.16 mW on the workload at 1.25 ns, 10.29 mW of it in the macros | R08, `signoff run` |
+| Macro power for the grid | 10 mW (1.1 and 0.7 mW a macro) | 10.29 mW in the sign-off power run on the final netlist, from the Liberty copies without power groups | DR9, R08 |
 | Issue rate, workload run | 1.0 of each of the five types | 1.000 for VALU, SALU, VMEM, LDS and export | bench `test=workload`, 8a01b0f |
 | Coverage | 90% of lines and branches | 100% of 842 lines and 317 branches | `signoff --only coverage`, 8a01b0f |
 | Port budgets | 450 to 650 ps, ring 40% | in the SDC from the tree's mean arrival; `--early` passes | R03 |
+
+### Own checks on R08
+
+| Check | Input | Result |
+|---|---|---|
+| Floorplan and scan targets (`check-floorplan`) | database after global route | 8 of 8 pass, placed utilization 44.7%; on the final database it had not ended when this landed |
+| Four-state reset (`check-reset-x`) | synthesized netlist | pass, 22 control outputs known |
+| Scan shift (`check-scan`) | final netlist | pass, 8 chains, 256 bits each |
+| SLVT share (`check-vt`) | final database | pass, 0.5% (limit 25%) |
+| Clocks (`check-clocks`) | final database and SPEF | pass at both corners: `core_clk` 361.6 to 466.8 ps at the slow corner (skew 105.2), port registers -35.5 to +46.9 ps; fast corner skew 70.3 ps, port registers -19.6 to +28.0 ps; `ring_clk` skew 2.8 ps |
 
 ## Repository
 
@@ -128,26 +140,30 @@ seen to fail so, in `signoff run --only faults`.
 
 The list below gives what is not done, and the weaknesses found so far.
 
-- Detailed routing, GDS, the hand-off views on a routed database and a full
-  sign-off run are not done. The checks of `signoff` that need a routed
-  database stand open in `signoff/pending`. R08's router took 2.4 hours
-  for its first three passes on 8 threads (36,546, 6,332 and 5,432
-  violations) and was down to about 10 violations after its seventh when
-  this landed (runs/R08). At the session's pace, synthesis to global route
-  takes about 40 minutes and detailed routing about 3 hours, so a full pass
-  with sign-off needs a session of its own from a clean build. Cell padding
-  for pin access and fewer hold buffers are the next candidates to shorten
-  the router's first passes; a padding trial reached global route only.
-  The violations left after the fifth pass all lie in one spot below the
-  instruction-buffer macro of SIMD 3, where the tree builder put the top
-  buffers of many gated subtrees (268 clock buffers, 4.4 times their mean
-  density), on nets with the clock rule's doubled spacing.
+- The full sign-off run of R08 leaves five checks open: slack, clocks,
+  electrical, structure and crossings (see `signoff/pending`), and the
+  record, which a `--record` run writes. The hand-off views have not been
+  written from the routed database.
+- Detailed routing took about 3.75 hours at 8 threads, most of it in the
+  first three passes (36,546, 6,332 and 5,432 violations). Synthesis to
+  global route takes about 40 minutes, and fill, GDS and the sign-off run
+  about 30 more. Cell padding for pin access and fewer hold buffers are the
+  next candidates to shorten the router's first passes; a padding trial
+  reached global route only. The last violations (12 after the fifth pass)
+  all lay in one spot below the instruction-buffer macro of SIMD 3, where
+  the tree builder put the top buffers of many gated subtrees (268 clock
+  buffers, 4.4 times their mean density), on nets with the clock rule's
+  doubled spacing; the clock-slew and slew misses are there too.
+- Shift-mode hold fails on the 125 paths between the ring and core
+  domains: in shift mode both clocks come from the test clock and the core
+  tree arrives about 300 ps after the ring tree.
 - The ECO stage (`make eco`) has run only its status report, on the database
   after global route; its repair path has not yet run on a routed database.
-- The own checks ran on the databases after the tree and after global route
-  of R08, and through their fault entries. The scan shift simulation passed
-  on the netlist after global route; the four-state reset simulation has
-  not run on a final netlist.
+  R08's final database was made by the final stage directly from the
+  router's database, without it.
+- The own checks ran on the databases after the tree, after global route
+  and after the final stage of R08, and through their fault entries
+  (`signoff` faults, 5 of 5 caught); see the table under Own checks.
 - Hold needs 5,578 buffers (R08), down from about 11,300 in R07 since each
   scan chain now crosses between clock-gate subtrees once a gate. Hold
   repair after the tree still reaches its bound of 7% buffers, because it
@@ -163,8 +179,9 @@ The list below gives what is not done, and the weaknesses found so far.
   tied low.
 - The power feed points in `signoff/sequencer.toml` are derived for
   H = 158.4 um and must be regenerated if the outline changes.
-- The `[[crossing]]` entries have not yet been checked against a final
-  netlist.
+- The `[[crossing]]` entries were checked on the final netlist of R08:
+  all pass but the qualified scheme of the ring node, which does not cover
+  the two chains that end on ring node registers (scan_out[5], [6]).
 - The sustained workload reaches 1.000 on all five types at 8 slots with
   waves given programs that are mostly of one or two issue types each. The
   same block at 8 slots measured 0.956 on a uniform ten-instruction loop,
