@@ -225,6 +225,18 @@ ring acknowledge into its synchronizer's first stage. The clock-slew and
 slew misses lie in the gated subtrees whose buffers crowd below the SIMD 3
 macro, where the router's last violations were.
 
-The project's own checks on the final database: floorplan, four-state
-reset, scan shift (final netlist), SLVT share and clocks; their results are
-in the README's table.
+The project's own checks after the final stage:
+
+==============================  ========================  ==========================================
+Check                           Input                     Result
+==============================  ========================  ==========================================
+Four-state reset                synthesized netlist       pass, 22 control outputs known
+Scan shift                      final netlist             pass, 8 chains, 256 bits each
+SLVT share                      final database            pass, 0.5%
+Clocks, slow                    final database and SPEF   pass, core_clk 361.6 to 466.8 ps, skew
+                                                          105.2 ps, port registers -35.5 to +46.9 ps
+Clocks, fast                    final database and SPEF   pass, skew 70.3 ps, port registers -19.6 to
+                                                          +28.0 ps
+Floorplan                       final database            had not ended after 30 minutes, in the
+                                                          notch step that decodes every routed wire
+==============================  ========================  ==========================================

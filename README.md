@@ -59,9 +59,9 @@ their typical-only placeholder model, so these are estimates.
 |---|---|---|---|
 | Core clock, slow corner | 800 MHz, setup WNS >= 0 after routing | -14.4 ps at SS after routing (26 endpoints); +188.9 at TT, +281.6 at FF | R08, `signoff run` |
 | Hold, every corner | >= 0 after routing | functional mode +12.9 (SS), +6.2 (TT), +1.2 ps (FF); shift mode -481.5 ps on 125 ring-to-core paths | R08, `signoff run` |
-| Ring clock | 100 MHz, asynchronous | tree of 136 sinks, skew 1.5 ps | R08 |
+| Ring clock | 100 MHz, asynchronous | tree of 136 sinks, skew 2.8 ps (final database, slow corner) | R08 |
 | Scan shift | 100 MHz, 8 chains within 1% | 8 chains of 1,951 to 1,952 flops, 2 lockup latches; shift simulation passes on the netlist after global route | R08 |
-| Clock tree, `core_clk` | port registers within 62.5 ps of the mean | 392 to 468 ps insertion at the slow corner (skew 75.8 ps), port registers -24.9 to +34.9 ps; fast corner skew 52.0 ps, port registers -13.8 to +17.6 ps (estimated parasitics) | R08 |
+| Clock tree, `core_clk` | port registers within 62.5 ps of the mean | final database: 361.6 to 466.8 ps insertion at the slow corner (skew 105.2 ps), port registers -35.5 to +46.9 ps; fast corner skew 70.3 ps, port registers -19.6 to +28.0 ps; `signoff` clocks: port windows pass, clock-pin slew 117.4 ps on 17 pins (limit 60) | R08 |
 | Uncertainty | 38 ps setup, 8 ps hold | in both SDCs | R03 |
 | Size | about 50,000 cells | see RTL Freeze; 76,966 cells after global route, 5,578 of them hold buffers | R08 |
 | Starting utilization of the L | 42% | 41.2% at floorplan, 44.7% after global route | R08 |
