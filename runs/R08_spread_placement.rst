@@ -202,6 +202,13 @@ faults         pass    5 of 5
 record         open    runs/signoff.csv had no row; written by a --record run
 =============  ======  =====================================================
 
+With the pending rows brought up to date, ``signoff run
+signoff/sequencer.toml --record`` ran in full again on the same database
+(21 minutes at ``-j 14``) and wrote runs/signoff.csv (18 figures). Its
+verdict was ``SIGNOFF OPEN``: 24 checks pass; structure, crossings, slack,
+clocks and electrical are open with the figures above; frozen, antenna,
+rebuilt, levels and record (first write) have nothing to judge.
+
 Slack by mode and corner (ns):
 
 =====  ======  =========  =========

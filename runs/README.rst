@@ -36,3 +36,7 @@ by clock gate, routed to no violation; its timing is from the full
 ``signoff run`` on the final database (extracted parasitics, slow corner
 for setup), and its hold figure gives functional mode at FF and shift mode
 at SS.
+
+signoff.csv holds the main figures of the last ``signoff run --record``
+(R08), written by the ``signoff`` command itself; later runs compare their
+figures with it in the check ``record``.

@@ -18,8 +18,9 @@ south centre, the hatched notch, and the cells (blue) spread over the L,
 with the SIMD packet registers along the south pins.
 
 **Status: not signed off.** RTL is frozen. Run R08 took the block through
-detailed routing (no violation), fill and GDS, and a full `signoff run`
-completed on that database (runs/R08). Functional hold is met at every
+detailed routing (no violation), fill and GDS, and a full `signoff run
+--record` on that database ended `SIGNOFF OPEN`: 24 checks pass, and
+structure, crossings, slack, clocks and electrical stay open (runs/R08). Functional hold is met at every
 corner after routing, power is 28.2 mW and static drop 1.31%. Open are
 setup at the slow corner (-14.4 ps on 26 endpoints), hold in shift mode on
 the paths between the ring and core domains (-481 ps), slew on 169 pins
@@ -141,9 +142,8 @@ seen to fail so, in `signoff run --only faults`.
 The list below gives what is not done, and the weaknesses found so far.
 
 - The full sign-off run of R08 leaves five checks open: slack, clocks,
-  electrical, structure and crossings (see `signoff/pending`), and the
-  record, which a `--record` run writes. The hand-off views have not been
-  written from the routed database.
+  electrical, structure and crossings (see `signoff/pending`). The hand-off
+  views have not been written from the routed database.
 - Detailed routing took about 3.75 hours at 8 threads, most of it in the
   first three passes (36,546, 6,332 and 5,432 violations). Synthesis to
   global route takes about 40 minutes, and fill, GDS and the sign-off run
