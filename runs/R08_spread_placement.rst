@@ -244,6 +244,6 @@ Clocks, slow                    final database and SPEF   pass, core_clk 361.6 t
                                                           105.2 ps, port registers -35.5 to +46.9 ps
 Clocks, fast                    final database and SPEF   pass, skew 70.3 ps, port registers -19.6 to
                                                           +28.0 ps
-Floorplan                       final database            had not ended after 30 minutes, in the
+Floorplan                       final database            had not ended after 45 minutes, in the
                                                           notch step that decodes every routed wire
 ==============================  ========================  ==========================================
