@@ -76,6 +76,39 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches join scan chain segments of different clock roots"
 
 # ------------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ------------------------------------------------------------------------------
+
+# Each is fixed by the Wave Sequencer Interface specification, so synthesis
+# ties the output or drops the input.
+
+[[allow]]
+what   = "constant_output"
+names  = ["fetch_req_addr[0]", "fetch_req_addr[1]", "fetch_req_addr[2]", "fetch_req_addr[3]"]
+reason = "fetch addresses are 16-byte aligned (Wave Sequencer Interface, 6.2)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["scache_req_data[49]", "scache_req_data[50]", "scache_req_data[51]", "scache_req_data[52]", "scache_req_data[53]", "scache_req_data[54]", "scache_req_data[55]", "scache_req_data[56]", "scache_req_data[57]", "scache_req_data[58]", "scache_req_data[59]", "scache_req_data[60]", "scache_req_data[61]", "scache_req_data[62]", "scache_req_data[63]"]
+reason = "bits 63:49 of a scalar load request are zero (Wave Sequencer Interface, 6.3)"
+
+# A wave id is {simd[1:0], slot[3:0]} (Wave Sequencer Interface, 1) and every
+# packet carries it in bits 63:58 (6.1). At W = 8, slot bit 3 (packet bit 61,
+# launch_end_id[3]) is always 0, and each SIMD port carries its own number in
+# bits 63:62.
+[[allow]]
+what   = "constant_output"
+names  = ["simd0_data[61]", "simd0_data[62]", "simd0_data[63]", "simd1_data[61]", "simd1_data[62]", "simd1_data[63]",
+          "simd2_data[61]", "simd2_data[62]", "simd2_data[63]", "simd3_data[61]", "simd3_data[62]", "simd3_data[63]",
+          "vmem_data[61]", "lds_data[61]", "export_data[61]", "launch_end_id[3]"]
+reason = "wave id bits that are fixed at 8 slots a SIMD: slot bit 3, and the SIMD number on its own port (Wave Sequencer Interface, 1 and 6.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["launch_data[0]", "launch_data[1]", "launch_data[2]"]
+reason = "bits 2:0 of the start address in a launch descriptor are ignored (Wave Sequencer Interface, 5.5)"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
