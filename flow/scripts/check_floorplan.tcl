@@ -181,6 +181,9 @@ foreach row [$block getRows] {
         lappend problems "row [$row getName] in the notch"
     }
 }
+set decoder [odb::dbWireDecoder]
+set point_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -191,10 +194,11 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        set decoder [odb::dbWireDecoder]
+        # The decoder returns its operations as numbers, and END_DECODE for
+        # ever once the wire is read
         $decoder begin $wire
-        while {[set op [$decoder next]] ne "END_DECODE"} {
-            if {$op in {PATH JUNCTION SHORT VWIRE POINT POINT_EXT}} {
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in $point_ops} {
                 lassign [$decoder getPoint] x y
                 if {[overlaps [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $notch]} {
                     lappend problems "wire of [$net getName] in the notch"
@@ -468,10 +472,14 @@ judge pins "each group on its edge, M4 to M6 only, south strip clear, SIMD order
 # Routing layers
 # ------------------------------------------------------------------------------
 
+# Signal wires lie on M1 to M7 and M8 and M9 carry power only. The router
+# runs on M2 to M7, and reaches the cells' M1 pins with short M1 segments.
 set problems {}
 if {[setting MIN_ROUTING_LAYER] ne "M2" || [setting MAX_ROUTING_LAYER] ne "M7"} {
     lappend problems "config routes on [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], not M2 to M7"
 }
+set path_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -480,19 +488,18 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[set op [$decoder next]] ne "END_DECODE"} {
-        if {$op in {PATH JUNCTION SHORT VWIRE}} {
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in $path_ops} {
             set layer [[$decoder getLayer] getName]
-            if {$layer in {M1 M8 M9}} {
+            if {$layer in {M8 M9}} {
                 lappend problems "[$net getName] routes on $layer"
                 break
             }
         }
     }
 }
-judge "routing layers" "M2 to M7" $problems
+judge "routing layers" "router on M2 to M7, signal wires on M1 to M7 (M1 at the pins)" $problems
 
 # ------------------------------------------------------------------------------
 # Supply
