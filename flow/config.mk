@@ -152,8 +152,30 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # Margins of the timing ECO on the routed database, read with its extracted
 # parasitics (ps). Setup is repaired at the slow corner and hold at the fast.
-export ECO_SETUP_MARGIN       = 0
+export ECO_SETUP_MARGIN       = 10
 export ECO_HOLD_MARGIN        = 2
+
+# Slew and capacitance repair keeps this share (%) below the Liberty limits.
+export ECO_SLEW_MARGIN        = 10
+
+# Outputs that a register or gate drives directly get this buffer.
+export ECO_PORT_BUFFER        = BUFx4_ASAP7_75t_L
+
+# A clock net with a sink slower than this at the slow corner (ps) gets a copy
+# of its buffer for its far sinks. The sign-off limit is 60 ps at the typical
+# corner, where the slews of R08 were about 0.93 of the slow corner's.
+export ECO_CLOCK_SLEW         = 55
+
+# Shift mode: the ring node's clock mux, whose core_clk input the ECO balances
+# against the core registers (eco_shift.tcl)
+export SHIFT_SDC              = $(PROJECT_DIR)/flow/constraints/shift.sdc
+export ECO_RING_CLOCK_MUX     = u_ring_clock_mux.u_clock_select
+# Shift-mode hold margin between the ring node and the core after the mux
+# moves (ps), and the delay of one hold buffer that counts the buffers still
+# needed, taken low (BUFx2 at light load)
+export ECO_SHIFT_HOLD_MARGIN  = 8
+export ECO_SHIFT_BUFFER_DELAY_SLOW = 18
+export ECO_SHIFT_BUFFER_DELAY_FAST = 10
 
 # ------------------------------------------------------------------------------
 # Final
