@@ -166,6 +166,12 @@ export ECO_PORT_BUFFER        = BUFx4_ASAP7_75t_L
 # corner, where the slews of R08 were about 0.93 of the slow corner's.
 export ECO_CLOCK_SLEW         = 55
 
+# Cells whose nets the ECO always routes again: the router stopped on their
+# pins for want of an access point (DRT-1231) in this stage's runs on R08,
+# though no cell beside them had changed (runs/R09).
+export ECO_REROUTE_CELLS      = u_scalar_memory.g_simd\[1\].g_entry\[0\].data\[93\]$$_DFF_P_ \
+                               u_wave_state.g_simd\[0\].g_slot\[5\].u_wave_slot.exec_mask\[35\]$$_DFF_P_
+
 # Shift mode: the ring node's clock mux, whose core_clk input the ECO balances
 # against the core registers (eco_shift.tcl)
 export SHIFT_SDC              = $(PROJECT_DIR)/flow/constraints/shift.sdc

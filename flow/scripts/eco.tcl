@@ -138,10 +138,15 @@ puts "ECO: [$mux_iterm getInst] input $mux_pin now on $eco_shift_net, $removed d
 set shift_buffers 0
 foreach entry $eco_shift_buffers {
     lassign $entry name count
-    for {set i 0} {$i < $count} {incr i} {
-        if {![buffer_ahead $name eco_shift_hold]} {
-            error "ECO: shift hold endpoint $name is missing"
+    if {[sta_pin $name] eq ""} {
+        if {[get_ports -quiet $name] ne ""} {
+            puts "ECO: shift hold endpoint $name is a port, left"
+            continue
         }
+        error "ECO: shift hold endpoint $name is missing"
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        buffer_ahead $name eco_shift_hold
         incr shift_buffers
     }
 }
@@ -449,7 +454,18 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
+# New cells keep a site clear on each side, since a new cell that abuts an
+# old one can leave the old one's pin without an access point for the router
+# (DRT-1231 on a scan enable pin in the first runs of this stage)
+set new_cells {}
+foreach inst $changed {
+    if {![dict exists $insts_before [$inst getName]]} {
+        lappend new_cells [$inst getName]
+    }
+}
+set_placement_padding -instances $new_cells -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $new_cells -left 0 -right 0
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
@@ -477,49 +493,20 @@ foreach net [$block getNets] {
         dict set reroute $name $net
     }
 }
-set changed_nets [dict size $reroute]
-
-# A new cell beside an old one can leave an old pin without an access point
-# that its kept wire reaches (DRT-1231). The signal nets of the cells next to
-# each changed cell are routed again too, clock nets aside.
-set dbu [$block getDbUnitsPerMicron]
-set bucket [expr {5 * $dbu}]
-set grid {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
-        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
-            dict lappend grid "$bx,$by" $inst
-        }
+# Cells whose pins the router found without an access point in earlier runs
+# of this stage (DRT-1231), though nothing beside them changed: their nets
+# are routed again from the start
+foreach name [split [string trim $::env(ECO_REROUTE_CELLS)]] {
+    if {$name eq ""} {
+        continue
     }
-}
-set reach_x [expr {$dbu * 1}]
-set reach_y [expr {$dbu * 3 / 10}]
-set neighbours {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach_x}]
-    set x1 [expr {[$box xMax] + $reach_x}]
-    set y0 [expr {[$box yMin] - $reach_y}]
-    set y1 [expr {[$box yMax] + $reach_y}]
-    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
-        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
-            if {![dict exists $grid "$bx,$by"]} {
-                continue
-            }
-            foreach other [dict get $grid "$bx,$by"] {
-                set obox [$other getBBox]
-                if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
-                    dict set neighbours [$other getName] $other
-                }
-            }
-        }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "ECO: ECO_REROUTE_CELLS names $name, which is not in the database"
     }
-}
-dict for {name other} $neighbours {
-    foreach iterm [$other getITerms] {
+    foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && ![$net isSpecial]} {
             dict set reroute [$net getName] $net
         }
     }
@@ -529,18 +516,23 @@ dict for {name net} $reroute {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO: [llength $changed] cells new, resized or moved; $changed_nets nets changed and [expr {[dict size $reroute] - $changed_nets}] more beside them to route again"
+puts "ECO: [llength $changed] cells new, resized or moved ([llength $new_cells] new), [dict size $reroute] nets to route again"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
 global_route -end_incremental
 
-# Where a pin still has no access point, the nets of its cell lose their
-# wires too and the router runs again
+# Where a pin still has no access point (DRT-1231), the nets of its cell
+# lose their wires and the router runs again. The pin is read from the
+# router's log, since the error itself carries only its number.
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-                     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+                           -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
         break
     }
-    if {$attempt >= 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message - inst_name]} {
+    if {$attempt >= 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log - inst_name]} {
         error "ECO: detailed routing failed: $message"
     }
     set inst [$block findInst $inst_name]

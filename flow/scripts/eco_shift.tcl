@@ -96,7 +96,10 @@ if {[llength $ring] != [dict size $ring_names]} {
 }
 puts "ECO shift: [llength $ring] ring node registers and latches"
 
-# Hold endpoints between the ring node and the core, with their slack
+# Hold endpoints between the ring node and the core or the ports, with their
+# slack. In shift mode the ports are timed from the core's mean arrival, so a
+# port into the ring node gains hold as the mux moves up, like a core
+# register, and a port out of it loses hold.
 proc hold_endpoints {from to corner} {
     sta::redirect_string_begin
     report_checks -path_delay min -from $from -to $to -scene $corner -format end -slack_max 1000 \
@@ -143,8 +146,8 @@ set into {}
 set out_of {}
 set arrivals {}
 foreach corner {slow fast} {
-    dict set into $corner [hold_endpoints $core $ring $corner]
-    dict set out_of $corner [hold_endpoints $ring $core $corner]
+    dict set into $corner [hold_endpoints [concat $core [all_inputs]] $ring $corner]
+    dict set out_of $corner [hold_endpoints $ring [concat $core [all_outputs]] $corner]
     dict set arrivals $corner [chain_arrivals $core $ring $corner $taps]
     puts [format "ECO shift %s: %d endpoints into the ring node, worst %s ps; %d out of it, worst %s ps" $corner \
               [dict size [dict get $into $corner]] [lindex [lsort -real [dict values [dict get $into $corner]]] 0] \
