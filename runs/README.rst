@@ -22,6 +22,7 @@ R05    f5d87ee    clock tree       +0.1      0          -131 (FF)       not run 
 R06    1887363    clock tree       ---       ---        -43.6 (macro)   not run     ---    study, repair stopped
 R07    2fcd14c    global route     +0.9      0          >= +5.0         0           ---    81,485 cells
 R08    352d96c    sign-off run     -14.4     -196       +1.2 / -481.5   0           0      76,966 cells, 12,079 um2
+R09    3be00ed    ECO, routing     +12.6     0          +2.0 / -35.1    ---         ---    390 cells changed, stopped
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -36,6 +37,15 @@ by clock gate, routed to no violation; its timing is from the full
 ``signoff run`` on the final database (extracted parasitics, slow corner
 for setup), and its hold figure gives functional mode at FF and shift mode
 at SS.
+
+R09 is the ECO stage on R08's routed database; its detailed route
+stopped twice on DRT-1231 and was stopped in its retry, so it has no final
+database. Its figures are those of the legalized ECO database before
+routing (kept nets from R08's SPEF, changed nets estimated), functional
+setup at SS, hold at FF in functional mode and at SS in shift mode. Its
+third run used the stage of commit 3be00ed without that commit's two last
+changes (ports in the shift study, a second cell in ECO_REROUTE_CELLS);
+the record says which run used what.
 
 signoff.csv holds the main figures of the last ``signoff run --record``
 (R08), written by the ``signoff`` command itself; later runs compare their

@@ -20,13 +20,18 @@ with the SIMD packet registers along the south pins.
 **Status: not signed off.** RTL is frozen. Run R08 took the block through
 detailed routing (no violation), fill and GDS, and a full `signoff run
 --record` on that database ended `SIGNOFF OPEN`: 24 checks pass, and
-structure, crossings, slack, clocks and electrical stay open (runs/R08). Functional hold is met at every
-corner after routing, power is 28.2 mW and static drop 1.31%. Open are
-setup at the slow corner (-14.4 ps on 26 endpoints), hold in shift mode on
-the paths between the ring and core domains (-481 ps), slew on 169 pins
-and clock-pin slew on 17, three scan outputs without a port buffer, the
-structure and crossing lists, and the record of figures; each stands in
-`signoff/pending` with its figure.
+structure, crossings, slack, clocks and electrical stay open (runs/R08).
+Functional hold is met at every corner after routing, power is 28.2 mW and
+static drop 1.31%. The structure check now passes on that database with
+the constant outputs and unread inputs listed under `[[allow]]` with their
+reasons from the interface specification (`signoff run --only structure`).
+Open are setup at the slow corner (-14.4 ps on 26 endpoints), hold in shift
+mode on the paths between the ring and core domains (-481 ps), slew on 169
+pins and clock-pin slew on 17, three scan outputs without a port buffer and
+the two chains that end on ring node registers; each stands in
+`signoff/pending` with its figure. The ECO stage that answers them (R09)
+has run its edits and repairs on R08's routed database, but its detailed
+route stopped on DRT-1231 (runs/R09), so no database after it exists yet.
 
 ## RTL Freeze
 
@@ -81,7 +86,7 @@ their typical-only placeholder model, so these are estimates.
 
 | Check | Input | Result |
 |---|---|---|
-| Floorplan and scan targets (`check-floorplan`) | database after global route | 8 of 8 pass, placed utilization 44.7%; on the final database it had not ended when this landed |
+| Floorplan and scan targets (`check-floorplan`) | final database | 8 of 8 pass in 39 s, placed utilization 44.7%, signal wires on M1 to M7 |
 | Four-state reset (`check-reset-x`) | synthesized netlist | pass, 22 control outputs known |
 | Scan shift (`check-scan`) | final netlist | pass, 8 chains, 256 bits each |
 | SLVT share (`check-vt`) | final database | pass, 0.5% (limit 25%) |
@@ -129,8 +134,10 @@ abstract with the L outline, Liberty timing models for the slow, typical and
 fast corners (one session each), netlist, SPEF per corner and SDC per mode.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt` (global
-route), `route` (detailed route and fill), `eco` (timing ECO on the routed
-database) and `final` (each stage reruns when the content of its inputs
+route), `route` (detailed route and fill), `eco` (the ECO on the routed
+database: shift-mode balance of the ring node's clock, chain turn-round,
+port buffers, clock buffer copies, slew, setup and hold repair; see
+runs/R09) and `final` (each stage reruns when the content of its inputs
 changes), `macro-liberty`, `picture` and `early`. `build/` holds every result and is not committed.
 
 Each own check has a fault entry in `signoff/own_checks.toml` that plants a
@@ -142,8 +149,30 @@ seen to fail so, in `signoff run --only faults`.
 The list below gives what is not done, and the weaknesses found so far.
 
 - The full sign-off run of R08 leaves five checks open: slack, clocks,
-  electrical, structure and crossings (see `signoff/pending`). The hand-off
-  views have not been written from the routed database.
+  electrical, structure and crossings (see `signoff/pending`); structure
+  has passed since on the same database with its `[[allow]]` entries. The
+  hand-off views have not been written from the routed database.
+- The ECO stage (`make eco`, runs/R09) is not yet proven: on R08's routed
+  database its edits and repairs ran (the ring node's clock mux moved up
+  its delay chain with 18 buffers removed and 112 delay buffers on the
+  shift-mode hold endpoints, chains 5 and 6 turned round so that every
+  chain ends on a core register, two port buffers, 37 clock buffer copies,
+  slew, setup and hold repair; +12.6 ps setup and +2.0 ps hold on the
+  legalized database with estimated parasitics for the changed nets), but
+  its detailed route stopped twice on DRT-1231, a pin without an access
+  point on a register that no change touched. The router reads the kept
+  wires and still visits the whole die from its first pass, so each try
+  costs about as much as a full route. `make final` now runs after this
+  stage; R08's final database was made without it.
+- On the legalized ECO database shift-mode hold still missed by 35.1 ps at
+  the slow corner on the ring input ports into `request_data`, which the
+  shift study did not count; it counts them since commit 3be00ed, not yet
+  run through routing. 41 clock pins were still over 55 ps at the slow
+  corner there (worst 66.1 ps, about 61 ps at the typical corner, over the
+  limit of 60), since the copies take only each net's far group.
+- The chain turn-round and the port buffers are made by the ECO stage, not
+  by `scan.tcl`, and the tree builder's delay chain ahead of the ring
+  node's clock mux is undone by the ECO, not kept out of the tree.
 - Detailed routing took about 3.75 hours at 8 threads, most of it in the
   first three passes (36,546, 6,332 and 5,432 violations). Synthesis to
   global route takes about 40 minutes, and fill, GDS and the sign-off run
@@ -154,15 +183,13 @@ The list below gives what is not done, and the weaknesses found so far.
   the tree builder put the top buffers of many gated subtrees (268 clock
   buffers, 4.4 times their mean density), on nets with the clock rule's
   doubled spacing; the clock-slew and slew misses are there too.
-- Shift-mode hold fails on the 125 paths between the ring and core
-  domains: in shift mode both clocks come from the test clock and the core
-  tree arrives about 300 ps after the ring tree.
-- The ECO stage (`make eco`) has run only its status report, on the database
-  after global route; its repair path has not yet run on a routed database.
-  R08's final database was made by the final stage directly from the
-  router's database, without it.
+- Shift-mode hold fails on R08 on the 125 paths between the ring node and
+  the core or the ports: in shift mode the tree builder's 20 delay buffers
+  ahead of the ring node's clock mux put its registers about 550 ps after
+  the core registers.
 - The own checks ran on the databases after the tree, after global route
-  and after the final stage of R08, and through their fault entries
+  and after the final stage of R08 (the floorplan check on the final
+  database after its wire loops were mended), and through their fault entries
   (`signoff` faults, 5 of 5 caught); see the table under Own checks.
 - Hold needs 5,578 buffers (R08), down from about 11,300 in R07 since each
   scan chain now crosses between clock-gate subtrees once a gate. Hold
@@ -181,7 +208,8 @@ The list below gives what is not done, and the weaknesses found so far.
   H = 158.4 um and must be regenerated if the outline changes.
 - The `[[crossing]]` entries were checked on the final netlist of R08:
   all pass but the qualified scheme of the ring node, which does not cover
-  the two chains that end on ring node registers (scan_out[5], [6]).
+  the two chains that end on ring node registers (scan_out[5], [6]). The
+  ECO stage turns those chains round; no sign-off run has read the result.
 - The sustained workload reaches 1.000 on all five types at 8 slots with
   waves given programs that are mostly of one or two issue types each. The
   same block at 8 slots measured 0.956 on a uniform ten-instruction loop,
