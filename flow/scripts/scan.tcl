@@ -7,6 +7,7 @@ namespace eval scan {
     variable scan_master {^SDF[HL]x\d+_ASAP7_75t_\w+$}
     variable lockup_cell DLLx1_ASAP7_75t_L
     variable input_buffer BUFx2_ASAP7_75t_L
+    variable output_buffer BUFx4_ASAP7_75t_L
 
     # --------------------------------------------------------------------------
     # Netlist helpers
@@ -305,8 +306,11 @@ namespace eval scan {
     }
 
     # The chain's last register drives scan_out in place of the RTL's tie cell,
-    # through whatever port buffer the flow put in.
+    # through whatever port buffer the flow put in, or else through a buffer
+    # of its own at the port, so that the port meets no logic directly.
     proc drive_scan_out {port_name source_net} {
+        variable output_buffer
+        set db    [ord::get_db]
         set block [ord::get_db_block]
         set load  [$block findBTerm $port_name]
         set net   [port_net $port_name]
@@ -321,7 +325,19 @@ namespace eval scan {
             set driver [$net getFirstOutput]
         }
         $load disconnect
-        $load connect $source_net
+        if {$load eq [$block findBTerm $port_name]} {
+            set name [regsub -all {[][]} $port_name _]
+            set buffer [odb::dbInst_create $block [$db findMaster $output_buffer] "${name}buffer"]
+            set box [$load getBBox]
+            $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $source_net
+            set port_net [odb::dbNet_create $block "${name}buffer_net"]
+            [$buffer findITerm Y] connect $port_net
+            $load connect $port_net
+        } else {
+            $load connect $source_net
+        }
         if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
             if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
                 odb::dbInst_destroy [$driver getInst]
@@ -390,9 +406,17 @@ namespace eval scan {
             [$buffer findITerm A] connect [port_net "scan_in\[$k\]"]
             set net [output_net $buffer Y]
 
+            # The root with the most registers (the core's) comes last, so that
+            # the chain ends on a core_clk register and scan_out is timed on
+            # core_clk in every mode. A chain that ended on the ring node's
+            # registers put ring_clk data on scan_out in functional mode (R08).
+            set roots [lsort [dict keys $by_root]]
+            set roots [lsort -command [list apply {{by_root a b} {
+                expr {[llength [concat {*}[dict get $by_root $a]]] - [llength [concat {*}[dict get $by_root $b]]]}
+            }} $by_root] $roots]
             set previous ""
             set position 0
-            foreach root [lsort [dict keys $by_root]] {
+            foreach root $roots {
                 foreach flop [order_by_gate [dict get $by_root $root] $start] {
                     if {$previous ne "" && [clock_root $previous] ne [clock_root $flop]} {
                         set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] "scan_lockup_${k}_$lockups"]
