@@ -150,8 +150,14 @@ The list below gives what is not done, and the weaknesses found so far.
 
 - The full sign-off run of R08 leaves five checks open: slack, clocks,
   electrical, structure and crossings (see `signoff/pending`); structure
-  has passed since on the same database with its `[[allow]]` entries. The
-  hand-off views have not been written from the routed database.
+  has passed since on the same database with its `[[allow]]` entries.
+- The hand-off views of R08's final database were written by
+  `make -f mk/handoff.mk handoff` (2 minutes): GDS, the LEF abstract cut to
+  the L (14 layers, notch left free), Liberty models at the slow, typical
+  and fast corners (one session each, without the SDC's driving cell),
+  the netlist, SPEF at each corner and the SDC of each mode. They carry
+  R08's open misses. `make handoff` itself first brings the final stage up
+  to date, which on this checkout means the whole flow.
 - The ECO stage (`make eco`, runs/R09) is not yet proven: on R08's routed
   database its edits and repairs ran (the ring node's clock mux moved up
   its delay chain with 18 buffers removed and 112 delay buffers on the
@@ -170,9 +176,12 @@ The list below gives what is not done, and the weaknesses found so far.
   run through routing. 41 clock pins were still over 55 ps at the slow
   corner there (worst 66.1 ps, about 61 ps at the typical corner, over the
   limit of 60), since the copies take only each net's far group.
-- The chain turn-round and the port buffers are made by the ECO stage, not
-  by `scan.tcl`, and the tree builder's delay chain ahead of the ring
-  node's clock mux is undone by the ECO, not kept out of the tree.
+- Since commit a584fdd the stitch itself ends every chain on a core
+  register and buffers every scan_out (checked through global placement on
+  R08's synthesis), so the next run's ECO finds no chain to turn round;
+  R08's database was stitched before that. The tree builder's delay chain
+  ahead of the ring node's clock mux is still undone by the ECO, not kept
+  out of the tree.
 - Detailed routing took about 3.75 hours at 8 threads, most of it in the
   first three passes (36,546, 6,332 and 5,432 violations). Synthesis to
   global route takes about 40 minutes, and fill, GDS and the sign-off run
