@@ -23,6 +23,7 @@ R06    1887363    clock tree       ---       ---        -43.6 (macro)   not run 
 R07    2fcd14c    global route     +0.9      0          >= +5.0         0           ---    81,485 cells
 R08    352d96c    sign-off run     -14.4     -196       +1.2 / -481.5   0           0      76,966 cells, 12,079 um2
 R09    3be00ed    ECO, routing     +12.6     0          +2.0 / -35.1    ---         ---    390 cells changed, stopped
+R10    a584fdd    global route     +0.7      0          +4.6 / -535.5   0           ---    77,394 cells
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -46,6 +47,11 @@ setup at SS, hold at FF in functional mode and at SS in shift mode. Its
 third run used the stage of commit 3be00ed without that commit's two last
 changes (ports in the shift study, a second cell in ECO_REROUTE_CELLS);
 the record says which run used what.
+
+R10 is R08's flow with the new chain order, stopped at global route when
+its record landed; its setup figure is the flow's after repair at global
+route, and its hold figures are functional mode at FF and shift mode at SS
+on parasitics estimated from the global route.
 
 signoff.csv holds the main figures of the last ``signoff run --record``
 (R08), written by the ``signoff`` command itself; later runs compare their

@@ -32,6 +32,9 @@ the two chains that end on ring node registers; each stands in
 `signoff/pending` with its figure. The ECO stage that answers them (R09)
 has run its edits and repairs on R08's routed database, but its detailed
 route stopped on DRT-1231 (runs/R09), so no database after it exists yet.
+Run R10 repeated R08's flow with the stitch that ends every chain on a core
+register and buffers every scan_out, and reached global route with no
+overflow and +0.7 ps of setup (runs/R10); it was not routed.
 
 ## RTL Freeze
 
