@@ -2,9 +2,9 @@
 .. R10_core_ended_chains.rst : chains that end on core registers, to global route
 .. ==========================================================================
 
-==================================================
+====================================================
 R10 Chains Ending on Core Registers, to Global Route
-==================================================
+====================================================
 
 The frozen RTL of commit 2fcd14c ran again from the floorplan with the
 stitch of commit a584fdd (each chain takes the ring node's registers
