@@ -34,12 +34,13 @@ INPUTS_synth     = $(RTL_FILES) flow/constraints/func.sdc
 INPUTS_floorplan = $(addprefix $(SCRIPTS)/,outline.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl \
                        scan.tcl vt_share.tcl parasitics.tcl)
 INPUTS_place     = $(addprefix $(SCRIPTS)/,corner.tcl place.tcl outline.tcl scan.tcl repair_end.tcl vt_share.tcl)
-INPUTS_cts       = $(addprefix $(SCRIPTS)/,cts.tcl cts_repair.tcl scan.tcl hold_leftovers.tcl repair_end.tcl \
+INPUTS_cts       = $(addprefix $(SCRIPTS)/,cts.tcl cts_repair.tcl clock_slew.tcl scan.tcl hold_leftovers.tcl repair_end.tcl \
                        vt_share.tcl)
-INPUTS_route     = $(addprefix $(SCRIPTS)/,grt_repair.tcl hold_leftovers.tcl repair_end.tcl vt_share.tcl)
+INPUTS_route     = $(addprefix $(SCRIPTS)/,grt_repair.tcl grt_end.tcl clock_slew.tcl scan.tcl hold_leftovers.tcl \
+                       repair_end.tcl vt_share.tcl)
 INPUTS_droute    =
-INPUTS_eco       = $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_shift.tcl eco.tcl hold_leftovers.tcl scan.tcl final.tcl) \
-                   flow/constraints/func.sdc flow/constraints/shift.sdc
+INPUTS_eco       = $(addprefix $(SCRIPTS)/,eco_extract.tcl eco.tcl hold_leftovers.tcl scan.tcl final.tcl) \
+                   flow/constraints/func.sdc
 INPUTS_final     = $(SCRIPTS)/final.tcl
 SETTINGS_synth   = $(DONT_USE_SYNTH) $(NUM_CORES)
 SETTINGS_flow    = $(DONT_USE_FLOW) $(NUM_CORES)
@@ -97,14 +98,12 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/droute.hash
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# ECO on the routed database: extraction in a session of its own, the
-# shift-mode balance of the ring node's clock in another, then the edits and
-# repairs, legalization of the changed cells and routing of their nets. It
-# starts from the router's database each time and writes 5_route.odb and the
-# chain list.
+# Timing ECO on the routed database: extraction in a session of its own,
+# then the repairs, legalization of the changed cells and routing of their
+# nets. It starts from the router's database each time and writes
+# 5_route.odb and the chain list.
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco_extract.tcl
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco_shift.tcl
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl
 	touch $@
 

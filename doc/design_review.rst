@@ -168,7 +168,73 @@ first review and DR11 to DR15 from the second.
      - bench run ``test=ring`` with a 4-cycle core reset
      - closed: ``test=ring`` passes (commit 71a6e66)
 
-3 Checked Without Finding
+3 Implementation Findings
+=========================
+
+The routed runs R08 to R10 showed faults of the implementation that changed
+the design's clock, scan or repair structure. The table lists them in the
+same form as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 14 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR16
+     - high
+     - The tree builder balanced the ring clock mux's ``core_clk`` input as a
+       sink with 20 delay buffers, so in ``shift`` the ring node was clocked
+       about 550 ps after the core registers and 125 paths between them
+       missed hold by up to 481.5 ps (R08).
+     - The mux input is kept off the tree while it is built and is then
+       hung on the core tree net that lands the ring node on the core's
+       mean arrival (specification, section 8).
+     - ``signoff run`` timing in ``shift`` on the routed database
+     - open: R11
+   * - DR17
+     - high
+     - Repair to a setup margin of 0 ps left +0.9 ps at global route and
+       -14.4 ps after extraction on 26 endpoints into
+       ``u_branch_unit.line`` (R08).
+     - Setup is repaired to 20 ps before routing, derived from that loss
+       (specification, section 10).
+     - ``signoff run`` timing at the slow corner
+     - open: R11
+   * - DR18
+     - high
+     - The stock tree left 17 clock pins at up to 117.4 ps of slew at the
+       typical corner against 60 ps, behind ICGx1 gates and long upper
+       nets, and clocked the macros 70 to 150 ps after the core's mean.
+     - Clock gates are ICGx3, moved beside their registers before the
+       tree. Slow pins after the tree and at global route get a larger
+       driver, a leaf copy or a repeater. Macros hang on the tree net that
+       lands them 20 ps before the core's mean (specification, section 8).
+     - ``signoff run`` clocks and the project's clock check
+     - open: R11
+   * - DR19
+     - medium
+     - Repair to the Liberty slew limit left 169 pins over 320 ps after
+       extraction (R08).
+     - Slew and capacitance are repaired to 20% under the limits before
+       routing (specification, section 10).
+     - ``signoff run`` electrical
+     - open: R11
+   * - DR20
+     - medium
+     - Chains 5 and 6 ended on ring node registers, so ``scan_out`` was
+       timed on the ring node's clock, and three ``scan_out`` ports had no
+       buffer (R08).
+     - The stitch starts each chain with its ring node run and ends it on
+       a core register, and every ``scan_out`` gets its own BUFx4.
+     - ``signoff run`` crossings and electrical; scan shift check
+     - open: R11
+
+4 Checked Without Finding
 =========================
 
 The first review also worked through the bank read windows, the scalar

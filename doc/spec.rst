@@ -351,21 +351,69 @@ Each is enabled only when its group loads, with ``scan_en`` as test enable.
 Port registers are never gated, so their clock arrival stays near the
 tree's mean.
 
-The flow builds the tree of ``core_clk`` with BUFx4 to BUFx12 and
-estimates its wires on M5. The clock gates form a branch of their own. The
-12 macros are kept off the tree while it is built and are then clocked
-each by a BUFx12 of its own at its clock pins, fed from the net above the
-leaf buffer nearest those pins, so that a macro is clocked within a few
-tens of ps of the registers that feed it. Hold is repaired after the tree
-and again at global route, to 15 ps at every corner, with repair bounded at
-7% of the cells in buffers and one BUFx2 put before each endpoint it leaves
-under 5 ps.
+The tree of ``core_clk`` is built from the placement, with its targets set
+from the sign-off limits. The sign-off limit on clock pin slew is 60 ps at
+the typical corner, where extracted slews were 0.93 of the slow corner's
+(R08), so about 64 ps at the slow corner. The tree is built to 50 ps at the
+slow corner on placement estimates and held to 55 ps on global-route
+estimates, which leaves about 9 ps for extraction. The table gives the
+targets and how each is met.
+
+=========================  ================  =============================================
+Item                       Target (SS)       Means
+=========================  ================  =============================================
+Clock pin slew             50 ps placed,     leaf clusters of at most 12 sinks within
+                           55 ps routed      30 um; slow pins get a larger driver, or a
+                                             copy of a leaf buffer, or a repeater
+Skew among core registers  80 ps             gated subtrees balanced to the free tree's
+                                             depth, clock gates beside their registers
+Insertion delay            450 ps            BUFx4 to BUFx16f, wires estimated on M5
+Ring node in ``shift``     the core's mean   mux input hung on the built tree
+                           arrival, 0 to
+                           +8 ps late
+=========================  ================  =============================================
+
+The skew target is the hold margin that the bounded hold repair can supply
+(about 7% of the cells in buffers at 8 ps of margin) and 6% of the period
+for setup. Each clock gate is an ICGx3, moved to the centroid of its
+registers before the tree is built, because an ICGx1 drove its subtree at
+up to 118 ps and sizing it after the tree moved its registers 40 ps off the
+balance. The 12 macros are kept off the tree while it is built and are then
+clocked each by a BUFx12 of its own at its clock pins, fed from the net
+above the leaf buffer nearest those pins, so that a macro is clocked within
+a few tens of ps of the registers that feed it.
+
+In ``shift`` the ring node's registers exchange data with core registers
+and the ports, whose budgets count from the core's mean arrival. The mux
+input ``u_ring_clock_mux.u_clock_select/B1`` is therefore kept off the tree
+while it is built, so that the tree builder does not balance it with delay
+buffers, and is then connected to the core tree net nearest to it whose
+arrival, plus the mux and the ring node's subtree, lands the ring node on
+the core's mean arrival. Delay buffers (BUFx2) beside the mux make up any
+shortfall of more than 8 ps. In ``func`` the mux passes ``ring_clk`` and the
+connection carries no clock.
+
+Hold is repaired after the tree to 8 ps and at global route to 5 ps at
+every corner, with repair bounded at 7% of the cells in buffers and one
+BUFx2 put before each endpoint it leaves under 5 ps. Scan shift paths (a
+QN wired to the next SI) make up about three quarters of the endpoints
+under 15 ps after the tree, so the margin after the tree is kept close to
+the one at global route.
 
 Scan uses 8 chains balanced within 1%, stitched by placement after global
 placement. The library's scan flip-flop has only an inverted output, so
 chains invert. The eight reset synchronizer flip-flops stay out of the
 chains. ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` are
 ports of the RTL.
+
+Within a chain the registers of one clock root stay together. A chain that
+holds ring node registers starts with them and ends on core registers, so
+every ``scan_out`` is driven from ``core_clk`` in both modes through a BUFx4
+of its own. A lockup latch (DLLx1, on the clock of the run it precedes)
+stands at each change of root and at the head of a chain that starts on the
+ring node. The head latch gives ``scan_in`` half a shift cycle of hold
+against the ring node's clock, which the 5% derates on about 390 ps of
+insertion would otherwise take (-15.7 ps on the first try of R11).
 
 9 Size and Floorplan
 ====================
@@ -484,7 +532,16 @@ Ports                                External delay    Internal budget
 ===================================  ================  ================
 
 Every output is a register and every wide input is registered first, so each
-budget holds one wire and one or two gates. Placed timing at the slow
+budget holds one wire and one or two gates.
+
+Setup is repaired to a margin of 20 ps at every stage before routing. In
+R08 the worst setup slack was +0.9 ps on global-route estimates and
+-14.4 ps after extraction, a loss of 15.3 ps, to which 5 ps is added for
+the spread between runs. Hold keeps the margins of section 8, since R08
+lost 3.8 ps of hold between global route (+5 ps) and extraction (+1.2 ps at
+the fast corner). Slew and capacitance are repaired to 20% below the
+Liberty limits (256 ps against the 320 ps limit), since R08, repaired to
+the limit itself, had 169 pins over 320 ps after extraction. Placed timing at the slow
 corner, with scan flip-flops, clock gates, derates and uncertainty in, must
 come within 5% of the period (-62 ps) before routing starts. LVT is the base
 threshold voltage, and SLVT is held to 25% of the cells.

@@ -85,10 +85,15 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
-# Timing repair margins
+# Timing repair margins (ps), derived in the specification's timing section
+# from the difference between global-route estimates and extracted slack
 export TNS_END_PERCENT     = 100
-export SETUP_SLACK_MARGIN  = 0
-export HOLD_SLACK_MARGIN   = 15
+export SETUP_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN   = 8
+
+# Slew and capacitance repair keeps this share (%) below the Liberty limits
+export SLEW_MARGIN         = 20
+export CAP_MARGIN          = 20
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -118,7 +123,32 @@ export POST_RESIZE_TCL        = $(PROJECT_SCRIPTS)/repair_end.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_SCRIPTS)/cts.tcl
 export POST_CTS_TCL           = $(PROJECT_SCRIPTS)/cts_repair.tcl
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Leaf clusters of at most 12 sinks within 30 um, and gated subtrees kept to
+# the free tree's depth (specification, clock tree section).
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                                -sink_clustering_size 12 -sink_clustering_max_diameter 30
+
+# Clock gates take this size before the tree is built
+export CTS_CLOCK_GATE         = ICGx3_ASAP7_75t_L
+
+# Clock pin slew after the tree on placement estimates (ps, slow corner)
+export CTS_SINK_SLEW          = 50
+
+# Macro clock pins land this much before the core's mean arrival (ps), for
+# the hold of the register-file inputs
+export MACRO_CLOCK_LEAD       = 20
+
+# The ring node's clock mux: its test input (core_clk) stays off the tree and
+# joins it afterwards, its functional input passes ring_clk
+export RING_CLOCK_MUX          = u_ring_clock_mux.u_clock_select
+export RING_CLOCK_MUX_TEST_PIN = B1
+export RING_CLOCK_MUX_FUNC_PIN = A1
+# The ring node may land this much before the core's mean arrival (ps), about
+# half the step of one delay buffer
+export RING_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export RING_CLOCK_TOLERANCE    = 8
 
 # Hold repair stops improving past about 5,000 buffers and then keeps adding
 # buffers that change nothing, so it is bounded, and each endpoint it leaves
@@ -135,8 +165,12 @@ export HOLD_SETUP_RESERVE     = 100
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_SCRIPTS)/grt_repair.tcl
 export GRT_ADJUST_M2          = 0.5
 export GRT_ADJUST_M3          = 0.4
+export MIN_CLOCK_ROUTING_LAYER = M4
 export HOLD_GRT_MARGIN        = 5
-export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_SCRIPTS)/repair_end.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_SCRIPTS)/grt_end.tcl
+
+# Clock pin slew on global-route estimates (ps, slow corner)
+export GRT_SINK_SLEW          = 55
 
 # ------------------------------------------------------------------------------
 # Detailed routing
@@ -157,31 +191,6 @@ export ECO_HOLD_MARGIN        = 2
 
 # Slew and capacitance repair keeps this share (%) below the Liberty limits.
 export ECO_SLEW_MARGIN        = 10
-
-# Outputs that a register or gate drives directly get this buffer.
-export ECO_PORT_BUFFER        = BUFx4_ASAP7_75t_L
-
-# A clock net with a sink slower than this at the slow corner (ps) gets a copy
-# of its buffer for its far sinks. The sign-off limit is 60 ps at the typical
-# corner, where the slews of R08 were about 0.93 of the slow corner's.
-export ECO_CLOCK_SLEW         = 55
-
-# Cells whose nets the ECO always routes again: the router stopped on their
-# pins for want of an access point (DRT-1231) in this stage's runs on R08,
-# though no cell beside them had changed (runs/R09).
-export ECO_REROUTE_CELLS      = u_scalar_memory.g_simd\[1\].g_entry\[0\].data\[93\]$$_DFF_P_ \
-                               u_wave_state.g_simd\[0\].g_slot\[5\].u_wave_slot.exec_mask\[35\]$$_DFF_P_
-
-# Shift mode: the ring node's clock mux, whose core_clk input the ECO balances
-# against the core registers (eco_shift.tcl)
-export SHIFT_SDC              = $(PROJECT_DIR)/flow/constraints/shift.sdc
-export ECO_RING_CLOCK_MUX     = u_ring_clock_mux.u_clock_select
-# Shift-mode hold margin between the ring node and the core after the mux
-# moves (ps), and the delay of one hold buffer that counts the buffers still
-# needed, taken low (BUFx2 at light load)
-export ECO_SHIFT_HOLD_MARGIN  = 8
-export ECO_SHIFT_BUFFER_DELAY_SLOW = 18
-export ECO_SHIFT_BUFFER_DELAY_FAST = 10
 
 # ------------------------------------------------------------------------------
 # Final

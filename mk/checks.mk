@@ -82,6 +82,7 @@ check-clocks:
 	@failed=0; \
 	$(foreach corner,$(CLOCKS_CORNERS), \
 	    CHECK_CLOCKS_CORNER=$(corner) CHECK_CLOCKS_ODB=$(CLOCKS_ODB) CHECK_CLOCKS_SPEF=$(CLOCKS_SPEF) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CHECK_CLOCKS_RC=flow/scripts/parasitics.tcl \
 	    CHECK_CLOCKS_SDC=$(CLOCKS_SDC) CHECK_CLOCKS_LIBS='$(strip $(call clock_libs,$(corner)))' \
 	    $(OPENROAD_CHECK) flow/scripts/check_clocks.tcl || failed=1;) \
 	test $$failed -eq 0

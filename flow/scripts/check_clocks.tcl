@@ -28,7 +28,14 @@ set corner $::env(CHECK_CLOCKS_CORNER)
 if {![llength [lsearch -all -glob $::env(CHECK_CLOCKS_LIBS) *SEQ*]]} {
     fail "no sequential cell Liberty among CHECK_CLOCKS_LIBS"
 }
-foreach path [list $::env(CHECK_CLOCKS_ODB) $::env(CHECK_CLOCKS_SPEF) $::env(CHECK_CLOCKS_SDC) {*}$::env(CHECK_CLOCKS_LIBS)] {
+# CHECK_CLOCKS_SPEF may name placement estimates instead of a SPEF, for the
+# databases of the tree and global-route stages
+set estimated [expr {$::env(CHECK_CLOCKS_SPEF) eq "placement"}]
+set inputs [list $::env(CHECK_CLOCKS_ODB) $::env(CHECK_CLOCKS_SDC) {*}$::env(CHECK_CLOCKS_LIBS)]
+if {!$estimated} {
+    lappend inputs $::env(CHECK_CLOCKS_SPEF)
+}
+foreach path $inputs {
     if {![file isfile $path]} {
         fail "$path is missing"
     }
@@ -45,7 +52,14 @@ foreach library $::env(CHECK_CLOCKS_LIBS) {
     read_liberty $library
 }
 read_db $::env(CHECK_CLOCKS_ODB)
-read_spef $::env(CHECK_CLOCKS_SPEF)
+if {$estimated} {
+    if {![info exists ::env(CHECK_CLOCKS_RC)] || ![file isfile $::env(CHECK_CLOCKS_RC)]} {
+        fail "placement estimates need CHECK_CLOCKS_RC, the layer RC script"
+    }
+    source $::env(CHECK_CLOCKS_RC)
+} else {
+    read_spef $::env(CHECK_CLOCKS_SPEF)
+}
 
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -61,6 +75,9 @@ foreach master [dict keys $masters] {
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_CLOCKS_SDC)
 set_propagated_clock [all_clocks]
+if {$estimated} {
+    estimate_parasitics -placement
+}
 
 # Arrivals are found on demand, and a full search gives every pin its own.
 worst_slack -max

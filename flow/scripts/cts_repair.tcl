@@ -1,18 +1,13 @@
 # ==============================================================================
-# cts_repair.tcl : macros onto the register tree, then timing repair
+# cts_repair.tcl : macros and ring clock mux onto the tree, then repair
 # ==============================================================================
 
 source $::env(PROJECT_SCRIPTS)/scan.tcl
+source $::env(PROJECT_SCRIPTS)/clock_slew.tcl
 
-# ------------------------------------------------------------------------------
-# Macro clock pins
-# ------------------------------------------------------------------------------
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
 
-# A leaf buffer of the register tree drives up to a few hundred um of wire, and
-# three macros hung on one leaf saw 390 ps of slew and arrived 200 ps after
-# their data sources. Each macro gets a buffer of its own at its clock pins,
-# fed from the net one level above the leaf nearest to them, so that it is
-# clocked close to its registers.
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -29,82 +24,21 @@ proc tree_root {net} {
     return $net
 }
 
-set block [ord::get_db_block]
-
-# Leaf buffers by root, each with the net that feeds it
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
-        continue
+# Late arrival of a rising clock at a pin, at the slow corner
+proc arrival {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "Clock tree: no pin $name in the timer"
     }
-    set driver [[$clock getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![scan::is_repeater [$driver getInst]]} {
-        continue
-    }
-    set buffer [$driver getInst]
-    set feed [[lindex [scan::signal_inputs $buffer] 0] getNet]
-    set root [tree_root [$clock getNet]]
-    dict set leaf_buffers [$root getName] [$buffer getName] [list {*}[scan::centre $buffer] $feed]
+    return [get_property $pin arrival_max_rise]
 }
 
-# Macro clock pins by instance
-set macro_pins {}
-foreach entry $::macro_clock_pins {
-    lassign $entry iterm root
-    dict lappend macro_pins [[$iterm getInst] getName] $iterm
-    dict set macro_roots [[$iterm getInst] getName] [$root getName]
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
-
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set index 0
-foreach name [dict keys $macro_pins] {
-    set iterms [dict get $macro_pins $name]
-    set root [dict get $macro_roots $name]
-    if {![dict exists $leaf_buffers $root]} {
-        error "cts_repair: no leaf buffer on the tree of $root for $name"
-    }
-
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [pin_centre $iterm] px py
-        set x [expr {$x + $px / [llength $iterms]}]
-        set y [expr {$y + $py / [llength $iterms]}]
-    }
-
-    set feed ""
-    set best Inf
-    dict for {buffer entry} [dict get $leaf_buffers $root] {
-        lassign $entry bx by net
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$distance < $best} {
-            set best $distance
-            set feed $net
-        }
-    }
-
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
-    set net [odb::dbNet_create $block clknet_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "Clock tree: %s on clknet_macro_%d from %s, %.1f um from its leaf buffer" \
-              $name $index [$feed getName] [expr {$best / 1000.0}]]
-    incr index
-}
-
-# The macro buffers land on the pins' edge inside the halo. Legalize them
-# before any estimate.
-detailed_placement
 
 # ------------------------------------------------------------------------------
-# Constraints and repair
+# Built tree
 # ------------------------------------------------------------------------------
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is
@@ -114,8 +48,204 @@ source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+set mux [$::ring_mux_input getInst]
+set mux_name [$mux getName]
+set ring_root [[scan::signal_output $mux] getNet]
+set core_root [tree_root $::ring_mux_source]
+
+set ring_insertion {}
+set core_arrivals {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [$inst isBlock]
+        || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set root [scan::clock_root $inst]
+    if {$root eq $ring_root} {
+        lappend ring_insertion [expr {[arrival [$inst getName]/CLK] - [arrival $mux_name/Y]}]
+    } elseif {$root eq $core_root} {
+        lappend core_arrivals [arrival [$inst getName]/CLK]
+    }
+}
+set core_mean [mean $core_arrivals]
+
+# Free nets of the core tree, each with the arrival at its driver
+set ::tree_nets {}
+set pending [list $core_root]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [scan::is_repeater [$iterm getInst]]} {
+            set output [[scan::signal_output [$iterm getInst]] getNet]
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
+        }
+    }
+    set driver [$net getFirstOutput]
+    set time [expr {$driver eq "NULL" ? 0.0 : [arrival [[$driver getInst] getName]/Y]}]
+    set points {}
+    foreach iterm [$net getITerms] {
+        lappend points [pin_centre $iterm]
+    }
+    lappend ::tree_nets [list $net $time $points]
+}
+
+# The tree net for a point, within an arrival window: the nearest, with 1 ps
+# charged for each um away and 30 ps for each hook-up it already took, so
+# that no net ends up driving several far buffers
+set ::hookups {}
+proc nearest_tree_net {x y earliest latest} {
+    set best ""
+    set best_cost Inf
+    foreach entry $::tree_nets {
+        lassign $entry net time points
+        if {$time < $earliest || $time > $latest} {
+            continue
+        }
+        set taken [expr {[dict exists $::hookups [$net getId]] ? [dict get $::hookups [$net getId]] : 0}]
+        foreach point $points {
+            lassign $point px py
+            set distance [expr {(abs($px - $x) + abs($py - $y)) / double($::dbu)}]
+            set cost [expr {$distance + 30 * $taken}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best [list $net $time $distance]
+            }
+        }
+    }
+    if {$best ne ""} {
+        dict incr ::hookups [[lindex $best 0] getId]
+    }
+    return $best
+}
+puts [format "Clock tree: core mean arrival %.1f ps over %d registers, %d free tree nets" $core_mean \
+          [llength $core_arrivals] [llength $::tree_nets]]
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+
+# Each macro gets a BUFx12 of its own at its clock pins. Hung one level above
+# the nearest leaf, the macros sat 70 to 150 ps after the core's mean, which
+# took hold from every register-file write. The buffer now hangs on the
+# nearest tree net that lands the pins on the core's mean arrival less
+# MACRO_CLOCK_LEAD.
+set macro_pins {}
+foreach entry $::macro_clock_pins {
+    lassign $entry iterm root
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_target [expr {$core_mean - $::env(MACRO_CLOCK_LEAD)}]
+set index 0
+set macro_buffers {}
+foreach name [dict keys $macro_pins] {
+    set iterms [dict get $macro_pins $name]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [pin_centre $iterm] px py
+        set x [expr {$x + $px / [llength $iterms]}]
+        set y [expr {$y + $py / [llength $iterms]}]
+    }
+    set feed [nearest_tree_net $x $y [expr {$macro_target - 90}] [expr {$macro_target - 30}]]
+    if {$feed eq ""} {
+        error "Clock tree: no core tree net for $name"
+    }
+    lassign $feed net time distance
+
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+    set output [odb::dbNet_create $block clknet_macro_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $iterms {
+        $iterm connect $output
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers [list $name [lindex $iterms 0] $net $time $distance]
+    incr index
+}
+
+# ------------------------------------------------------------------------------
+# Ring node shift clock
+# ------------------------------------------------------------------------------
+
+# In shift mode the ring node's registers exchange data with core registers
+# and the ports, whose budgets count from the core's mean arrival. The mux's
+# core_clk input joins the nearest tree net that is early by up to 100 ps,
+# and delay buffers beside the mux make up the rest. The ring node's subtree
+# is measured on ring_clk, which the mux passes in func.
+set mux_delay [expr {[arrival $mux_name/Y] - [arrival $mux_name/$::env(RING_CLOCK_MUX_FUNC_PIN)]}]
+set ring_mean [mean $ring_insertion]
+set wanted [expr {$core_mean - $mux_delay - $ring_mean}]
+lassign [pin_centre $::ring_mux_input] mux_x mux_y
+set feed [nearest_tree_net $mux_x $mux_y [expr {$wanted - 100}] $wanted]
+if {$feed eq ""} {
+    error "Clock tree: no core tree net within 100 ps before $wanted ps"
+}
+lassign $feed net time distance
+$::ring_mux_input connect $net
+
+# The macro buffers land on the pins' edge inside the halo. Legalize them
+# before any estimate.
+detailed_placement
+estimate_parasitics -placement
+
+foreach entry $macro_buffers {
+    lassign $entry name iterm net time distance
+    puts [format "Clock tree: %s on %s (%.1f ps, %.1f um away), clock pin at %.1f ps against %.1f ps" $name \
+              [$net getName] $time $distance [arrival $name/[[$iterm getMTerm] getName]] $macro_target]
+}
+
+set landed [expr {[arrival $mux_name/$::env(RING_CLOCK_MUX_TEST_PIN)] + $mux_delay + $ring_mean}]
+puts [format "Clock tree: %s/%s on %s (%.1f ps, %.1f um away), ring node lands at %.1f ps against %.1f ps" \
+          $mux_name $::env(RING_CLOCK_MUX_TEST_PIN) [$net getName] $time $distance $landed $core_mean]
+set delay_master [[ord::get_db] findMaster $::env(RING_CLOCK_DELAY_BUFFER)]
+set delays 0
+while {$landed < $core_mean - $::env(RING_CLOCK_TOLERANCE) && $delays < 12} {
+    set buffer [odb::dbInst_create $block $delay_master ring_shift_delay_$delays]
+    set output [odb::dbNet_create $block ring_shift_delay_net_$delays]
+    $output setSigType CLOCK
+    set input [$::ring_mux_input getNet]
+    $::ring_mux_input disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $::ring_mux_input connect $output
+    $buffer setLocation $mux_x $mux_y
+    $buffer setPlacementStatus PLACED
+    incr delays
+    detailed_placement
+    estimate_parasitics -placement
+    set landed [expr {[arrival $mux_name/$::env(RING_CLOCK_MUX_TEST_PIN)] + $mux_delay + $ring_mean}]
+}
+puts [format "Clock tree: %d delay buffers ahead of %s/%s, ring node lands at %.1f ps against %.1f ps" \
+          $delays $mux_name $::env(RING_CLOCK_MUX_TEST_PIN) $landed $core_mean]
+
+# ------------------------------------------------------------------------------
+# Slow clock pins
+# ------------------------------------------------------------------------------
+
+for {set round 1} {$round <= 3} {incr round} {
+    if {![split_slow_clock_nets $::env(CTS_SINK_SLEW) cts_slew_$round]} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+report_clock_slews $::env(CTS_SINK_SLEW)
+
 # The database before repair is kept for reading the hold paths.
 write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
 
 # Setup first, then hold with a bound on its buffers. Past about 5,000
 # buffers hold repair stops improving here and keeps adding buffers that

@@ -1,26 +1,12 @@
 # ==============================================================================
-# eco.tcl : ECO on the routed database
+# eco.tcl : timing ECO on the routed database
 # ==============================================================================
 
-# Reads the routed database with its extracted parasitics at both corners and
-# makes, in order:
-#   1. the shift-mode balance of the ring node's clock that eco_shift.tcl
-#      chose: the clock mux's core_clk input moves up its delay-buffer chain,
-#      the buffers left without a load go, and the hold endpoints between the
-#      ring node and the core that the move leaves short get delay buffers;
-#   2. the scan chains that end on a ring node register are turned round, so
-#      that each chain starts with its ring node run and ends on a core
-#      register: scan_out is then timed on core_clk in every mode;
-#   3. a buffer at every output port that a register or gate drives directly;
-#   4. a copy of the clock buffer for the far sinks of each clock net whose
-#      slew at a sink exceeds ECO_CLOCK_SLEW at the slow corner;
-#   5. slew and capacitance repair, setup repair at the slow corner and hold
-#      repair at the fast one, and one buffer ahead of each hold endpoint that
-#      repair leaves.
-# Only new and resized cells move in legalization. Every net whose pins
-# changed or moved loses its wires and is routed again, and the filler is put
-# back. The result is 5_route.odb, which the final stage reads, and the chain
-# list scan_chains.tsv, traced again from the ports.
+# Slew, setup and hold repair on the extracted parasitics, with only new and
+# resized cells moving in legalization. Every net whose pins changed or moved
+# loses its wires and is routed again, and the filler is put back. The result
+# is 5_route.odb, which the final stage reads, and the chain list traced again
+# from the ports.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(PROJECT_SCRIPTS)/hold_leftovers.tcl
@@ -32,7 +18,6 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_in.spef
 }
-source $::env(RESULTS_DIR)/5_4_eco_shift.tcl
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
@@ -74,12 +59,6 @@ proc buffer_ahead {name buffer_name} {
     return 1
 }
 
-proc place_at {inst x y} {
-    set site [$::block getRows]
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-}
-
 eco_status routed
 
 # Each net's pins, and each instance's master and place, before the ECO, to
@@ -109,55 +88,9 @@ remove_fillers
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
-# 1. Shift-mode balance of the ring node's clock
+# Chains
 # ------------------------------------------------------------------------------
 
-lassign $eco_shift_pin mux_name mux_pin
-set mux_iterm [[$block findInst $mux_name] findITerm $mux_pin]
-set old_net [$mux_iterm getNet]
-set new_net [$block findNet $eco_shift_net]
-if {$new_net eq "NULL"} {
-    error "ECO: net $eco_shift_net is missing"
-}
-set removed 0
-if {[$old_net getName] ne $eco_shift_net} {
-    $mux_iterm disconnect
-    $mux_iterm connect $new_net
-    # Buffers left without a load go, up the chain
-    while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
-        set driver [[$old_net getFirstOutput] getInst]
-        set input [[lindex [scan::signal_inputs $driver] 0] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $old_net
-        incr removed
-        set old_net $input
-    }
-}
-puts "ECO: [$mux_iterm getInst] input $mux_pin now on $eco_shift_net, $removed delay buffers removed"
-
-set shift_buffers 0
-foreach entry $eco_shift_buffers {
-    lassign $entry name count
-    if {[sta_pin $name] eq ""} {
-        if {[get_ports -quiet $name] ne ""} {
-            puts "ECO: shift hold endpoint $name is a port, left"
-            continue
-        }
-        error "ECO: shift hold endpoint $name is missing"
-    }
-    for {set i 0} {$i < $count} {incr i} {
-        buffer_ahead $name eco_shift_hold
-        incr shift_buffers
-    }
-}
-puts "ECO: $shift_buffers delay buffers on [llength $eco_shift_buffers] shift-mode hold endpoints"
-
-# ------------------------------------------------------------------------------
-# 2. Scan chains that end on a ring node register
-# ------------------------------------------------------------------------------
-
-# The loads that continue a chain from a net: a scan input, a lockup latch's
-# D, a scan_out port, through buffers
 proc chain_next {net} {
     set queue [list $net]
     set seen {}
@@ -212,210 +145,9 @@ proc trace_chain {k} {
     error "ECO: chain $k does not end"
 }
 
-set ring_root [[scan::signal_output [$block findInst $mux_name]] getNet]
-proc in_ring {inst} {
-    if {[string match DLL* [[$inst getMaster] getName]]} {
-        return 0
-    }
-    return [expr {[scan::clock_root $inst] eq $::ring_root}]
-}
-
-set turned 0
-for {set k 0} {$k < $scan::chains} {incr k} {
-    lassign [trace_chain $k] elements out_net
-    set last [lindex $elements end 0]
-    if {![in_ring $last]} {
-        continue
-    }
-    # The chain: core run, lockup latch, ring run. Find the latch ahead of the
-    # ring run.
-    set first_ring [llength $elements]
-    while {$first_ring > 0 && [in_ring [lindex $elements [expr {$first_ring - 1}] 0]]} {
-        incr first_ring -1
-    }
-    set latch [lindex $elements [expr {$first_ring - 1}] 0]
-    if {![string match DLL* [[$latch getMaster] getName]]} {
-        error "ECO: chain $k has no lockup latch ahead of its ring node run"
-    }
-    for {set i 0} {$i < $first_ring - 1} {incr i} {
-        if {[in_ring [lindex $elements $i 0]]} {
-            error "ECO: chain $k has ring node registers in more than one run"
-        }
-    }
-    lassign [lindex $elements 0] core_first core_first_pin core_first_feed
-    lassign [lindex $elements [expr {$first_ring - 1}]] - latch_pin latch_feed
-    lassign [lindex $elements $first_ring] ring_first ring_first_pin ring_first_feed
-    set ring_last $last
-    set ring_out [[$ring_last findITerm QN] getNet]
-    set port [$block findBTerm "scan_out\[$k\]"]
-    set port_net [$port getNet]
-
-    # scan_in feeds the ring run, the ring run feeds the latch, the latch the
-    # core run, and the core run's old link to the latch now reaches scan_out
-    $core_first_pin disconnect
-    $ring_first_pin disconnect
-    $latch_pin disconnect
-    $ring_first_pin connect $core_first_feed
-    $core_first_pin connect $ring_first_feed
-    $port disconnect
-    if {[llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0} {
-        odb::dbNet_destroy $port_net
-    }
-    $port connect $latch_feed
-    $latch_pin connect $ring_out
-
-    # The latch passes the bit in the low phase of the ring run's clock
-    set clock_pin [$latch findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [[$ring_last findITerm CLK] getNet]
-    place_at $latch {*}[centre $ring_last]
-    incr turned
-    puts "ECO: chain $k turned round: [expr {[llength $elements] - $first_ring}] ring node registers first, then [$latch getName], then $first_ring core elements"
-}
-puts "ECO: $turned scan chains turned round"
-
 # ------------------------------------------------------------------------------
-# 3. Output port buffers
+# Electrical and timing repair
 # ------------------------------------------------------------------------------
-
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} {
-        continue
-    }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    set master [[$driver getInst] getMaster]
-    if {[string match TIE* [$master getName]]
-        || ([string match BUF* [$master getName]] && [llength [$net getITerms]] == 1)} {
-        continue
-    }
-    set name [$bterm getName]
-    set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_PORT_BUFFER)] "eco_port_buffer_$port_buffers"]
-    set out [odb::dbNet_create $block "eco_port_net_$port_buffers"]
-    $bterm disconnect
-    $bterm connect $out
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    set box [$bterm getBBox]
-    place_at $buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr port_buffers
-    puts "ECO: $name was driven by [[$driver getInst] getName] ([$master getName]), now by [$buffer getName]"
-}
-puts "ECO: $port_buffers output port buffers"
-
-# ------------------------------------------------------------------------------
-# 4. Clock nets with a slow sink
-# ------------------------------------------------------------------------------
-
-set clock_limit $::env(ECO_CLOCK_SLEW)
-set slow_nets {}
-foreach inst [$block getInsts] {
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-    }
-    set pin [sta::find_pin [$inst getName]/CLK]
-    if {$pin eq "NULL" || $pin eq ""} {
-        continue
-    }
-    if {[get_property $pin slew_max] > $clock_limit} {
-        dict set slow_nets [[$iterm getNet] getName] 1
-    }
-}
-set clones 0
-foreach name [dict keys $slow_nets] {
-    set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        puts "ECO: clock net $name has no buffer to copy"
-        continue
-    }
-    set source [$driver getInst]
-    # Two groups of sinks by place: one about the driver, one about the sink
-    # farthest from it
-    lassign [centre $source] dx dy
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-            lappend sinks $iterm
-        }
-    }
-    set far_x $dx
-    set far_y $dy
-    set far_d -1
-    foreach iterm $sinks {
-        lassign [centre [$iterm getInst]] x y
-        set d [expr {abs($x - $dx) + abs($y - $dy)}]
-        if {$d > $far_d} {
-            set far_d $d
-            set far_x $x
-            set far_y $y
-        }
-    }
-    set near_x $dx
-    set near_y $dy
-    for {set round 0} {$round < 4} {incr round} {
-        set far {}
-        set near {}
-        foreach iterm $sinks {
-            lassign [centre [$iterm getInst]] x y
-            if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $near_x) + abs($y - $near_y)} {
-                lappend far $iterm
-            } else {
-                lappend near $iterm
-            }
-        }
-        if {![llength $far]} {
-            break
-        }
-        set sx 0
-        set sy 0
-        foreach iterm $far {
-            lassign [centre [$iterm getInst]] x y
-            set sx [expr {$sx + $x}]
-            set sy [expr {$sy + $y}]
-        }
-        set far_x [expr {$sx / [llength $far]}]
-        set far_y [expr {$sy / [llength $far]}]
-    }
-    # Where every sink is far, the copy takes them all and the buffer keeps
-    # its other loads (a dummy load, a buffer)
-    set others [expr {[llength [$net getITerms]] - 1 - [llength $sinks]}]
-    if {![llength $far] || ([llength $far] == [llength $sinks] && !$others)} {
-        puts "ECO: clock net $name: its sinks form one group and the buffer drives nothing else, left"
-        continue
-    }
-    set clone [odb::dbInst_create $block [$source getMaster] "eco_clock_copy_$clones"]
-    set clone_net [odb::dbNet_create $block "eco_clock_copy_net_$clones"]
-    $clone_net setSigType CLOCK
-    [$clone findITerm A] connect [[lindex [scan::signal_inputs $source] 0] getNet]
-    [$clone findITerm Y] connect $clone_net
-    foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $clone_net
-    }
-    place_at $clone $far_x $far_y
-    puts "ECO: clock net $name: [llength $far] of [llength $sinks] sinks moved to [$clone getName]"
-    incr clones
-}
-puts "ECO: [dict size $slow_nets] clock nets with a sink over $clock_limit ps, $clones buffer copies"
-
-# ------------------------------------------------------------------------------
-# 5. Electrical and timing repair
-# ------------------------------------------------------------------------------
-
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_in.spef
-}
-eco_status "after the edits"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
@@ -491,24 +223,6 @@ foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
         dict set reroute $name $net
-    }
-}
-# Cells whose pins the router found without an access point in earlier runs
-# of this stage (DRT-1231), though nothing beside them changed: their nets
-# are routed again from the start
-foreach name [split [string trim $::env(ECO_REROUTE_CELLS)]] {
-    if {$name eq ""} {
-        continue
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "ECO: ECO_REROUTE_CELLS names $name, which is not in the database"
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set reroute [$net getName] $net
-        }
     }
 }
 dict for {name net} $reroute {

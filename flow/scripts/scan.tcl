@@ -414,8 +414,24 @@ namespace eval scan {
             set roots [lsort -command [list apply {{by_root a b} {
                 expr {[llength [concat {*}[dict get $by_root $a]]] - [llength [concat {*}[dict get $by_root $b]]]}
             }} $by_root] $roots]
+            # A chain that starts on the ring node's registers enters through a
+            # lockup latch on their clock. In shift mode scan_in is timed from
+            # the core's mean arrival against the ring node's late clock, and
+            # the 5% derates alone cost that path about 35 ps of hold (R11).
             set previous ""
             set position 0
+            if {[llength $roots] > 1} {
+                set first [lindex [order_by_gate [dict get $by_root [lindex $roots 0]] $start] 0]
+                set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] "scan_lockup_${k}_$lockups"]
+                $latch setLocation {*}[centre $first]
+                $latch setPlacementStatus PLACED
+                [$latch findITerm D] connect $net
+                [$latch findITerm CLK] connect [clock_root $first]
+                set net [output_net $latch Q]
+                puts $report "$k\t$position\t[$latch getName]\t$lockup_cell"
+                incr position
+                incr lockups
+            }
             foreach root $roots {
                 foreach flop [order_by_gate [dict get $by_root $root] $start] {
                     if {$previous ne "" && [clock_root $previous] ne [clock_root $flop]} {

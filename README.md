@@ -53,8 +53,9 @@ the frozen design are below.
 
 The planned size is about 50,000 cells. The accepted value of `WAVE_SLOTS`
 nearest to it, 8, gives 52,350 cells in a flat mapping and 66,461 cells in
-the flow's synthesis, which maps for speed with `-noabc` and no adder map
-(doc/spec.rst 9.1). The design is neither padded nor cut to meet the
+the flow's synthesis, where only the flow's ABC maps (with its speed
+script), since `-noabc` takes Yosys's own ABC step out of the second
+`synth` run, and no adder map is used (doc/spec.rst 9.1). The design is neither padded nor cut to meet the
 estimate.
 
 ## Targets and Results
