@@ -4,6 +4,9 @@
 
 FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= 8
+# Detailed routing runs at its own thread count. At 8 threads it peaked at
+# 38 GB, most of it gathered during the first pass (R08).
+ROUTE_CORES ?= 10
 FLOW_WORK  ?= $(CURDIR)/build/flow
 SIGNOFF    ?= signoff
 
@@ -95,7 +98,8 @@ $(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/route.hash
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/droute.hash
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(DONT_USE_FLOW)' do-5_2_route do-5_3_fillcell do-5_route \
+	    do-5_route.sdc
 	touch $@
 
 # Timing ECO on the routed database: extraction in a session of its own,
@@ -151,7 +155,7 @@ early: $(STAMPS)/place.done macro-liberty
 # The whole sign-off run on the final database, then the project's own checks.
 # Both run, and either fails the target.
 SIGNOFF_OUT ?= build/signoff/sequencer
-OWN_CHECKS   = check-floorplan check-reset-x check-scan check-vt check-clocks
+OWN_CHECKS   = check-floorplan check-reset-x check-scan check-vt check-clocks check-shift-exceptions
 
 .PHONY: signoff own-checks
 

@@ -17,7 +17,52 @@ be placed and routed there. The SIMD row lies along the south edge, the
 vector-memory, LDS and export units to the east below the notch, and the
 dispatcher, completion strobes and register ring to the west.
 
-2 Ports by Edge
+The block is delivered in the reduced outline, which the table compares with
+the base outline that it replaces.
+
+========================  ===========================  ===============================
+Quantity                  Base outline                 Reduced outline
+========================  ===========================  ===============================
+Box                       253.44 x 158.4 um            253.44 x 145.728 um
+Die, in the base frame    (0, 0) to (253.44, 158.4)    (0, 12.672) to (253.44, 158.4)
+Notch                     88.704 x 63.36 um, from      unchanged
+                          (164.736, 95.04)
+L outline                 34,524.6 um2                 31,313.0 um2
+========================  ===========================  ===============================
+
+The reduced block keeps the base block's frame, and its DEF gives the die
+in that frame. Its LEF abstract is 253.44 by 145.728 um with ORIGIN
+0 -12.672, so the placement point is the south-west corner of the reduced
+box. The block is placed at the base block's placement point
+moved 12.672 um along the block's own y axis, in the base orientation (at
+R0, the base point plus (0, 12.672) um). Every pin of the north, east, west
+and notch edges then lies where the base pin lay, and the south edge meets
+the SIMD row.
+
+2 Outline Change
+================
+
+After base closure the SIMD row grew and took a strip of 12.672 um along the
+whole south edge. The reduced outline is built from the base's final
+database with the netlist frozen, and the list below gives what changed.
+
+* The die loses the strip at the south. The notch, the north, east and west
+  edges and their pins are unchanged.
+* The SIMD issue pins move up by exactly 12.672 um with the edge, keeping
+  their x positions, their order, layer M5 and pitch of 0.24 um.
+* The rows of the strip are removed. The first row is base row 47 at
+  y = 13.77 um, and every other row, rail and routing track keeps its base
+  place.
+* The power grid is built again by the base's own script on the new core.
+  Above the first row every strap, rail and via is where it was, and the
+  supply pins remain the M9 straps at their base x positions.
+* The cells of the removed rows, among them the SIMD packet registers behind
+  the south pins, are placed again in the nearest free sites above. Every
+  other cell keeps its place unless timing repair resizes it.
+* Timing repair adds buffers and changes sizes and Vt only. Registers keep
+  their names and the scan chains are those of the base.
+
+3 Ports by Edge
 ===============
 
 Pins are placed by script at a fixed order and pitch. The table gives the
@@ -36,10 +81,34 @@ Interface                      Edge                         Layers
 clocks, resets, test
 =============================  ===========================  =========
 
+The next table gives the pin placement of the reduced outline, in the base
+frame. First and last are the x of the pin centres on the south edge and
+the notch floor, and the y elsewhere. Within a group the pins run in order
+of name and bit, and pins on M4 and M6 alternate.
+
+.. include:: integration_pins.rst
+
 Supply pins are the block's M9 straps. M8 and M9 belong to the power grid,
 and signals use M2 to M7.
 
-3 Timing Budgets
+4 Clocks
+========
+
+Both clocks enter on the west edge. The table gives their periods.
+
+=============  ========  ===========  =======================================
+Clock          ``func``  ``shift``    Registers
+=============  ========  ===========  =======================================
+``core_clk``   1.25 ns   10 ns        all but the ring node
+``ring_clk``   10 ns     not used     the ring node, in ``func`` only
+=============  ========  ===========  =======================================
+
+The clocks are asynchronous to each other in ``func``. The block has its own
+clock tree, and its port budgets count from the mean arrival of the clock at
+its own registers, so the partner's clock must be balanced to that arrival.
+Port registers are never behind a clock gate.
+
+5 Timing Budgets
 ================
 
 Each port's external delay is the part of the cycle that the specification
@@ -54,13 +123,16 @@ Ports                                  External delay     Clock
 ``vmem_*``, ``lds_*``, ``export_*``    550 ps             core_clk
 ``done_*``                             600 ps (input)     core_clk
 ``launch_*``                           650 ps             core_clk
+``scan_in*``, ``scan_out*``            500 ps             core_clk
 ``ring_in_*``, ``ring_out_*``          4,000 ps           ring_clk
 =====================================  =================  =================
 
 Every output comes from a register, and no path runs from an input to an
-output, so the partner may rely on the whole remaining budget.
+output, so the partner may rely on the whole remaining budget. The budgets
+are those of the base outline. The SIMD packet registers moved with the
+south pins, so the SIMD ports keep their 450 ps.
 
-4 Resets
+6 Resets
 ========
 
 ``core_rst_n`` is shared by the block, the four SIMDs and the vector-memory,
@@ -70,9 +142,9 @@ and completion strobes restart together and no transfer completes on the
 edge at which one side enters reset. ``cache_rst_n`` must be the reset of the
 shared instruction and scalar caches, asserted only while ``core_rst_n`` is
 asserted. ``ring_rst_n`` is the ring's own reset. Each reset pulse must last
-at least three cycles of its clock.
+at least three cycles of its clock. The three resets enter on the west edge.
 
-5 Partner Obligations
+7 Partner Obligations
 =====================
 
 The list below gives what the block expects of its partners.
@@ -85,9 +157,32 @@ The list below gives what the block expects of its partners.
   request is taken.
 * The ring master keeps at most one access in flight.
 
-6 Test
+8 Test
 ======
 
 Scan shifts at 100 MHz on ``core_clk`` through 8 chains with ``test_mode`` and
 ``scan_en`` at 1. The chains invert. The reset synchronizer flip-flops are
-not on the chains, so the resets must be held inactive during shift.
+not on the chains, so the resets must be held inactive during shift. The
+test ports (``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``)
+are on the west edge. In ``func`` the scan ports have a budget of 500 ps, and
+in ``shift`` every port has 40% of the shift period. The reduced outline
+keeps the base's chains, in the same order.
+
+9 Timing Models
+===============
+
+The Liberty views are written from the routed database with extracted
+parasitics, one corner a session, in ``func`` with ``scan_en`` held at 0.
+Port arcs whose paths pass through no macro rest on the kit's slow, typical
+and fast cell views.
+
+The twelve register-file macros have a typical view only, which sign-off
+reads at every corner with a 10% derate. Every figure that rests on a path
+through a macro (the macros' read and write timing, their hold margins, the
+block's slack on those paths) is therefore an estimate. The power and the
+static IR drop are estimates too, since they count each macro at its stated
+power.
+
+The model gives the clock insertion delay of the routed tree. A model
+written before detailed routing carries estimated parasitics and is a
+planning view only.

@@ -409,11 +409,12 @@ ports of the RTL.
 Within a chain the registers of one clock root stay together. A chain that
 holds ring node registers starts with them and ends on core registers, so
 every ``scan_out`` is driven from ``core_clk`` in both modes through a BUFx4
-of its own. A lockup latch (DLLx1, on the clock of the run it precedes)
-stands at each change of root and at the head of a chain that starts on the
-ring node. The head latch gives ``scan_in`` half a shift cycle of hold
-against the ring node's clock, which the 5% derates on about 390 ps of
-insertion would otherwise take (-15.7 ps on the first try of R11).
+of its own. A lockup latch (DLLx1, transparent low) stands at each change of
+root, on the clock of the run before it, and at the head of a chain that
+starts on the ring node, on ``core_clk``, which times ``scan_in``. The head
+latch gives the ring node half a shift cycle of hold against ``scan_in``,
+which the 5% derates on about 390 ps of insertion would otherwise take
+(-15.7 ps after the tree in the first try of R11).
 
 9 Size and Floorplan
 ====================
@@ -510,6 +511,66 @@ M1 and M2 carry the rails along the rows. M5 and M6 carry straps at a 5.4 um
 pitch, joined to the macros' M4 supply pins. M7 straps stand at 10.8 um, and
 M8 and M9 straps, 1.6 um wide, at 10.8 um. The M9 straps are the block's
 supply pins. Nothing of the grid enters the notch.
+
+9.6 Reduced Outline
+-------------------
+
+After base closure the SIMD row of the compute unit takes a strip of
+12.672 um (0.08 H) along the whole south edge. The block is then built again
+from the base's final database with its netlist frozen. The rows of the
+strip are removed, their cells are placed again in the rows above, and only
+buffering, sizing and Vt swaps follow. The table gives the reduced figures
+beside the base ones.
+
+=============================  ===========================  ================================
+Quantity                       Base                         Reduced
+=============================  ===========================  ================================
+Box                            253.44 x 158.4 um            253.44 x 145.728 um
+Die, in the base frame         (0, 0) to (253.44, 158.4)    (0, 12.672) to (253.44, 158.4)
+Notch                          88.704 x 63.36 um, from      unchanged
+                               (164.736, 95.04)
+L outline                      34,524.6 um2                 31,313.0 um2
+First row                      y = 1.08 um                  y = 13.77 um (base row 47)
+L core (rows)                  33,606 um2                   30,418 um2
+Utilization                    41.4% at the floorplan       50.1% once the strip's cells are
+                                                            placed again, before repair
+=============================  ===========================  ================================
+
+The strip is 46.93 rows of 0.27 um, so the new edge does not fall on a row
+boundary. Every kept row stays at its base place and orientation, and the
+first row is the lowest base row that keeps at least the base margin of
+1.08 um from the new edge. That is base row 47 at y = 13.77 um, 1.098 um
+above the edge, and rows 0 to 46 are removed. No row moves, so the M1 and
+M2 rails, the straps above the first row, every routing track and the sites
+of the cells outside the strip keep their base places. The strip is 264 M4
+tracks and 198 M6 tracks, so the new edge also keeps the base edge's track
+phase on both pin layers.
+
+The reduced database and its DEF keep the base frame. The die runs from
+(0, 12.672) to (253.44, 158.4) um, and every pin on the north, east, west and
+notch edges keeps its base coordinates. The south pins keep their x, their
+order, layer M5 and pitch of 0.24 um, and lie 12.672 um higher than in the
+base. The LEF abstract is 253.44 by 145.728 um with ORIGIN 0 -12.672, so its
+placement point is the south-west corner of the reduced box, and its shapes
+are the base frame's less the strip in y.
+
+The integrator places the reduced block at the base block's placement point
+moved 12.672 um along the block's own y axis, in the base's orientation (at
+R0, the base point plus (0, 12.672) um). Every kept pin then lies where the
+base pin lay, the notch and its caches are unchanged, and the south edge
+meets the grown SIMD row. The SIMD issue ports of the four SIMDs move up by
+the same 12.672 um, and their pins keep the base's x positions. No other
+partner sees a change.
+
+The supply bumps belong to the compute unit and stay where they are. With
+the frame kept, each feed point keeps its coordinates. The VDD bumps are
+centred at y = 25, 75 and 125 um and the VSS bumps at y = 50, 100 and 150 um,
+50 um apart in x, and each 16 um bump feeds the M9 straps of its net under
+it at three points a strap. The lowest VDD bumps span y = 17 to 33 um, above
+the first row, so the strip held no bump, and the reduced grid is fed at the
+same 54 VDD and 48 VSS points as the base. The M9 straps keep their x
+positions and end at the first row. The static drop of the reduced block is
+judged against the same limit of 2.5% per rail.
 
 10 Timing Budgets
 =================

@@ -10,7 +10,7 @@ CELL_MODELS    = $(CHECKS_WORK)/cells
 MACRO_MODELS   = model/fakeregfile_64x64.sv model/fakeregfile_128x64.sv
 OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads 1
 
-.PHONY: check-reset-x check-scan check-vt check-clocks
+.PHONY: check-reset-x check-scan check-vt check-clocks check-shift-exceptions
 
 # ------------------------------------------------------------------------------
 # Kit cell models for the gate-level benches
@@ -86,3 +86,13 @@ check-clocks:
 	    CHECK_CLOCKS_SDC=$(CLOCKS_SDC) CHECK_CLOCKS_LIBS='$(strip $(call clock_libs,$(corner)))' \
 	    $(OPENROAD_CHECK) flow/scripts/check_clocks.tcl || failed=1;) \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Shift-mode hold exceptions, on a database
+# ------------------------------------------------------------------------------
+
+SHIFT_ODB  ?= $(CHECKS_RESULTS)/6_final.odb
+SHIFT_PINS ?= flow/constraints/shift_functional_d.tcl
+
+check-shift-exceptions:
+	CHECK_SHIFT_ODB=$(SHIFT_ODB) CHECK_SHIFT_PINS=$(SHIFT_PINS) $(OPENROAD_CHECK) flow/scripts/check_shift_exceptions.tcl

@@ -68,3 +68,14 @@ build   = "FAULT_ODB=$own_checks_placed openroad -no_init -no_splash -exit -thre
 command = "make check-floorplan CHECK_ODB=$own_checks_placed"
 says    = "buffer pair 1 is R0 R0, not MY R0"
 needs   = ["$own_checks_placed", "$own_checks_results/2_floorplan.odb"]
+
+# ------------------------------------------------------------------------------
+# Shift-mode hold exceptions, on the placed database
+# ------------------------------------------------------------------------------
+
+[[fault]]
+name    = "shift_exception_on_si"
+build   = "test -f tests/cases/shift_exceptions/si_pin.tcl"
+command = "make check-shift-exceptions SHIFT_ODB=$own_checks_placed SHIFT_PINS=tests/cases/shift_exceptions/si_pin.tcl"
+says    = "is not a D pin"
+needs   = ["$own_checks_placed"]

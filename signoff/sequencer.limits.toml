@@ -99,3 +99,9 @@ min    = 1.0
 [[goal]]
 figure = "bench_export_issues_per_cycle"
 min    = 1.0
+
+# Outline at RTL freeze: the 1.6:1 box of the L at 42% starting utilization,
+# 253.44 um x 158.4 um
+[[goal]]
+figure = "die_area_um2"
+max    = 40145.0

@@ -84,3 +84,15 @@ set_port_budget $core 4000 {ring_in_* ring_out_*}
 # check.
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n cache_rst_n}] 10000
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n cache_rst_n}]
+
+# ------------------------------------------------------------------------------
+# Functional inputs of scan flops
+# ------------------------------------------------------------------------------
+
+# With scan_en at 1 every scan flop captures SI, yet the timer still checks
+# hold on D. The D pins that the ring node drives are taken out of hold, since
+# the mux clocks the ring node a few ps off the core and these paths are not
+# captured in shift. check_shift_exceptions.tcl proves each pin a D of a scan
+# flop whose SE scan_en drives.
+source [file join [file dirname [info script]] shift_functional_d.tcl]
+set_false_path -hold -to [get_pins $shift_functional_d_pins]

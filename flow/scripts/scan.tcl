@@ -415,18 +415,22 @@ namespace eval scan {
                 expr {[llength [concat {*}[dict get $by_root $a]]] - [llength [concat {*}[dict get $by_root $b]]]}
             }} $by_root] $roots]
             # A chain that starts on the ring node's registers enters through a
-            # lockup latch on their clock. In shift mode scan_in is timed from
-            # the core's mean arrival against the ring node's late clock, and
-            # the 5% derates alone cost that path about 35 ps of hold (R11).
+            # lockup latch on the core's clock, the side that times scan_in.
+            # In shift mode scan_in is timed from the core's mean arrival
+            # against the ring node's clock, and the 5% derates alone cost that
+            # path about 35 ps of hold. The latch opens on the falling edge and
+            # gives the ring node half a shift cycle. On the ring node's clock
+            # (R11) it closed with the ring node and gained nothing.
             set previous ""
             set position 0
             if {[llength $roots] > 1} {
                 set first [lindex [order_by_gate [dict get $by_root [lindex $roots 0]] $start] 0]
+                set core_flop [lindex [concat {*}[dict get $by_root [lindex $roots end]]] 0]
                 set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] "scan_lockup_${k}_$lockups"]
                 $latch setLocation {*}[centre $first]
                 $latch setPlacementStatus PLACED
                 [$latch findITerm D] connect $net
-                [$latch findITerm CLK] connect [clock_root $first]
+                [$latch findITerm CLK] connect [clock_root $core_flop]
                 set net [output_net $latch Q]
                 puts $report "$k\t$position\t[$latch getName]\t$lockup_cell"
                 incr position

@@ -1,0 +1,137 @@
+# ==============================================================================
+# reduced.mk : outline change on the base final database
+# ==============================================================================
+
+# Run from the project's root: make -f mk/reduced.mk reduced
+
+FLOW_HOME      ?= /opt/orfs/flow
+NUM_CORES      ?= 4
+PYTHON_EXE     ?= python3
+SIGNOFF        ?= signoff
+
+REDUCED_START  ?= build/flow/results/asap7/sequencer/base/6_final.odb
+REDUCED_WORK   ?= build/reduced
+REDUCED_RESULTS = $(REDUCED_WORK)/results/asap7/sequencer/reduced
+REDUCED_CONFIG  = signoff/sequencer_reduced.toml
+SCRIPTS         = flow/scripts
+
+# The base flow's list of cells that placement and repair may not use
+DONT_USE_FLOW  ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+# The strip that the SIMD row takes from the south edge: 8% of the base height
+# of 158.4 um, 66 steps of 0.192 um
+REDUCED_STRIP            = 12.672
+
+# How far the cells of the removed rows may move to a free site (um, x and y)
+REDUCED_MAX_DISPLACEMENT = 60 30
+
+REDUCED_ENV  = REDUCED_START_ODB=$(abspath $(REDUCED_START)) REDUCED_STRIP=$(REDUCED_STRIP) \
+               REDUCED_MAX_DISPLACEMENT='$(REDUCED_MAX_DISPLACEMENT)'
+REDUCED_ORFS = $(REDUCED_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+               DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(REDUCED_WORK)) \
+               FLOW_VARIANT=reduced NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_FLOW)'
+
+.PHONY: reduced reduced-outline reduced-grt reduced-route reduced-eco check-pins check-pins-planted check-pins-cases \
+        pin-table signoff-reduced
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# Outline, south pins, power grid and the cells of the removed rows. The scan
+# chains are the base's.
+$(REDUCED_RESULTS)/reduced_1_outline.odb: $(REDUCED_START) $(SCRIPTS)/reduce_outline.tcl $(SCRIPTS)/pdn.tcl
+	$(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_outline.tcl RUN_LOG_NAME_STEM=reduced_1_outline
+	cp $(dir $(REDUCED_START))scan_chains.tsv $(REDUCED_RESULTS)/scan_chains.tsv
+
+# Parasitics of a stage's wired nets, in a session of its own
+$(REDUCED_RESULTS)/%.spef: $(REDUCED_RESULTS)/%.odb $(SCRIPTS)/reduce_extract.tcl $(SCRIPTS)/final.tcl
+	REDUCED_STAGE=$* $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_extract.tcl RUN_LOG_NAME_STEM=$*_extract
+
+# Setup and hold repair on those parasitics, then global route of the nets
+# without wires
+$(REDUCED_RESULTS)/reduced_2_grt.odb: $(REDUCED_RESULTS)/reduced_1_outline.spef $(SCRIPTS)/reduce_grt.tcl \
+        $(SCRIPTS)/hold_leftovers.tcl $(SCRIPTS)/repair_end.tcl $(SCRIPTS)/vt_share.tcl $(SCRIPTS)/final.tcl \
+        flow/constraints/func.sdc
+	$(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_grt.tcl RUN_LOG_NAME_STEM=reduced_2_grt
+
+# Detailed route of the nets without wires, then fill
+$(REDUCED_RESULTS)/reduced_3_route.odb: $(REDUCED_RESULTS)/reduced_2_grt.odb $(SCRIPTS)/reduce_route.tcl
+	REDUCED_ROUTE_IN=reduced_2_grt REDUCED_ROUTE_OUT=reduced_3_route \
+	    $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_route.tcl RUN_LOG_NAME_STEM=reduced_3_route
+
+# Timing ECO on the routed database, read with every net extracted, then
+# detailed route of the nets that it changed. The stock final stage reads
+# 5_route.odb and its SDC.
+$(REDUCED_RESULTS)/reduced_4_eco.odb: $(REDUCED_RESULTS)/reduced_3_route.spef $(SCRIPTS)/reduce_eco.tcl \
+        $(SCRIPTS)/hold_leftovers.tcl $(SCRIPTS)/repair_end.tcl $(SCRIPTS)/vt_share.tcl flow/constraints/func.sdc
+	$(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_eco.tcl RUN_LOG_NAME_STEM=reduced_4_eco
+
+$(REDUCED_RESULTS)/5_route.odb: $(REDUCED_RESULTS)/reduced_4_eco.odb $(SCRIPTS)/reduce_route.tcl
+	REDUCED_ROUTE_IN=reduced_4_eco REDUCED_ROUTE_OUT=5_route \
+	    $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_route.tcl RUN_LOG_NAME_STEM=reduced_5_route
+
+# The stock final stage: extraction, drop analysis, 6_final.odb and the GDS
+$(REDUCED_RESULTS)/6_final.gds: $(REDUCED_RESULTS)/5_route.odb $(SCRIPTS)/final.tcl
+	$(REDUCED_ORFS) do-finish do-gds
+
+reduced-outline: $(REDUCED_RESULTS)/reduced_1_outline.odb
+reduced-grt:     $(REDUCED_RESULTS)/reduced_2_grt.odb
+reduced-route:   $(REDUCED_RESULTS)/reduced_3_route.odb
+reduced-eco:     $(REDUCED_RESULTS)/5_route.odb
+reduced:         $(REDUCED_RESULTS)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Kept pins against the base pin placement
+# ------------------------------------------------------------------------------
+
+CHECK_PINS_ODB ?= $(REDUCED_RESULTS)/6_final.odb
+PINS_WORK       = $(REDUCED_WORK)/pins
+OPENROAD_CHECK  = openroad -no_init -no_splash -exit -threads 1
+COMPARE_PINS    = $(PYTHON_EXE) $(SCRIPTS)/compare_pins.py --strip $(REDUCED_STRIP)
+
+# Both tables are written afresh on every run, so that a check never judges
+# an older table than its database.
+check-pins:
+	PIN_DUMP_ODB=$(REDUCED_START) PIN_DUMP_TSV=$(PINS_WORK)/base.tsv $(OPENROAD_CHECK) $(SCRIPTS)/pin_dump.tcl
+	PIN_DUMP_ODB=$(CHECK_PINS_ODB) PIN_DUMP_TSV=$(PINS_WORK)/reduced.tsv $(OPENROAD_CHECK) $(SCRIPTS)/pin_dump.tcl
+	$(COMPARE_PINS) $(PINS_WORK)/base.tsv $(PINS_WORK)/reduced.tsv
+
+# The comparison on the cases of tests/cases/reduced_pins: the good one
+# passes and the planted one fails on its pin
+check-pins-cases:
+	PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/reduced_pins/run.sh
+
+# The planted case alone, which must fail
+check-pins-planted:
+	$(COMPARE_PINS) tests/cases/reduced_pins/base.tsv tests/cases/reduced_pins/reduced_moved.tsv
+
+# ------------------------------------------------------------------------------
+# Pin table of the integration notes
+# ------------------------------------------------------------------------------
+
+PIN_TABLE_ODB ?= $(REDUCED_RESULTS)/6_final.odb
+
+pin-table:
+	PIN_DUMP_ODB=$(PIN_TABLE_ODB) PIN_DUMP_TSV=$(PINS_WORK)/table.tsv $(OPENROAD_CHECK) $(SCRIPTS)/pin_dump.tcl
+	$(PYTHON_EXE) $(SCRIPTS)/pin_table.py $(PINS_WORK)/table.tsv --output doc/integration_pins.rst \
+	    --source build/reduced/results/asap7/sequencer/reduced/$(notdir $(PIN_TABLE_ODB))
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The sign-off run of the reduced outline, then its own pin check. Both run,
+# and either fails the target.
+SIGNOFF_REDUCED_OUT ?= build/signoff/sequencer_reduced
+
+signoff-reduced: $(REDUCED_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory macro-liberty
+	@status=0; \
+	$(SIGNOFF) run $(REDUCED_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_REDUCED_OUT) || status=1; \
+	$(MAKE) --no-print-directory -f mk/reduced.mk check-pins || status=1; \
+	exit $$status
