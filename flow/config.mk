@@ -165,7 +165,6 @@ export HOLD_SETUP_RESERVE     = 100
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_SCRIPTS)/grt_repair.tcl
 export GRT_ADJUST_M2          = 0.5
 export GRT_ADJUST_M3          = 0.4
-export MIN_CLOCK_ROUTING_LAYER = M4
 export HOLD_GRT_MARGIN        = 5
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_SCRIPTS)/grt_end.tcl
 

@@ -186,82 +186,92 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-# New cells keep a site clear on each side, since a new cell that abuts an
-# old one can leave the old one's pin without an access point for the router
-# (DRT-1231 on a scan enable pin in the first runs of this stage)
-set new_cells {}
-foreach inst $changed {
-    if {![dict exists $insts_before [$inst getName]]} {
-        lappend new_cells [$inst getName]
-    }
-}
-set_placement_padding -instances $new_cells -left 1 -right 1
-detailed_placement
-set_placement_padding -instances $new_cells -left 0 -right 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement
-
-# Every net of a changed cell, and every net whose pins changed, loses its
-# wires and is routed again
-set reroute {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set reroute [$net getName] $net
+# Where repair changed nothing, the routed wires stay as they are
+if {![llength $changed]} {
+    puts "ECO: repair changed no cell, the routing is kept"
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
         }
     }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+} else {
+    # New cells keep a site clear on each side, since a new cell that abuts an
+    # old one can leave the old one's pin without an access point for the router
+    # (DRT-1231 on a scan enable pin in the first runs of this stage)
+    set new_cells {}
+    foreach inst $changed {
+        if {![dict exists $insts_before [$inst getName]]} {
+            lappend new_cells [$inst getName]
+        }
     }
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
-        dict set reroute $name $net
+    set_placement_padding -instances $new_cells -left 1 -right 1
+    detailed_placement
+    set_placement_padding -instances $new_cells -left 0 -right 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
     }
-}
-dict for {name net} $reroute {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "ECO: [llength $changed] cells new, resized or moved ([llength $new_cells] new), [dict size $reroute] nets to route again"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+    check_placement
 
-global_route -end_incremental
-
-# Where a pin still has no access point (DRT-1231), the nets of its cell
-# lose their wires and the router runs again. The pin is read from the
-# router's log, since the error itself carries only its number.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-                           -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-        break
+    # Every net of a changed cell, and every net whose pins changed, loses its
+    # wires and is routed again
+    set reroute {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set reroute [$net getName] $net
+            }
+        }
     }
-    if {$attempt >= 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log - inst_name]} {
-        error "ECO: detailed routing failed: $message"
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+            dict set reroute $name $net
+        }
     }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "ECO: detailed routing failed on $inst_name, which is not in the database: $message"
-    }
-    puts "ECO: routing attempt $attempt stopped at $inst_name without an access point; its nets lose their wires"
-    global_route -start_incremental
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict for {name net} $reroute {
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    puts "ECO: [llength $changed] cells new, resized or moved ([llength $new_cells] new), [dict size $reroute] nets to route again"
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+
     global_route -end_incremental
+
+    # Where a pin still has no access point (DRT-1231), the nets of its cell
+    # lose their wires and the router runs again. The pin is read from the
+    # router's log, since the error itself carries only its number.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+                               -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {$attempt >= 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log - inst_name]} {
+            error "ECO: detailed routing failed: $message"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "ECO: detailed routing failed on $inst_name, which is not in the database: $message"
+        }
+        puts "ECO: routing attempt $attempt stopped at $inst_name without an access point; its nets lose their wires"
+        global_route -start_incremental
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+    }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

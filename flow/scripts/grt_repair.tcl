@@ -18,12 +18,6 @@ source $::env(PROJECT_SCRIPTS)/hold_leftovers.tcl
 set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
 set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
 
-# Clock nets route on M4 to M7, at about 20 ohm/um against 36 to 46 on M2
-# and M3. On the lower layers the gated subtrees that span the die reached
-# 145 ps of slew on global-route estimates (R11, first try).
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
 source $::env(PROJECT_SCRIPTS)/scan.tcl
 source $::env(PROJECT_SCRIPTS)/clock_slew.tcl
 
@@ -33,6 +27,9 @@ proc ::repair_timing_helper {args} {
     if {[lsearch -exact $args -hold] >= 0} {
         return [::stock_repair_timing_helper {*}$args]
     }
+    # The database before timing repair is kept for reading the clock and
+    # the paths on global-route estimates.
+    write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
     report_clock_slews $::env(GRT_SINK_SLEW)
     ::stock_repair_timing_helper -setup {*}$args
     bounded_hold_repair global_routing -hold_margin $::env(HOLD_GRT_MARGIN) {*}$args
