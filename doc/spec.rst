@@ -365,7 +365,7 @@ Item                       Target (SS)       Means
 Clock pin slew             50 ps placed,     leaf clusters of at most 12 sinks within
                            55 ps routed      30 um; slow pins get a larger driver, or a
                                              copy of a leaf buffer, or a repeater
-Skew among core registers  80 ps             gated subtrees balanced to the free tree's
+Skew among core registers  100 ps            gated subtrees balanced to the free tree's
                                              depth, clock gates beside their registers
 Insertion delay            450 ps            BUFx4 to BUFx16f, wires estimated on M5
 Ring node in ``shift``     the core's mean   mux input hung on the built tree
@@ -373,9 +373,11 @@ Ring node in ``shift``     the core's mean   mux input hung on the built tree
                            +8 ps late
 =========================  ================  =============================================
 
-The skew target is the hold margin that the bounded hold repair can supply
-(about 7% of the cells in buffers at 8 ps of margin) and 6% of the period
-for setup. Each clock gate is an ICGx3, moved to the centroid of its
+The skew target is 8% of the period. R08's tree had 105 ps, with gated
+registers arriving before free ones, and its hold repair needed about
+5,600 buffers (7% of the cells), the most that repair could place to any
+effect. The insertion target keeps the 5% derates on the unshared part of
+the tree near 20 ps. Each clock gate is an ICGx3, moved to the centroid of its
 registers before the tree is built, because an ICGx1 drove its subtree at
 up to 118 ps and sizing it after the tree moved its registers 40 ps off the
 balance. The 12 macros are kept off the tree while it is built and are then

@@ -125,13 +125,19 @@ export PRE_CTS_TCL            = $(PROJECT_SCRIPTS)/cts.tcl
 export POST_CTS_TCL           = $(PROJECT_SCRIPTS)/cts_repair.tcl
 
 # Leaf clusters of at most 12 sinks within 30 um, and gated subtrees kept to
-# the free tree's depth (specification, clock tree section).
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# the free tree's depth (specification, clock tree section). The builder's
+# double-spacing rule on the gated subtrees' top nets made the router's tiles
+# around their clustered buffers 10 to 40 times slower than the rest, and
+# routing windows took 55 to 71% less time without it (runs/R12), so no
+# rule is applied.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
                                 -sink_clustering_size 12 -sink_clustering_max_diameter 30
 
-# Clock gates take this size before the tree is built
+# Clock gates take this size before the tree is built, and a gate whose
+# registers spread over more than CTS_GATE_SPAN um gets copies (um)
 export CTS_CLOCK_GATE         = ICGx3_ASAP7_75t_L
+export CTS_GATE_SPAN          = 40
 
 # Clock pin slew after the tree on placement estimates (ps, slow corner)
 export CTS_SINK_SLEW          = 50
@@ -163,8 +169,8 @@ export HOLD_SETUP_RESERVE     = 100
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_SCRIPTS)/grt_repair.tcl
-export GRT_ADJUST_M2          = 0.5
-export GRT_ADJUST_M3          = 0.4
+export GRT_ADJUST_M2          = 0.65
+export GRT_ADJUST_M3          = 0.5
 export HOLD_GRT_MARGIN        = 5
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_SCRIPTS)/grt_end.tcl
 

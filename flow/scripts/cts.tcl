@@ -49,6 +49,133 @@ $::ring_mux_input disconnect
 puts "Clock tree: [$mux getName]/$::env(RING_CLOCK_MUX_TEST_PIN) held off [$::ring_mux_source getName]"
 
 # ------------------------------------------------------------------------------
+# Clock gate copies
+# ------------------------------------------------------------------------------
+
+# A wave slot's registers follow their consumers across the die, so one
+# gate's registers can span 100 um, and the subtree below the gate then
+# carries the long wires that the free tree would otherwise buffer and
+# balance. Such a gate gets a copy for each group of its registers, found by
+# k-means on their places, with at most CTS_GATE_SPAN um a group and at
+# least 8 registers each. A copy has the gate's enable, test enable and clock.
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc kmeans {points count} {
+    set centres [list [lindex $points 0]]
+    while {[llength $centres] < $count} {
+        set best ""
+        set best_distance -1
+        foreach point $points {
+            lassign $point x y
+            set nearest Inf
+            foreach centre $centres {
+                lassign $centre cx cy
+                set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+            }
+            if {$nearest > $best_distance} {
+                set best_distance $nearest
+                set best $point
+            }
+        }
+        lappend centres $best
+    }
+    for {set round 0} {$round < 10} {incr round} {
+        set groups [lrepeat $count {}]
+        set index 0
+        foreach point $points {
+            lassign $point x y
+            set nearest Inf
+            set choice 0
+            for {set k 0} {$k < $count} {incr k} {
+                lassign [lindex $centres $k] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set choice $k
+                }
+            }
+            lset groups $choice [concat [lindex $groups $choice] $index]
+            incr index
+        }
+        for {set k 0} {$k < $count} {incr k} {
+            set members [lindex $groups $k]
+            if {![llength $members]} {
+                continue
+            }
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach member $members {
+                lassign [lindex $points $member] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            lset centres $k [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        }
+    }
+    return $groups
+}
+
+set span_limit [expr {$::env(CTS_GATE_SPAN) * [$block getDbUnitsPerMicron]}]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set copies 0
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set loads {}
+    set points {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            lappend points [centre_of [$iterm getInst]]
+        }
+    }
+    if {[llength $loads] < 16} {
+        continue
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [expr {min(int(ceil($span / $span_limit)), [llength $loads] / 8)}]
+    if {$count < 2} {
+        continue
+    }
+    set groups [kmeans $points $count]
+    for {set k 1} {$k < $count} {incr k} {
+        set members [lindex $groups $k]
+        if {![llength $members]} {
+            continue
+        }
+        set name "[$gate getName]_copy_$k"
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} {
+            set net [[$gate findITerm $pin] getNet]
+            if {$net ne "NULL"} {
+                [$copy findITerm $pin] connect $net
+            }
+        }
+        set net [odb::dbNet_create $block "[$output getName]_copy_$k"]
+        [$copy findITerm GCLK] connect $net
+        foreach member $members {
+            set iterm [lindex $loads $member]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation {*}[$gate getLocation]
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+}
+puts "Clock tree: $copies clock gate copies for registers spread over more than $::env(CTS_GATE_SPAN) um"
+
+# ------------------------------------------------------------------------------
 # Clock gates beside their registers
 # ------------------------------------------------------------------------------
 

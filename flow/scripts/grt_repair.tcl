@@ -15,6 +15,8 @@ source $::env(PROJECT_SCRIPTS)/hold_leftovers.tcl
 # the first pass of detailed routing on the pins' own layers was slow (R07).
 # M2 and M3 are derated further here, after the floorplan's setting, so that
 # global routes move up to M4 to M7 and leave the lower tracks for pin access.
+# The first pass of detailed routing left fewer line-end markers on M2 and
+# took 17% less time at 0.65 and 0.5 than at 0.5 and 0.4 (runs/R12).
 set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
 set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
 
