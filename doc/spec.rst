@@ -366,7 +366,8 @@ Clock pin slew             50 ps placed,     leaf clusters of at most 12 sinks w
                            55 ps routed      30 um; slow pins get a larger driver, or a
                                              copy of a leaf buffer, or a repeater
 Skew among core registers  100 ps            gated subtrees balanced to the free tree's
-                                             depth, clock gates beside their registers
+                                             depth, clock gates copied for register
+                                             groups over 40 um and placed beside them
 Insertion delay            450 ps            BUFx4 to BUFx16f, wires estimated on M5
 Ring node in ``shift``     the core's mean   mux input hung on the built tree
                            arrival, 0 to
@@ -380,10 +381,18 @@ effect. The insertion target keeps the 5% derates on the unshared part of
 the tree near 20 ps. Each clock gate is an ICGx3, moved to the centroid of its
 registers before the tree is built, because an ICGx1 drove its subtree at
 up to 118 ps and sizing it after the tree moved its registers 40 ps off the
-balance. The 12 macros are kept off the tree while it is built and are then
-clocked each by a BUFx12 of its own at its clock pins, fed from the net
-above the leaf buffer nearest those pins, so that a macro is clocked within
-a few tens of ps of the registers that feed it.
+balance. A wave slot's registers follow their consumers across the die, up to
+100 um apart, so a gate whose registers spread over more than 40 um gets a
+copy (same enable, test enable and clock) for each group of them, found by
+k-means on their places, with at least 8 registers a group. The long wires
+then belong to the free tree, which is buffered and balanced, and not to a
+gated subtree below one gate. The tree carries no non-default routing rule,
+because the builder's double spacing on the gated subtrees' top nets, whose
+buffers stand in clusters, made those parts of the die 10 to 40 times
+slower to route. The 12 macros are kept off the tree while it is built and
+are then clocked each by a BUFx12 of its own at its clock pins, fed from
+the core tree net nearest those pins whose arrival lands the pins 20 ps
+before the core's mean arrival.
 
 In ``shift`` the ring node's registers exchange data with core registers
 and the ports, whose budgets count from the core's mean arrival. The mux

@@ -24,6 +24,9 @@ R07    2fcd14c    global route     +0.9      0          >= +5.0         0       
 R08    352d96c    sign-off run     -14.4     -196       +1.2 / -481.5   0           0      76,966 cells, 12,079 um2
 R09    3be00ed    ECO, routing     +12.6     0          +2.0 / -35.1    ---         ---    390 cells changed, stopped
 R10    a584fdd    global route     +0.7      0          +4.6 / -535.5   0           ---    77,394 cells
+R11    e2ec165    detailed route   +10.8     0          -6.6 (shift)    0           ---    75,788 cells, stopped
+R12    ---        routing study    ---       ---        ---             ---         ---    windows of R10
+R13    2524257    detailed route   +20.6     0          -6.3 (shift)    0           ---    76,298 cells
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -52,6 +55,15 @@ R10 is R08's flow with the new chain order, stopped at global route when
 its record landed; its setup figure is the flow's after repair at global
 route, and its hold figures are functional mode at FF and shift mode at SS
 on parasitics estimated from the global route.
+
+R11 is the flow with the tree, margins and stitch of commit e2ec165. Its
+timing is the flow's after repair at global route, and its hold figure the
+worst shift-mode hold with placement estimates (a head latch on the ring
+node's clock); it was stopped in the second pass of detailed routing. R12
+timed the detailed router on windows cut from R10 (runs/R12). R13 took
+R11's placement through the tree and global route of commit 2524257 (clock
+gate copies, no clock routing rule); its figures are given in the same way
+as R11's until its sign-off run.
 
 signoff.csv holds the main figures of the last ``signoff run --record``
 (R08), written by the ``signoff`` command itself; later runs compare their

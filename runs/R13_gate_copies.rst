@@ -1,0 +1,51 @@
+.. ==========================================================================
+.. R13_gate_copies.rst : clock gate copies, no clock rule, routed
+.. ==========================================================================
+
+=============================================
+R13 Clock Gate Copies and No Clock Rule
+=============================================
+
+R13 took R11's placed database (commit e2ec165's stitch, head latches on the
+ring node's clock) through the tree and global route of commit 2524257: a
+copy of each clock gate for every group of its registers over 40 um, no
+non-default rule on the clock nets, and M2 and M3 derated by 0.65 and 0.5
+at global route. The tree and global route ran at 3 threads in a folder of
+their own, outside the Makefile's stamps, and detailed routing at 10.
+
+Figures to global route
+-----------------------
+
+The table compares R13 with R11, from the same placement.
+
+==========================================  ===================  ===================
+Figure                                      R11                  R13
+==========================================  ===================  ===================
+Clock gates (copies)                        228 (0)              687 (459)
+Core mean arrival after the tree (SS)       388.4 ps             423.6 ps
+Ring node in shift, against core mean       +4.9 ps              -1.0 ps
+Hold endpoints after the tree (8 ps)        1,476                2,308
+Hold buffers after the tree                 3,490                5,110
+Setup WNS before repair at global route     -185.0 ps            -161.4 ps
+Endpoints under the 20 ps margin            1,319                226
+Setup WNS after repair at global route      +10.8 ps             +20.6 ps
+Hold buffers at global route                57                   245
+Clock pins over 55 ps, global-route stage   200 (worst 259.1)    38 (worst 67.2)
+Global route overflow, usage                0, 39.39%            0, 40.32%
+Cells after global route                    75,788               76,298
+SLVT share after global route               0.8%                 0.7%
+==========================================  ===================  ===================
+
+The clock check on the global-routed database with placement estimates
+fails: ``core_clk`` runs from 313.2 to 490.1 ps at the slow corner (skew
+176.9 ps, against 126.2 ps in R11), and the port registers lie -46.4 to
++84.1 ps from the mean, outside the window of 62.5 ps
+(``u_issue_arbiter.vmem_data[108]`` latest). The likely causes, not yet
+traced path by path, are the copies and repeaters that the tree stage adds
+after the tree for slow pins, which lengthen the branches they serve, and
+the 687 gates that now hang on the free tree. Slew and balance are to be
+settled together at the tree: gate copies before it, sizing alone after it.
+
+In shift mode with placement estimates the only hold misses are the two
+head latches, as in R11: ``scan_lockup_5_0`` -6.3 ps and ``scan_lockup_6_2``
+-0.7 ps at the slow corner, -6.2 and -3.3 ps at the fast one.
