@@ -364,7 +364,7 @@ Item                       Target (SS)       Means
 =========================  ================  =============================================
 Clock pin slew             50 ps placed,     leaf clusters of at most 12 sinks within
                            55 ps routed      30 um; slow pins get a larger driver, or a
-                                             copy of a leaf buffer, or a repeater
+                                             copy of their leaf buffer
 Skew among core registers  100 ps            gated subtrees balanced to the free tree's
                                              depth, clock gates copied for register
                                              groups over 40 um and placed beside them

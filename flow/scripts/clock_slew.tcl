@@ -72,8 +72,8 @@ proc report_clock_slews {limit} {
 }
 
 # A net with a slow pin gets the next size up of its driver, a buffer at the
-# port where a clock port drives it, and otherwise a copy of its driving
-# buffer for the group of sinks about the sink farthest from the driver.
+# port where a clock port drives it, and, on a leaf net, a copy of its
+# driving buffer for the group of sinks about the sink farthest from it.
 # Returns the number of changes.
 proc split_slow_clock_nets {limit prefix} {
     set block [ord::get_db_block]
@@ -181,28 +181,26 @@ proc split_slow_clock_nets {limit prefix} {
         }
 
         # A leaf net's far sinks get a copy of the driver, which changes their
-        # arrival little. On a net that feeds buffers, a copy would move whole
-        # subtrees earlier, so the far sinks get a repeater halfway instead.
+        # arrival little. A net that feeds buffers is left at its largest
+        # driver: repeaters halfway along such nets stacked up to six on one
+        # branch over the rounds and put its registers 84 ps after the mean
+        # (R13).
         set leaf 1
         foreach iterm $sinks {
             if {[scan::is_repeater [$iterm getInst]]} {
                 set leaf 0
             }
         }
-        if {$leaf && [llength $far] == [llength $sinks]} {
-            set leaf 0
+        if {!$leaf || [llength $far] == [llength $sinks]} {
+            puts "Clock slew: [$net getName] feeds buffers or has one group of sinks, left"
+            continue
         }
         set name "${prefix}_$copies"
         set copy [odb::dbInst_create $block [$source getMaster] $name]
         set copy_net [odb::dbNet_create $block "${name}_net"]
         $copy_net setSigType CLOCK
-        if {$leaf} {
-            [$copy findITerm A] connect [[lindex [scan::signal_inputs $source] 0] getNet]
-            $copy setLocation $far_x $far_y
-        } else {
-            [$copy findITerm A] connect $net
-            $copy setLocation [expr {($far_x + $driver_x) / 2}] [expr {($far_y + $driver_y) / 2}]
-        }
+        [$copy findITerm A] connect [[lindex [scan::signal_inputs $source] 0] getNet]
+        $copy setLocation $far_x $far_y
         [$copy findITerm Y] connect $copy_net
         foreach iterm $far {
             $iterm disconnect
@@ -212,6 +210,6 @@ proc split_slow_clock_nets {limit prefix} {
         incr copies
     }
     puts "Clock slew: [dict size $slow_nets] clock nets with a pin over $limit ps, $resized drivers sized up,\
-          $copies buffer copies and repeaters, $port_buffers port buffers"
+          $copies buffer copies, $port_buffers port buffers"
     return [expr {$resized + $copies + $port_buffers}]
 }
