@@ -49,3 +49,34 @@ settled together at the tree: gate copies before it, sizing alone after it.
 In shift mode with placement estimates the only hold misses are the two
 head latches, as in R11: ``scan_lockup_5_0`` -6.3 ps and ``scan_lockup_6_2``
 -0.7 ps at the slow corner, -6.2 and -3.3 ps at the fast one.
+
+Detailed routing
+----------------
+
+Detailed routing ran at 10 threads from 00:02 and ended clean in 23 min
+34 s, with 3 h 28 min of CPU and a peak of 16.6 GB. The table compares its
+passes with R08 (8 threads) and R11 (10 threads, the same placement with
+the clock rule).
+
+======  ==========================  ==========================  ==========================
+Pass    R08                         R11                         R13
+======  ==========================  ==========================  ==========================
+0       47 min 43 s, 36,546         34 min 18 s, 38,452         7 min 46 s, 26,792
+1       54 min 13 s, 6,332          stopped at 40%              7 min 45 s, 3,723
+2       43 min 46 s, 5,432          ---                         5 min 4 s, 2,958
+3       29 min 51 s, 286            ---                         2 min 1 s, 80
+4       8 min 26 s, 45              ---                         48 s, 0
+All     3 h 45 min, 26 h 15 min     ---                         23 min 34 s, 3 h 28 min
+        CPU, 38.1 GB                                            CPU, 16.6 GB
+======  ==========================  ==========================  ==========================
+
+The router's own last lines::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 03:27:40, elapsed time = 00:23:34, memory = 14529.41 (MB), peak = 16602.71 (MB)
+
+Without the double-spacing rule the first pass is 4.4 times faster than
+R11's with it, on the same placement and thread count, and the memory falls
+by half. The study's window figures (runs/R12) predicted 50 to 70% less
+time for the first pass; the die gained more, since the rule's nets were
+spread over many more tiles than the windows held.

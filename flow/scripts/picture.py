@@ -12,6 +12,8 @@ COLORS = {
     "die":      0x000000,
     "row":      0xdddddd,
     "cell":     0x7777ff,
+    "hold":     0x22bb22,
+    "clock":    0xff8800,
     "tap":      0xaaaaaa,
     "macro":    0xff4444,
     "blockage": 0x444444,

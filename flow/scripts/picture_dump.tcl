@@ -22,10 +22,17 @@ foreach inst [$block getInsts] {
         continue
     }
     set master [$inst getMaster]
+    set name [$inst getName]
     if {[$master isBlock]} {
         write_box $out macro [$inst getBBox]
+    } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
     } elseif {[string match TAP* [$master getName]]} {
         write_box $out tap [$inst getBBox]
+    } elseif {[string match ICG* [$master getName]] || [regexp {^(clkbuf|clkload|delaybuf|cts_slew|ring_shift)} $name]} {
+        write_box $out clock [$inst getBBox]
+    } elseif {[string match hold* $name]} {
+        write_box $out hold [$inst getBBox]
     } else {
         write_box $out cell [$inst getBBox]
     }
