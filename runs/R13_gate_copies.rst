@@ -80,3 +80,53 @@ R11's with it, on the same placement and thread count, and the memory falls
 by half. The study's window figures (runs/R12) predicted 50 to 70% less
 time for the first pass; the die gained more, since the rule's nets were
 spread over many more tiles than the windows held.
+
+Sign-off run
+------------
+
+The full ``signoff run --record`` on R13's routed database (fill, GDS and
+the final report of the flow's finish stage, no ECO) ended::
+
+    SIGNOFF FAIL sequencer (not signed off): 23 passed; failed: crossings, electrical, constrained, faults; open: slack, clocks
+
+The table compares it with R08's run by class.
+
+==============  ====================================  ====================================
+Check           R08                                   R13
+==============  ====================================  ====================================
+slack           setup -14.4 ps (SS); shift hold       setup +6.6 ps (SS); hold -6.6 ps (FF)
+                -481.5 ps on 125 endpoints            on 22 endpoints in func, the same
+                                                      path in shift; shift elsewhere met
+clocks          slew 117.4 ps (TT) on 17 pins         slew 62.1 ps (TT) on 1 pin; port
+                                                      registers 74.8 ps from the mean (SS)
+electrical      169 pins over 320 ps; 3 unbuffered   no pin over (worst 317.1 ps); every
+                scan_out                              port buffered
+crossings       chains 5 and 6 ending on the ring     pass
+                node
+constrained     pass                                  scan_in[5], [6] hold cut (head
+                                                      latches on the ring node's clock)
+faults          pass                                  a clean check fails in two entries
+ir, power       1.31%, 28.16 mW                       1.33%, 31.05 mW
+==============  ====================================  ====================================
+
+Crossings and electrical failed only because their pending rows from R08
+were still listed; nothing under them failed. The own checks on the final
+database pass but for the clock check at the slow corner, which finds the
+same port registers out of the window (-54.6 to +74.8 ps).
+
+Timing ECO
+----------
+
+The ECO stage on R13's routed database read its extraction and found setup
++6.65 ps (3 endpoints under its 10 ps margin) and hold -6.63 ps (56 under
+2 ps). Repair put in 40 hold buffers and 11 slew buffers and resized 2
+cells, to +13.9 ps and +2.08 ps on those parasitics, and 107 nets were to be
+routed again. Its detailed route stopped on DRT-1231::
+
+    [ERROR DRT-1231] Pin u_wave_state.g_simd\[3\].g_slot\[7\].u_wave_slot.even_word\[29\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_wave_state.g_simd\[3\].g_slot\[0\].u_wave_slot.exec_mask\[41\]$_DFF_P_/D does not have access point
+
+Neither cell was changed, and no new cell stood within 0.6 um of either;
+both sit in rows of abutting scan flops. The stage took the nets of the
+first away and routed the whole die again. Since then it takes away the
+nets of every cell that such an error names in one attempt.

@@ -75,7 +75,7 @@ needs   = ["$own_checks_placed", "$own_checks_results/2_floorplan.odb"]
 
 [[fault]]
 name    = "shift_exception_on_si"
-build   = "test -f tests/cases/shift_exceptions/si_pin.tcl"
-command = "make check-shift-exceptions SHIFT_ODB=$own_checks_placed SHIFT_PINS=tests/cases/shift_exceptions/si_pin.tcl"
+build   = "cat tests/cases/shift_exceptions/si_pin.tcl >> flow/constraints/shift_functional_d.tcl"
+command = "make check-shift-exceptions SHIFT_ODB=$own_checks_placed"
 says    = "is not a D pin"
 needs   = ["$own_checks_placed"]

@@ -255,19 +255,22 @@ if {![llength $changed]} {
         if {!$failed} {
             break
         }
-        if {$attempt >= 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log - inst_name]} {
+        set names [lsort -unique [lmap {match name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $log] {set name}]]
+        if {$attempt >= 3 || ![llength $names]} {
             error "ECO: detailed routing failed: $message"
         }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "ECO: detailed routing failed on $inst_name, which is not in the database: $message"
-        }
-        puts "ECO: routing attempt $attempt stopped at $inst_name without an access point; its nets lose their wires"
         global_route -start_incremental
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+        foreach inst_name $names {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "ECO: detailed routing failed on $inst_name, which is not in the database: $message"
+            }
+            puts "ECO: routing attempt $attempt stopped at $inst_name without an access point; its nets lose their wires"
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
             }
         }
         global_route -end_incremental

@@ -10,31 +10,23 @@ instructions on four SGPR bank macros. The outline is an L whose north-east
 notch is left for the instruction and scalar caches that two compute units
 share.
 
-![Layout after global route](runs/grt.png)
+![Routed layout of R13](runs/route.png)
 
-The picture shows run R08 after global routing: the eight
+The picture shows run R13 after detailed routing: the eight
 instruction-buffer macros along the north edge, the four SGPR banks at the
-south centre, the hatched notch, and the cells (blue) spread over the L,
-with the SIMD packet registers along the south pins.
+south centre, the hatched notch, logic cells (blue), clock buffers and
+clock gates (orange) and hold buffers (green); filler is left out.
 
-**Status: not signed off.** RTL is frozen. Run R08 took the block through
-detailed routing (no violation), fill and GDS, and a full `signoff run
---record` on that database ended `SIGNOFF OPEN`: 24 checks pass, and
-structure, crossings, slack, clocks and electrical stay open (runs/R08).
-Functional hold is met at every corner after routing, power is 28.2 mW and
-static drop 1.31%. The structure check now passes on that database with
-the constant outputs and unread inputs listed under `[[allow]]` with their
-reasons from the interface specification (`signoff run --only structure`).
-Open are setup at the slow corner (-14.4 ps on 26 endpoints), hold in shift
-mode on the paths between the ring and core domains (-481 ps), slew on 169
-pins and clock-pin slew on 17, three scan outputs without a port buffer and
-the two chains that end on ring node registers; each stands in
-`signoff/pending` with its figure. The ECO stage that answers them (R09)
-has run its edits and repairs on R08's routed database, but its detailed
-route stopped on DRT-1231 (runs/R09), so no database after it exists yet.
-Run R10 repeated R08's flow with the stitch that ends every chain on a core
-register and buffers every scan_out, and reached global route with no
-overflow and +0.7 ps of setup (runs/R10); it was not routed.
+**Status: not signed off.** RTL is frozen. Run R13 (commit 2524257) was
+routed clean in 24 minutes and its full `signoff run --record` ended
+`SIGNOFF FAIL` with 23 checks passing: setup met at every corner, hold
+missed by 6.6 ps at the fast corner on 22 endpoints, clock-port skew and
+one clock pin's slew over their limits, the scan inputs of chains 5 and 6
+timed against a clock whose hold is cut, two pending rows that the run had
+closed (crossings, electrical), and a fault entry written the wrong way
+(runs/R13). The timing ECO on R13 (hold and setup repair, 53 cells) and
+R14, the whole flow of commit dcefe6e from the floorplan, were under way
+when this was written; `signoff/pending` lists what stays open.
 
 ## RTL Freeze
 
@@ -61,40 +53,47 @@ estimate.
 ## Targets and Results
 
 Each figure names the run that produced it (runs/README.rst) and the commit
-of the design it measured. Timing after the tree and at global route rests
-on estimated parasitics, and every figure that involves the macros rests on
-their typical-only placeholder model, so these are estimates.
+of the design it measured. Figures that involve the macros rest on their
+typical-only placeholder model and are estimates. Unless marked, the
+figures are those of the full `signoff run` on R13's routed database
+(commit 2524257), before its timing ECO.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 800 MHz, setup WNS >= 0 after routing | -14.4 ps at SS after routing (26 endpoints); +188.9 at TT, +281.6 at FF | R08, `signoff run` |
-| Hold, every corner | >= 0 after routing | functional mode +12.9 (SS), +6.2 (TT), +1.2 ps (FF); shift mode -481.5 ps on 125 ring-to-core paths | R08, `signoff run` |
-| Ring clock | 100 MHz, asynchronous | tree of 136 sinks, skew 2.8 ps (final database, slow corner) | R08 |
-| Scan shift | 100 MHz, 8 chains within 1% | 8 chains of 1,951 to 1,952 flops, 2 lockup latches; shift simulation passes on the netlist after global route | R08 |
-| Clock tree, `core_clk` | port registers within 62.5 ps of the mean | final database: 361.6 to 466.8 ps insertion at the slow corner (skew 105.2 ps), port registers -35.5 to +46.9 ps; fast corner skew 70.3 ps, port registers -19.6 to +28.0 ps; `signoff` clocks: port windows pass, clock-pin slew 117.4 ps on 17 pins (limit 60) | R08 |
+| Core clock | 800 MHz, setup WNS >= 0 after routing | +6.6 ps at SS, +198.5 ps at TT, +284.6 ps at FF | R13 |
+| Hold, functional mode | >= 0 at every corner | +18.0 ps (SS), +6.6 ps (TT), -6.6 ps (FF, 22 endpoints, -64 ps in all) | R13 |
+| Hold, shift mode | >= 0 at every corner | +8.3 ps (SS) and +0.5 ps (TT), both at the head latch of chain 5; -6.6 ps (FF), the functional path above | R13 |
+| Ring node in shift mode | on the core's mean arrival | -1.0 ps after the tree, no delay buffer (R08: about +550 ps, 20 buffers) | R13 |
+| Clock-pin slew | at most 60 ps at TT | 62.1 ps on 1 of 15,625 pins (R08: 117.4 ps on 17) | R13 |
+| Port registers, `core_clk` | within 62.5 ps of the mean | 74.8 ps at SS (29 of 3,931 over), 58.0 ps at TT, 48.7 ps at FF | R13 |
+| Ring clock | 100 MHz, asynchronous | 136 sinks, skew 2.3 ps after global route | R13 |
+| Signal slew, capacitance | 320 ps, Liberty limits | worst 317.1 ps at SS, 19.4 fF of 23.04; no pin over | R13 |
+| Scan shift | 100 MHz, 8 chains within 1% | 8 chains of 1,951 to 1,952 flops, 4 lockup latches; shift simulation passes on the final netlist | R13 |
 | Uncertainty | 38 ps setup, 8 ps hold | in both SDCs | R03 |
-| Size | about 50,000 cells | see RTL Freeze; 76,966 cells after global route, 5,578 of them hold buffers | R08 |
-| Starting utilization of the L | 42% | 41.2% at floorplan, 44.7% after global route | R08 |
-| Signal layers, pin layers | M1 to M7, pins M4 to M6 | routing M2 to M7, pins M4 to M6 (floorplan check) | R08 |
-| Global route | no overflow | 0 overflow, 38.3% usage | R08 |
-| Detailed route | no violation | 0 violations after 10 passes (about 3.75 hours at 8 threads); `signoff` routing check passes | R08 |
-| SLVT share | at most 25% of cells | 417 of 76,157 standard cells (0.5%) after global route | R08 |
-| Static IR drop | at most 2.5% per rail | 1.31% on VDD (9.18 mV), 1.22% on VSS | R08, `signoff run` |
-| Power | (for the grid) | 28.16 mW on the workload at 1.25 ns, 10.29 mW of it in the macros | R08, `signoff run` |
-| Macro power for the grid | 10 mW (1.1 and 0.7 mW a macro) | 10.29 mW in the sign-off power run on the final netlist, from the Liberty copies without power groups | DR9, R08 |
-| Issue rate, workload run | 1.0 of each of the five types | 1.000 for VALU, SALU, VMEM, LDS and export | bench `test=workload`, 8a01b0f |
-| Coverage | 90% of lines and branches | 100% of 842 lines and 317 branches | `signoff --only coverage`, 8a01b0f |
-| Port budgets | 450 to 650 ps, ring 40% | in the SDC from the tree's mean arrival; `--early` passes | R03 |
+| Size | about 50,000 cells | 66,449 cells after synthesis; 76,298 after global route, about 5,400 of them hold buffers | R13 |
+| Starting utilization of the L | 42% | 41.2% at the floorplan | R13 |
+| Die area | at most 40,145 um2 | 40,144.9 um2 (the 253.44 x 158.4 um box) | R13 |
+| Signal layers, pin layers | M1 to M7, pins M4 to M6 | routing on M2 to M7, pins on M4 to M6 (floorplan check) | R13 |
+| Global route | no overflow | 0 overflow, 40.3% usage | R13 |
+| Detailed route | no violation | 0 after 5 passes in 23 min 34 s at 10 threads, 16.6 GB (R08: 3 h 45 min, 38.1 GB); DRC and LVS pass | R13 |
+| SLVT share | at most 25% of cells | 0.7% | R13 |
+| Static IR drop | at most 2.5% per rail | 1.33% on VDD (9.28 mV), 1.25% on VSS | R13 |
+| Power | (for the grid) | 31.05 mW on the workload at 1.25 ns, at TT | R13 |
+| Issue rate, workload run | 1.0 of each of the five types | 1.000 for VALU, SALU, VMEM, LDS and export | R13 (bench) |
+| Coverage | 90% of lines and branches | 100% of 842 lines and 317 branches | R13 (coverage) |
 
-### Own checks on R08
+### Own checks on R13
+
+The project's own checks ran on R13's final database.
 
 | Check | Input | Result |
 |---|---|---|
-| Floorplan and scan targets (`check-floorplan`) | final database | 8 of 8 pass in 39 s, placed utilization 44.7%, signal wires on M1 to M7 |
+| Floorplan and scan targets (`check-floorplan`) | final database | 8 of 8 pass |
 | Four-state reset (`check-reset-x`) | synthesized netlist | pass, 22 control outputs known |
 | Scan shift (`check-scan`) | final netlist | pass, 8 chains, 256 bits each |
-| SLVT share (`check-vt`) | final database | pass, 0.5% (limit 25%) |
-| Clocks (`check-clocks`) | final database and SPEF | pass at both corners: `core_clk` 361.6 to 466.8 ps at the slow corner (skew 105.2), port registers -35.5 to +46.9 ps; fast corner skew 70.3 ps, port registers -19.6 to +28.0 ps; `ring_clk` skew 2.8 ps |
+| SLVT share (`check-vt`) | final database | pass, 0.7% |
+| Clocks (`check-clocks`) | final database and SPEF | fail at SS (port registers -54.6 to +74.8 ps, window 62.5 ps), pass at FF |
+| Shift-mode exceptions (`check-shift-exceptions`) | final database | pass, 40 D pins of scan flops whose SE scan_en drives |
 
 ## Repository
 
@@ -132,108 +131,75 @@ with an empty HOME it took about 30 minutes at 3 flow threads.
 `make signoff` builds the final database from a clean checkout, runs the
 whole `signoff run` on it and then the project's own checks
 (`check-floorplan`, `check-reset-x`, `check-scan`, `check-vt`,
-`check-clocks`). It takes hours and is not part of CI. `make handoff` writes
-the hand-off views of the final database into `build/handoff/`: GDS, LEF
-abstract with the L outline, Liberty timing models for the slow, typical and
-fast corners (one session each), netlist, SPEF per corner and SDC per mode.
+`check-clocks`, `check-shift-exceptions`). It takes about two hours and is
+not part of CI. `make handoff` writes the hand-off views of the final
+database into `build/handoff/`: GDS, LEF abstract with the L outline,
+Liberty timing models for the slow, typical and fast corners (one session
+each), netlist, SPEF per corner and SDC per mode.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt` (global
-route), `route` (detailed route and fill), `eco` (the ECO on the routed
-database: shift-mode balance of the ring node's clock, chain turn-round,
-port buffers, clock buffer copies, slew, setup and hold repair; see
-runs/R09) and `final` (each stage reruns when the content of its inputs
-changes), `macro-liberty`, `picture` and `early`. `build/` holds every result and is not committed.
+route), `route` (detailed route and fill, at `ROUTE_CORES` threads), `eco`
+(slew, setup and hold repair on the extracted routed database, with only
+the changed cells legalized and their nets routed again; it keeps the
+routing when repair changes nothing) and `final` (each stage reruns when
+the content of its inputs changes), `macro-liberty`, `picture` and `early`.
+`build/` holds every result and is not committed. The outline change has
+its own rules: `make -f mk/reduced.mk reduced` builds `sequencer_reduced`
+from the base's final database into `build/reduced/`, and `check-pins`
+compares its pins with the base's.
 
 Each own check has a fault entry in `signoff/own_checks.toml` that plants a
-bad input and expects the check to fail with its message. All five were
-seen to fail so, in `signoff run --only faults`.
+bad input and expects the check to fail with its message.
 
 ## Open
 
 The list below gives what is not done, and the weaknesses found so far.
+`signoff/pending` holds the open sign-off items with their figures.
 
-- The full sign-off run of R08 leaves five checks open: slack, clocks,
-  electrical, structure and crossings (see `signoff/pending`); structure
-  has passed since on the same database with its `[[allow]]` entries.
-- The hand-off views of R08's final database were written by
-  `make -f mk/handoff.mk handoff` (2 minutes): GDS, the LEF abstract cut to
-  the L (14 layers, notch left free), Liberty models at the slow, typical
-  and fast corners (one session each, without the SDC's driving cell),
-  the netlist, SPEF at each corner and the SDC of each mode. They carry
-  R08's open misses. `make handoff` itself first brings the final stage up
-  to date, which on this checkout means the whole flow.
-- The ECO stage (`make eco`, runs/R09) is not yet proven: on R08's routed
-  database its edits and repairs ran (the ring node's clock mux moved up
-  its delay chain with 18 buffers removed and 112 delay buffers on the
-  shift-mode hold endpoints, chains 5 and 6 turned round so that every
-  chain ends on a core register, two port buffers, 37 clock buffer copies,
-  slew, setup and hold repair; +12.6 ps setup and +2.0 ps hold on the
-  legalized database with estimated parasitics for the changed nets), but
-  its detailed route stopped twice on DRT-1231, a pin without an access
-  point on a register that no change touched. The router reads the kept
-  wires and still visits the whole die from its first pass, so each try
-  costs about as much as a full route. `make final` now runs after this
-  stage; R08's final database was made without it.
-- On the legalized ECO database shift-mode hold still missed by 35.1 ps at
-  the slow corner on the ring input ports into `request_data`, which the
-  shift study did not count; it counts them since commit 3be00ed, not yet
-  run through routing. 41 clock pins were still over 55 ps at the slow
-  corner there (worst 66.1 ps, about 61 ps at the typical corner, over the
-  limit of 60), since the copies take only each net's far group.
-- Since commit a584fdd the stitch itself ends every chain on a core
-  register and buffers every scan_out (checked through global placement on
-  R08's synthesis), so the next run's ECO finds no chain to turn round;
-  R08's database was stitched before that. The tree builder's delay chain
-  ahead of the ring node's clock mux is still undone by the ECO, not kept
-  out of the tree.
-- Detailed routing took about 3.75 hours at 8 threads, most of it in the
-  first three passes (36,546, 6,332 and 5,432 violations). Synthesis to
-  global route takes about 40 minutes, and fill, GDS and the sign-off run
-  about 30 more. Cell padding for pin access and fewer hold buffers are the
-  next candidates to shorten the router's first passes; a padding trial
-  reached global route only. The last violations (12 after the fifth pass)
-  all lay in one spot below the instruction-buffer macro of SIMD 3, where
-  the tree builder put the top buffers of many gated subtrees (268 clock
-  buffers, 4.4 times their mean density), on nets with the clock rule's
-  doubled spacing; the clock-slew and slew misses are there too.
-- Shift-mode hold fails on R08 on the 125 paths between the ring node and
-  the core or the ports: in shift mode the tree builder's 20 delay buffers
-  ahead of the ring node's clock mux put its registers about 550 ps after
-  the core registers.
-- The own checks ran on the databases after the tree, after global route
-  and after the final stage of R08 (the floorplan check on the final
-  database after its wire loops were mended), and through their fault entries
-  (`signoff` faults, 5 of 5 caught); see the table under Own checks.
-- Hold needs 5,578 buffers (R08), down from about 11,300 in R07 since each
-  scan chain now crosses between clock-gate subtrees once a gate. Hold
-  repair after the tree still reaches its bound of 7% buffers, because it
-  repairs to 15 ps, and the gated registers are still clocked tens of ps
-  before the free ones (52 ps of skew at the fast corner).
-- The SIMD packet registers sit at the south pins, inside the strip that the
-  outline change removes, so that change will move them. The reduced south
-  edge (12.672 um up) is on the M4 and M6 grid but not on the 0.27 um row
-  grid, which the outline change must settle.
+- Clocks: on R13 29 port registers lie up to 74.8 ps from the mean at the
+  slow corner (window 62.5 ps), where clock repeaters added after the tree
+  stacked up to six on one branch, and one clock pin has 62.1 ps of slew at
+  the typical corner. Since commit dcefe6e the step after the tree only
+  sizes drivers and copies leaf buffers; R14 runs it. Skew is 177 ps on
+  placement estimates against the specification's target of 100 ps.
+- The head lockup latches of chains 5 and 6 were stitched on the ring
+  node's clock in R13, so `constrained` fails on `scan_in[5]` and `[6]`.
+  On `core_clk` (commit 7a9477c, R14) the latch closes together with a
+  late core leaf, and the functional hold from `scan_in` to it was -73.1 ps
+  on R14's routed database, which hold repair leaves because the latch's
+  setup check at its opening edge leaves it under 100 ps of setup. The
+  next stitch should start such a chain on core registers and take the
+  ring node's run in the middle, between two lockup latches.
+- The timing ECO's detailed route stopped on DRT-1231 (a pin without an
+  access point) on two unchanged scan flops in R13's ECO, as in R09. No
+  new cell stood within 0.6 um of either. The likely cause, not proven, is
+  that the router's pin-access classes change when new cells appear and a
+  class's access points, found on another member, are blocked at these by
+  the kept wires of their neighbours. The stage now takes the wires of
+  every such cell's nets away and routes again, at most three times; each
+  try routes the whole die (about 25 minutes without the clock rule).
+- The outline change (`sequencer_reduced`) reached global route on R08's
+  database (no overflow, +14.5 ps setup, -31.6 ps hold on estimates); it is
+  not routed. Its abstract needs the reduced die's origin, which
+  `handoff_lef.tcl` does not yet handle, and its rules are not yet part of
+  `make signoff`. Review rows DR4 and DR10 wait for it.
+- The specification's die goal for the reduced outline, 36,933.3 um2, is
+  the box's area rounded down (36,933.304 um2), so the goal can fail by
+  0.004 um2; it is kept as written and listed in `signoff/pending`.
 - On the stitched netlist `scan_out` is unknown after reset in functional
-  mode, because each chain ends on a data flop without reset. The four-state
-  reset simulation passes on the synthesized netlist, where `scan_out` is
-  tied low.
-- The power feed points in `signoff/sequencer.toml` are derived for
-  H = 158.4 um and must be regenerated if the outline changes.
-- The `[[crossing]]` entries were checked on the final netlist of R08:
-  all pass but the qualified scheme of the ring node, which does not cover
-  the two chains that end on ring node registers (scan_out[5], [6]). The
-  ECO stage turns those chains round; no sign-off run has read the result.
+  mode, because each chain ends on a data flop without reset. The
+  four-state reset simulation passes on the synthesized netlist, where
+  `scan_out` is tied low.
 - The sustained workload reaches 1.000 on all five types at 8 slots with
   waves given programs that are mostly of one or two issue types each. The
   same block at 8 slots measured 0.956 on a uniform ten-instruction loop,
   because a taken branch costs its wave a slot and memory instructions wait
   for the VGPR latency after a VALU of the same wave.
 - One mutant survives the bench (the bar of 26 of 30 and 14 of 20 is met):
-  bit 0 of the class compare for scalar loads in the scalar ALU, stuck at 0,
-  which makes class 3 (VMEM) match as well. The arbiter decodes class 3 to
-  the VMEM issue type, so such a word never reaches the scalar ALU, and a
-  monitor bound into the ALU saw none in about 44,000 SALU dispatches over
-  the 12 runs. No port shows the change, and the mutant tool's proof did not
-  end in its time, so it stands as a survivor without a sharper test.
-- The outline change (`sequencer_reduced`) waits for base closure; review
-  rows DR4 and DR10 wait for it.
+  bit 0 of the class compare for scalar loads in the scalar ALU, stuck at
+  0, which makes class 3 (VMEM) match as well. The arbiter decodes class 3
+  to the VMEM issue type, so such a word never reaches the scalar ALU, and
+  a monitor bound into the ALU saw none in about 44,000 SALU dispatches
+  over the 12 runs. No port shows the change, and the mutant tool's proof
+  did not end in its time, so it stands as a survivor without a sharper
+  test.
