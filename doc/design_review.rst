@@ -195,7 +195,10 @@ same form as above.
        hung on the core tree net that lands the ring node on the core's
        mean arrival (specification, section 8).
      - ``signoff run`` timing in ``shift`` on the routed database
-     - open: R11
+     - closed for the ring node: R14's sign-off run meets shift-mode hold
+       on every path between the ring node and the core; the head latches
+       of chains 5 and 6, a later change of the stitch, miss by 64 ps in
+       both modes and stay open
    * - DR17
      - high
      - Repair to a setup margin of 0 ps left +0.9 ps at global route and
@@ -204,7 +207,8 @@ same form as above.
      - Setup is repaired to 20 ps before routing, derived from that loss
        (specification, section 10).
      - ``signoff run`` timing at the slow corner
-     - open: R11
+     - closed: R13's and R14's sign-off runs, setup +6.6 ps and +1.1 ps at
+       SS
    * - DR18
      - high
      - The stock tree left 17 clock pins at up to 117.4 ps of slew at the
@@ -215,7 +219,9 @@ same form as above.
        driver, a leaf copy or a repeater. Macros hang on the tree net that
        lands them 20 ps before the core's mean (specification, section 8).
      - ``signoff run`` clocks and the project's clock check
-     - open: R11
+     - closed: R14's sign-off run, clock-pin slew 47.0 ps at TT, port
+       registers within 43.1 ps of the mean at every corner (R13, with
+       repeaters after the tree, had 62.1 ps and 74.8 ps)
    * - DR19
      - medium
      - Repair to the Liberty slew limit left 169 pins over 320 ps after
@@ -223,7 +229,7 @@ same form as above.
      - Slew and capacitance are repaired to 20% under the limits before
        routing (specification, section 10).
      - ``signoff run`` electrical
-     - open: R11
+     - closed: R13's sign-off run, no pin over (worst 317.1 ps at SS)
    * - DR20
      - medium
      - Chains 5 and 6 ended on ring node registers, so ``scan_out`` was
@@ -232,7 +238,8 @@ same form as above.
      - The stitch starts each chain with its ring node run and ends it on
        a core register, and every ``scan_out`` gets its own BUFx4.
      - ``signoff run`` crossings and electrical; scan shift check
-     - open: R11
+     - closed: R13's sign-off run passes crossings and port buffers, and
+       the scan shift check passes on its final netlist
 
 4 Checked Without Finding
 =========================

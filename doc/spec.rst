@@ -422,10 +422,14 @@ holds ring node registers starts with them and ends on core registers, so
 every ``scan_out`` is driven from ``core_clk`` in both modes through a BUFx4
 of its own. A lockup latch (DLLx1, transparent low) stands at each change of
 root, on the clock of the run before it, and at the head of a chain that
-starts on the ring node, on ``core_clk``, which times ``scan_in``. The head
-latch gives the ring node half a shift cycle of hold against ``scan_in``,
-which the 5% derates on about 390 ps of insertion would otherwise take
-(-15.7 ps after the tree in the first try of R11).
+starts on the ring node, on ``core_clk``, which times ``scan_in``. Such a
+latch helps only where its own clock times the side that launches into
+it. ``scan_in`` is timed from the core's mean arrival with no minimum
+delay, and the latch hangs on whatever leaf the tree gives it, so in R14
+it missed hold by 64 ps in both modes. A chain that holds ring node
+registers is therefore to start on core registers and take the ring
+node's run between two lockup latches, one on ``core_clk`` and one on the
+ring node's clock; the stitch does not do this yet.
 
 9 Size and Floorplan
 ====================

@@ -130,3 +130,10 @@ Neither cell was changed, and no new cell stood within 0.6 um of either;
 both sit in rows of abutting scan flops. The stage took the nets of the
 first away and routed the whole die again. Since then it takes away the
 nets of every cell that such an error names in one attempt.
+
+The second attempt routed the whole die again (27,147 markers after its
+first pass, then 4,277, 3,266 and 453) and stayed at 398 markers, mostly
+shorts spread over M2 to M6, from its fifth pass to its fortieth, where it
+was stopped at 01:56 so that R14's sign-off run could use the machine. R13
+has no database after its ECO; its sign-off figures above are those of the
+router's database.

@@ -26,7 +26,8 @@ R09    3be00ed    ECO, routing     +12.6     0          +2.0 / -35.1    ---     
 R10    a584fdd    global route     +0.7      0          +4.6 / -535.5   0           ---    77,394 cells
 R11    e2ec165    detailed route   +10.8     0          -6.6 (shift)    0           ---    75,788 cells, stopped
 R12    ---        routing study    ---       ---        ---             ---         ---    windows of R10
-R13    2524257    detailed route   +20.6     0          -6.3 (shift)    0           ---    76,298 cells
+R13    2524257    sign-off run     +6.6      0          -6.6 (FF)       0           0      76,298 cells, 12,588 um2
+R14    dcefe6e    sign-off run     +1.1      0          -64.0 (SS)      0           0      76,413 cells, 12,515 um2
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -61,9 +62,11 @@ timing is the flow's after repair at global route, and its hold figure the
 worst shift-mode hold with placement estimates (a head latch on the ring
 node's clock); it was stopped in the second pass of detailed routing. R12
 timed the detailed router on windows cut from R10 (runs/R12). R13 took
-R11's placement through the tree and global route of commit 2524257 (clock
-gate copies, no clock routing rule); its figures are given in the same way
-as R11's until its sign-off run.
+R11's placement through the tree, global route and detailed route of
+commit 2524257 (clock gate copies, no clock routing rule), and its figures
+are those of its full sign-off run before its ECO, whose route did not
+converge. R14 is the whole flow of commit dcefe6e from the floorplan,
+ECO included, with its sign-off run.
 
 signoff.csv holds the main figures of the last ``signoff run --record``
 (R08), written by the ``signoff`` command itself; later runs compare their

@@ -4,16 +4,16 @@ sequencer,bench_lds_issues_per_cycle,1
 sequencer,bench_salu_issues_per_cycle,1
 sequencer,bench_valu_issues_per_cycle,1
 sequencer,bench_vmem_issues_per_cycle,1
-sequencer,cell_area_um2,12079
+sequencer,cell_area_um2,12587.8
 sequencer,core_area_um2,39211.9
 sequencer,die_area_um2,40144.9
-sequencer,excepted_endpoints,180
-sequencer,exceptions,12
-sequencer,hold_slack_ns,-0.481478
+sequencer,excepted_endpoints,220
+sequencer,exceptions,13
+sequencer,hold_slack_ns,-0.006633
 sequencer,max_delays_ns,11.25
 sequencer,period_ns,1.25
-sequencer,power_mw,28.163
-sequencer,setup_slack_ns,-0.014377
+sequencer,power_mw,31.0469
+sequencer,setup_slack_ns,0.006648
 sequencer,synth_cells,66449
-sequencer,timed_endpoints,67558
-sequencer,wire_length_um,911389
+sequencer,timed_endpoints,68480
+sequencer,wire_length_um,902053

@@ -131,15 +131,6 @@ from   = ["core_rst_n", "cache_rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "resets are held inactive while the chains shift"
 
-# The chains that start on ring node registers enter through a lockup latch
-# on the ring node's clock, whose input is the scan input port. It carries
-# data only while scan_en shifts, with both domains on core_clk.
-[[crossing]]
-scheme = "other"
-from   = ["scan_in"]
-to     = ["scan_lockup_*"]
-reason = "scan input into the lockup latch at the head of a chain that starts on the ring node, live only in shift"
-
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_register_ring.u_ring_node.request", "u_register_ring.u_ring_registers.acknowledge"]

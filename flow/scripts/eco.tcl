@@ -173,14 +173,18 @@ eco_status repaired
 # Legalization and routing
 # ------------------------------------------------------------------------------
 
-# Only new, resized and moved cells move in legalization
+# Only new, resized and moved cells move in legalization. Cells locked here
+# are set back to PLACED afterwards, and those that were fixed before (the
+# macros) keep their status.
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $insts_before $name]
         && [dict get $insts_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
         if {![$inst isFixed]} {
             $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     } else {
         lappend changed $inst
@@ -189,10 +193,8 @@ foreach inst [$block getInsts] {
 # Where repair changed nothing, the routed wires stay as they are
 if {![llength $changed]} {
     puts "ECO: repair changed no cell, the routing is kept"
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 } else {
     # New cells keep a site clear on each side, since a new cell that abuts an
@@ -207,10 +209,8 @@ if {![llength $changed]} {
     set_placement_padding -instances $new_cells -left 1 -right 1
     detailed_placement
     set_placement_padding -instances $new_cells -left 0 -right 0
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
     check_placement
 

@@ -10,23 +10,23 @@ instructions on four SGPR bank macros. The outline is an L whose north-east
 notch is left for the instruction and scalar caches that two compute units
 share.
 
-![Routed layout of R13](runs/route.png)
+![Routed layout of R14](runs/route.png)
 
-The picture shows run R13 after detailed routing: the eight
+The picture shows run R14 after detailed routing and its ECO: the eight
 instruction-buffer macros along the north edge, the four SGPR banks at the
 south centre, the hatched notch, logic cells (blue), clock buffers and
 clock gates (orange) and hold buffers (green); filler is left out.
 
-**Status: not signed off.** RTL is frozen. Run R13 (commit 2524257) was
-routed clean in 24 minutes and its full `signoff run --record` ended
-`SIGNOFF FAIL` with 23 checks passing: setup met at every corner, hold
-missed by 6.6 ps at the fast corner on 22 endpoints, clock-port skew and
-one clock pin's slew over their limits, the scan inputs of chains 5 and 6
-timed against a clock whose hold is cut, two pending rows that the run had
-closed (crossings, electrical), and a fault entry written the wrong way
-(runs/R13). The timing ECO on R13 (hold and setup repair, 53 cells) and
-R14, the whole flow of commit dcefe6e from the floorplan, were under way
-when this was written; `signoff/pending` lists what stays open.
+**Status: not signed off.** RTL is frozen. Run R14 built the block from the
+floorplan with the flow of commit dcefe6e (its ECO stage as of commit
+f0177da), routed it clean in 31 minutes, and its full `signoff run` passed
+every check but one real miss: hold at the two lockup latches at the head
+of chains 5 and 6, -64.0 ps at the slow corner and about as much at the
+others, in both modes (runs/R14). Setup, clocks, signal slew, crossings,
+power, drop, DRC and LVS pass. Three further checks of that run failed
+only because `signoff/pending` still listed rows from R13 that R14 had
+closed; the list now holds the latch miss alone for this level. No base
+closure is tagged.
 
 ## RTL Freeze
 
@@ -53,46 +53,47 @@ estimate.
 ## Targets and Results
 
 Each figure names the run that produced it (runs/README.rst) and the commit
-of the design it measured. Figures that involve the macros rest on their
+of the flow it ran. Figures that involve the macros rest on their
 typical-only placeholder model and are estimates. Unless marked, the
-figures are those of the full `signoff run` on R13's routed database
-(commit 2524257), before its timing ECO.
+figures are those of the full `signoff run` on R14's final database (flow
+of commit dcefe6e, ECO of f0177da).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz, setup WNS >= 0 after routing | +6.6 ps at SS, +198.5 ps at TT, +284.6 ps at FF | R13 |
-| Hold, functional mode | >= 0 at every corner | +18.0 ps (SS), +6.6 ps (TT), -6.6 ps (FF, 22 endpoints, -64 ps in all) | R13 |
-| Hold, shift mode | >= 0 at every corner | +8.3 ps (SS) and +0.5 ps (TT), both at the head latch of chain 5; -6.6 ps (FF), the functional path above | R13 |
-| Ring node in shift mode | on the core's mean arrival | -1.0 ps after the tree, no delay buffer (R08: about +550 ps, 20 buffers) | R13 |
-| Clock-pin slew | at most 60 ps at TT | 62.1 ps on 1 of 15,625 pins (R08: 117.4 ps on 17) | R13 |
-| Port registers, `core_clk` | within 62.5 ps of the mean | 74.8 ps at SS (29 of 3,931 over), 58.0 ps at TT, 48.7 ps at FF | R13 |
-| Ring clock | 100 MHz, asynchronous | 136 sinks, skew 2.3 ps after global route | R13 |
-| Signal slew, capacitance | 320 ps, Liberty limits | worst 317.1 ps at SS, 19.4 fF of 23.04; no pin over | R13 |
-| Scan shift | 100 MHz, 8 chains within 1% | 8 chains of 1,951 to 1,952 flops, 4 lockup latches; shift simulation passes on the final netlist | R13 |
+| Core clock | 800 MHz, setup WNS >= 0 after routing | +1.1 ps at SS (scan_in[6] into its head latch; the worst register-to-register path is better), +23.7 ps at TT, +37.0 ps at FF | R14 |
+| Hold, functional mode | >= 0 at every corner | -64.0 ps (SS), -61.4 ps (TT), -58.5 ps (FF), only at the two head latches; every other endpoint met | R14 |
+| Hold, shift mode | >= 0 at every corner | -63.9, -61.0 and -59.4 ps, the same two latches; every other endpoint met | R14 |
+| Ring node in shift mode | on the core's mean arrival | -1.3 ps after the tree, no delay buffer (R08: about +550 ps, 20 buffers) | R14 |
+| Clock-pin slew | at most 60 ps at TT | 47.0 ps worst, no pin over (R08: 117.4 ps on 17) | R14 |
+| Port registers, `core_clk` | within 62.5 ps of the mean | 42.0 ps at SS, 42.0 ps at TT, 43.1 ps at FF | R14 |
+| Clock skew, `core_clk` | 100 ps (specification) | 83.5 ps at SS; insertion 389 ps mean | R14 |
+| Ring clock | 100 MHz, asynchronous | 136 sinks, port registers within 2.4 ps | R14 |
+| Signal slew, capacitance | 320 ps, Liberty limits | worst 301.1 ps at SS, 18.9 fF of 23.04; no pin over | R14 |
+| Scan shift | 100 MHz, 8 chains within 1% | 8 chains of 1,951 to 1,952 flops, 4 lockup latches; shift simulation passes on the final netlist | R14 |
 | Uncertainty | 38 ps setup, 8 ps hold | in both SDCs | R03 |
-| Size | about 50,000 cells | 66,449 cells after synthesis; 76,298 after global route, about 5,400 of them hold buffers | R13 |
-| Starting utilization of the L | 42% | 41.2% at the floorplan | R13 |
-| Die area | at most 40,145 um2 | 40,144.9 um2 (the 253.44 x 158.4 um box) | R13 |
-| Signal layers, pin layers | M1 to M7, pins M4 to M6 | routing on M2 to M7, pins on M4 to M6 (floorplan check) | R13 |
-| Global route | no overflow | 0 overflow, 40.3% usage | R13 |
-| Detailed route | no violation | 0 after 5 passes in 23 min 34 s at 10 threads, 16.6 GB (R08: 3 h 45 min, 38.1 GB); DRC and LVS pass | R13 |
-| SLVT share | at most 25% of cells | 0.7% | R13 |
-| Static IR drop | at most 2.5% per rail | 1.33% on VDD (9.28 mV), 1.25% on VSS | R13 |
-| Power | (for the grid) | 31.05 mW on the workload at 1.25 ns, at TT | R13 |
-| Issue rate, workload run | 1.0 of each of the five types | 1.000 for VALU, SALU, VMEM, LDS and export | R13 (bench) |
-| Coverage | 90% of lines and branches | 100% of 842 lines and 317 branches | R13 (coverage) |
+| Size | about 50,000 cells | 66,449 cells after synthesis; 76,413 placed, about 4,700 of them hold buffers | R14 |
+| Starting utilization of the L | 42% | 41.2% at the floorplan, 46.0% at the end | R14 |
+| Die area | at most 40,145 um2 | 40,144.9 um2 (the 253.44 x 158.4 um box) | R14 |
+| Signal layers, pin layers | M1 to M7, pins M4 to M6 | routing on M2 to M7, pins on M4 to M6 | R14 |
+| Global route | no overflow | 0 overflow, 40.1% usage | R14 |
+| Detailed route | no violation | 0 after 5 passes in 30 min 44 s at 10 threads, 16.9 GB (R08: 3 h 45 min, 38.1 GB); DRC and LVS pass | R14 |
+| SLVT share | at most 25% of cells | 0.7% | R14 |
+| Static IR drop | at most 2.5% per rail | 1.32% on VDD (9.26 mV), 1.24% on VSS | R14 |
+| Power | (for the grid) | 30.82 mW on the workload at 1.25 ns, at TT, 10.28 mW of it in the macros | R14 |
+| Issue rate, workload run | 1.0 of each of the five types | 1.000 for VALU, SALU, VMEM, LDS and export | R14 (bench) |
+| Coverage | 90% of lines and branches | 100% of 842 lines and 317 branches | R14 (coverage) |
 
-### Own checks on R13
+### Own checks on R14
 
-The project's own checks ran on R13's final database.
+The project's own checks ran on R14's final database.
 
 | Check | Input | Result |
 |---|---|---|
-| Floorplan and scan targets (`check-floorplan`) | final database | 8 of 8 pass |
+| Floorplan and scan targets (`check-floorplan`) | final database | fail: the ECO stage left the 12 macros PLACED instead of fixed (mended in the stage since); the other 7 targets pass |
 | Four-state reset (`check-reset-x`) | synthesized netlist | pass, 22 control outputs known |
 | Scan shift (`check-scan`) | final netlist | pass, 8 chains, 256 bits each |
 | SLVT share (`check-vt`) | final database | pass, 0.7% |
-| Clocks (`check-clocks`) | final database and SPEF | fail at SS (port registers -54.6 to +74.8 ps, window 62.5 ps), pass at FF |
+| Clocks (`check-clocks`) | final database and SPEF | pass at both corners |
 | Shift-mode exceptions (`check-shift-exceptions`) | final database | pass, 40 D pins of scan flops whose SE scan_en drives |
 
 ## Repository
@@ -156,28 +157,34 @@ bad input and expects the check to fail with its message.
 The list below gives what is not done, and the weaknesses found so far.
 `signoff/pending` holds the open sign-off items with their figures.
 
-- Clocks: on R13 29 port registers lie up to 74.8 ps from the mean at the
-  slow corner (window 62.5 ps), where clock repeaters added after the tree
-  stacked up to six on one branch, and one clock pin has 62.1 ps of slew at
-  the typical corner. Since commit dcefe6e the step after the tree only
-  sizes drivers and copies leaf buffers; R14 runs it. Skew is 177 ps on
-  placement estimates against the specification's target of 100 ps.
-- The head lockup latches of chains 5 and 6 were stitched on the ring
-  node's clock in R13, so `constrained` fails on `scan_in[5]` and `[6]`.
-  On `core_clk` (commit 7a9477c, R14) the latch closes together with a
-  late core leaf, and the functional hold from `scan_in` to it was -73.1 ps
-  on R14's routed database, which hold repair leaves because the latch's
-  setup check at its opening edge leaves it under 100 ps of setup. The
-  next stitch should start such a chain on core registers and take the
-  ring node's run in the middle, between two lockup latches.
+- Hold at the head lockup latches of chains 5 and 6 misses by 64 ps in
+  both modes (R14), the one real miss of R14's sign-off run. The latches
+  hang on late `core_clk` leaves while `scan_in` is timed from the mean
+  arrival with no minimum delay, and hold repair leaves them because their
+  setup check at the opening edge leaves less than 100 ps for a buffer.
+  The next stitch should start such a chain on core registers and take
+  the ring node's run between two lockup latches. R13, with the latches
+  on the ring node's clock, met this hold but failed `constrained`.
+- The ECO stage left the 12 macros PLACED instead of fixed on R14's final
+  database, which the floorplan check caught; it now restores only the
+  cells that it locked itself. Not yet run again.
+- After the tree, slow clock pins only get larger drivers and leaf copies.
+  With the repeaters of R13 the pins met slew but the port registers of
+  their branches lay 74.8 ps from the mean; without them (R14) every pin
+  meets 60 ps at the typical corner after extraction, although global
+  route estimates 378 pins over 55 ps at the slow corner. The estimates
+  before routing are much more pessimistic than extraction.
 - The timing ECO's detailed route stopped on DRT-1231 (a pin without an
   access point) on two unchanged scan flops in R13's ECO, as in R09. No
   new cell stood within 0.6 um of either. The likely cause, not proven, is
   that the router's pin-access classes change when new cells appear and a
   class's access points, found on another member, are blocked at these by
   the kept wires of their neighbours. The stage now takes the wires of
-  every such cell's nets away and routes again, at most three times; each
-  try routes the whole die (about 25 minutes without the clock rule).
+  every such cell's nets away and routes again, at most three times. In
+  R13 the second try routed the whole die again and stalled at 398
+  markers; R14's ECO routed clean at the first try.
+- The hand-off views (`make -f mk/handoff.mk handoff`) were last written
+  from R08's final database; they have not been written from R14's.
 - The outline change (`sequencer_reduced`) reached global route on R08's
   database (no overflow, +14.5 ps setup, -31.6 ps hold on estimates); it is
   not routed. Its abstract needs the reduced die's origin, which
