@@ -241,6 +241,20 @@ same form as above.
      - closed: R13's sign-off run passes crossings and port buffers, and
        the scan shift check passes on its final netlist
 
+   * - DR21
+     - high
+     - A chain that starts on ring node registers takes ``scan_in``, timed
+       from the core's mean arrival, into a register of another clock. On
+       the ring node's clock the head latch made ``constrained`` fail
+       (hold cut between the clocks, R13); on ``core_clk`` it hung on a late
+       leaf and missed hold by 64 ps in both modes, past what repair would
+       buffer (R14).
+     - Such a chain starts on one core register and takes the ring node's
+       run between two lockup latches, each on the clock of the run before
+       it (specification, section 8).
+     - ``signoff run`` slack and constrained; scan shift check
+     - open: the stitch is changed, and placed in a trial only
+
 4 Checked Without Finding
 =========================
 

@@ -417,19 +417,16 @@ chains invert. The eight reset synchronizer flip-flops stay out of the
 chains. ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` are
 ports of the RTL.
 
-Within a chain the registers of one clock root stay together. A chain that
-holds ring node registers starts with them and ends on core registers, so
-every ``scan_out`` is driven from ``core_clk`` in both modes through a BUFx4
-of its own. A lockup latch (DLLx1, transparent low) stands at each change of
-root, on the clock of the run before it, and at the head of a chain that
-starts on the ring node, on ``core_clk``, which times ``scan_in``. Such a
-latch helps only where its own clock times the side that launches into
-it. ``scan_in`` is timed from the core's mean arrival with no minimum
-delay, and the latch hangs on whatever leaf the tree gives it, so in R14
-it missed hold by 64 ps in both modes. A chain that holds ring node
-registers is therefore to start on core registers and take the ring
-node's run between two lockup latches, one on ``core_clk`` and one on the
-ring node's clock; the stitch does not do this yet.
+Within a chain the registers of one clock root stay together, and every
+chain ends on core registers, so every ``scan_out`` is driven from
+``core_clk`` in both modes through a BUFx4 of its own. A lockup latch (DLLx1, transparent low) stands at each change of
+root, on the clock of the run before it. A chain that holds ring node
+registers starts on one core register, so that ``scan_in`` meets a
+register of its own clock, then takes the ring node's run between two
+lockup latches and ends on the rest of the core's registers. A latch at
+the head of such a chain missed hold against ``scan_in`` on either clock:
+on the ring node's it cut hold between the clocks (R13), and on
+``core_clk`` it hung on a late leaf and missed by 64 ps (R14).
 
 9 Size and Floorplan
 ====================

@@ -102,3 +102,12 @@ stage now restores only the cells it locked itself.
 After the pending rows were brought to R14's state, ``signoff run --only
 slack,clocks,constrained,crossings,faults,record --record`` renewed the
 recorded figures and judged those checks again.
+
+A stitch that starts such a chain on one core register and takes the ring
+node's run between two lockup latches (commit of this record's follow-up)
+was placed in a trial from R14's synthesis: 8 chains of 1,951 to 1,952
+flops with 4 lockup latches, chain 5 starting on
+``u_register_ring.u_ring_registers.scratch[18]`` with ``scan_lockup_5_0``
+on ``core_clk`` after it; the scan shift check passes on its netlist, and
+``signoff run --early`` on it passes, ``constrained`` included. It has not
+been through the tree or routing.

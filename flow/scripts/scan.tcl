@@ -414,30 +414,28 @@ namespace eval scan {
             set roots [lsort -command [list apply {{by_root a b} {
                 expr {[llength [concat {*}[dict get $by_root $a]]] - [llength [concat {*}[dict get $by_root $b]]]}
             }} $by_root] $roots]
-            # A chain that starts on the ring node's registers enters through a
-            # lockup latch on the core's clock, the side that times scan_in.
-            # In shift mode scan_in is timed from the core's mean arrival
-            # against the ring node's clock, and the 5% derates alone cost that
-            # path about 35 ps of hold. The latch opens on the falling edge and
-            # gives the ring node half a shift cycle. On the ring node's clock
-            # (R11) it closed with the ring node and gained nothing.
+            # A chain that holds ring node registers starts on one core register,
+            # so that scan_in meets a register of its own clock, then takes the
+            # ring node's run between two lockup latches and ends on the rest of
+            # the core's. A head latch on either clock missed hold against
+            # scan_in by up to 64 ps (R13, R14).
             set previous ""
             set position 0
+            set runs {}
             if {[llength $roots] > 1} {
-                set first [lindex [order_by_gate [dict get $by_root [lindex $roots 0]] $start] 0]
-                set core_flop [lindex [concat {*}[dict get $by_root [lindex $roots end]]] 0]
-                set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] "scan_lockup_${k}_$lockups"]
-                $latch setLocation {*}[centre $first]
-                $latch setPlacementStatus PLACED
-                [$latch findITerm D] connect $net
-                [$latch findITerm CLK] connect [clock_root $core_flop]
-                set net [output_net $latch Q]
-                puts $report "$k\t$position\t[$latch getName]\t$lockup_cell"
-                incr position
-                incr lockups
+                set core_order [order_by_gate [dict get $by_root [lindex $roots end]] $start]
+                lappend runs [list flops [lrange $core_order 0 0]]
+                foreach root [lrange $roots 0 end-1] {
+                    lappend runs [list segments [dict get $by_root $root]]
+                }
+                lappend runs [list flops [lrange $core_order 1 end]]
+            } else {
+                lappend runs [list segments [dict get $by_root [lindex $roots 0]]]
             }
-            foreach root $roots {
-                foreach flop [order_by_gate [dict get $by_root $root] $start] {
+            foreach run $runs {
+                lassign $run kind data
+                set flops [expr {$kind eq "flops" ? $data : [order_by_gate $data $start]}]
+                foreach flop $flops {
                     if {$previous ne "" && [clock_root $previous] ne [clock_root $flop]} {
                         set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] "scan_lockup_${k}_$lockups"]
                         $latch setLocation {*}[centre $previous]
