@@ -100,11 +100,18 @@ locked instance to PLACED after its legalization, macros included. The
 stage now restores only the cells it locked itself.
 
 After the pending rows were brought to R14's state, ``signoff run --only
-slack,clocks,constrained,crossings,faults,record --record`` renewed the
-recorded figures and judged those checks again.
+slack,clocks,constrained,crossings,faults,record --record`` judged those
+checks again on the same database and renewed the recorded figures::
+
+    PASS  crossings    7 of 7 items passed, 64 s
+    OPEN  slack        36 of 42 items passed, 202 s
+    PASS  constrained  19 of 19 items passed, 877 s
+    PASS  clocks       13 of 13 items passed, 877 s
+    PASS  faults       6 of 6 items passed, 410 s
+    SIGNOFF PARTIAL sequencer (not signed off): 4 passed; open: slack; not applicable: record
 
 A stitch that starts such a chain on one core register and takes the ring
-node's run between two lockup latches (commit of this record's follow-up)
+node's run between two lockup latches (commit 2c3764b)
 was placed in a trial from R14's synthesis: 8 chains of 1,951 to 1,952
 flops with 4 lockup latches, chain 5 starting on
 ``u_register_ring.u_ring_registers.scratch[18]`` with ``scan_lockup_5_0``

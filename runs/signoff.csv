@@ -9,11 +9,11 @@ sequencer,core_area_um2,39211.9
 sequencer,die_area_um2,40144.9
 sequencer,excepted_endpoints,220
 sequencer,exceptions,13
-sequencer,hold_slack_ns,-0.006633
+sequencer,hold_slack_ns,-0.064044
 sequencer,max_delays_ns,11.25
 sequencer,period_ns,1.25
 sequencer,power_mw,31.0469
-sequencer,setup_slack_ns,0.006648
+sequencer,setup_slack_ns,0.001069
 sequencer,synth_cells,66449
 sequencer,timed_endpoints,68480
 sequencer,wire_length_um,902053

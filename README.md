@@ -25,7 +25,10 @@ of chains 5 and 6, -64.0 ps at the slow corner and about as much at the
 others, in both modes (runs/R14). Setup, clocks, signal slew, crossings,
 power, drop, DRC and LVS pass. Three further checks of that run failed
 only because `signoff/pending` still listed rows from R13 that R14 had
-closed; the list now holds the latch miss alone for this level. No base
+closed, and `record` because R13's figures were the recorded ones. With the
+list brought to R14, `signoff run --only
+slack,clocks,constrained,crossings,faults,record --record` on the same
+database judged slack open and the others passed (runs/R14). No base
 closure is tagged.
 
 ## RTL Freeze
@@ -162,9 +165,11 @@ The list below gives what is not done, and the weaknesses found so far.
   hang on late `core_clk` leaves while `scan_in` is timed from the mean
   arrival with no minimum delay, and hold repair leaves them because their
   setup check at the opening edge leaves less than 100 ps for a buffer.
-  The next stitch should start such a chain on core registers and take
-  the ring node's run between two lockup latches. R13, with the latches
-  on the ring node's clock, met this hold but failed `constrained`.
+  R13, with the latches on the ring node's clock, met this hold but
+  failed `constrained`. Since commit 2c3764b the stitch starts such a
+  chain on one core register and takes the ring node's run between two
+  lockup latches; a placed trial passes the scan shift check and the
+  early sign-off run, but it has not been routed or signed off.
 - The ECO stage left the 12 macros PLACED instead of fixed on R14's final
   database, which the floorplan check caught; it now restores only the
   cells that it locked itself. Not yet run again.
