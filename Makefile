@@ -152,14 +152,22 @@ early: $(STAMPS)/place.done macro-liberty
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole sign-off run on the final database, then the project's own checks.
-# Both run, and either fails the target.
+# Every level: the whole sign-off run on the base's final database and the
+# project's own checks, then the reduced outline, built as an ECO on that
+# database, with its sign-off run and its pin check (mk/reduced.mk). Each
+# part runs, and any failure fails the target.
 SIGNOFF_OUT ?= build/signoff/sequencer
 OWN_CHECKS   = check-floorplan check-reset-x check-scan check-vt check-clocks check-shift-exceptions
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-base own-checks
 
 signoff: $(STAMPS)/final.done macro-liberty
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory -f mk/reduced.mk signoff-reduced REDUCED_START=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+signoff-base: $(STAMPS)/final.done macro-liberty
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -179,9 +187,11 @@ own-checks: $(STAMPS)/final.done
 # ------------------------------------------------------------------------------
 
 # The bench with coverage and mutants, the flow through global placement, the
-# early sign-off run on the placed database and the floorplan check. The bench
-# runs beside the flow, on its own threads. Every step runs, and each counts.
-CI_STEPS      = ci-flow ci-early ci-floorplan
+# early sign-off run on the placed database and the floorplan check, and for
+# the reduced outline, its configuration against the lock and the design, and
+# the pin comparison on its two cases. The bench runs beside the flow, on its
+# own threads. Every step runs, and each counts.
+CI_STEPS      = ci-flow ci-early ci-floorplan ci-reduced
 CI_BENCH_LOG  = build/ci/bench.log
 CI_BENCH_JOBS = 4
 
@@ -200,7 +210,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-bench ci-flow ci-early ci-floorplan
+.PHONY: ci-bench ci-flow ci-early ci-floorplan ci-reduced
 
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/bench
@@ -212,6 +222,12 @@ ci-early: macro-liberty
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+
+# The reduced outline is an ECO on the routed base, so CI reads only its
+# configuration and design, and runs the pin comparison on its cases.
+ci-reduced:
+	$(SIGNOFF) run signoff/sequencer_reduced.toml -j $(NUM_CORES) --only lock,design --out build/ci/reduced
+	$(MAKE) --no-print-directory -f mk/reduced.mk check-pins-cases
 
 # Project checks: four-state reset, scan shift, SLVT share, clocks
 include mk/checks.mk

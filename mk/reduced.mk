@@ -122,6 +122,20 @@ pin-table:
 	    --source build/reduced/results/asap7/sequencer/reduced/$(notdir $(PIN_TABLE_ODB))
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The views of mk/handoff.mk, written from the reduced final database into a
+# folder of their own. The cell keeps the name sequencer.
+HANDOFF_REDUCED_DIR ?= build/handoff/sequencer_reduced
+
+.PHONY: handoff-reduced
+
+handoff-reduced: $(REDUCED_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -f mk/handoff.mk handoff HANDOFF_ODB=$(REDUCED_RESULTS)/6_final.odb \
+	    HANDOFF_GDS=$(REDUCED_RESULTS)/6_final.gds HANDOFF_DIR=$(HANDOFF_REDUCED_DIR)
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
