@@ -29,11 +29,21 @@ REDUCED_STRIP            = 12.672
 # How far the cells of the removed rows may move to a free site (um, x and y)
 REDUCED_MAX_DISPLACEMENT = 60 30
 
+# Global-route derating of M2 and M3 for the nets routed again. The base's
+# 0.65 and 0.5 leave the detailed router room for pin access on a route of
+# the whole die. Here the kept wires already stand as blockages, and with the
+# base's figures on top the route of about 6,500 nets overflowed 144 gcells
+# in the channel below the SGPR banks, which the strip narrows from 19.44 to
+# 6.77 um; with the platform's 0.25 it had none (runs/R15).
+REDUCED_GRT_ADJUST_M2    = 0.25
+REDUCED_GRT_ADJUST_M3    = 0.25
+
 REDUCED_ENV  = REDUCED_START_ODB=$(abspath $(REDUCED_START)) REDUCED_STRIP=$(REDUCED_STRIP) \
                REDUCED_MAX_DISPLACEMENT='$(REDUCED_MAX_DISPLACEMENT)'
 REDUCED_ORFS = $(REDUCED_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(REDUCED_WORK)) \
-               FLOW_VARIANT=reduced NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_FLOW)'
+               FLOW_VARIANT=reduced NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_FLOW)' \
+               GRT_ADJUST_M2=$(REDUCED_GRT_ADJUST_M2) GRT_ADJUST_M3=$(REDUCED_GRT_ADJUST_M3)
 
 .PHONY: reduced reduced-outline reduced-grt reduced-route reduced-eco check-pins check-pins-planted check-pins-cases \
         pin-table signoff-reduced

@@ -152,8 +152,9 @@ puts "Reduced: $changed cells new, resized or moved in repair, $wired more nets 
 # ------------------------------------------------------------------------------
 
 # The global router routes the nets without wires around the kept ones, whose
-# wires it counts as blockages. Layers are derated as in the base's global
-# route: the platform's adjustment, then M2 and M3 further.
+# wires it counts as blockages. Layers are derated by the platform's
+# adjustment, then M2 and M3 by the figures that mk/reduced.mk gives for
+# this route (less than the base's, since the kept wires already block).
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
 set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
