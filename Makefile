@@ -42,7 +42,7 @@ INPUTS_cts       = $(addprefix $(SCRIPTS)/,cts.tcl cts_repair.tcl clock_slew.tcl
 INPUTS_route     = $(addprefix $(SCRIPTS)/,grt_repair.tcl grt_end.tcl clock_slew.tcl scan.tcl hold_leftovers.tcl \
                        repair_end.tcl vt_share.tcl)
 INPUTS_droute    =
-INPUTS_eco       = $(addprefix $(SCRIPTS)/,eco_extract.tcl eco.tcl hold_leftovers.tcl scan.tcl final.tcl) \
+INPUTS_eco       = $(addprefix $(SCRIPTS)/,eco_extract.tcl eco.tcl eco_route.tcl hold_leftovers.tcl scan.tcl final.tcl) \
                    flow/constraints/func.sdc
 INPUTS_final     = $(SCRIPTS)/final.tcl
 SETTINGS_synth   = $(DONT_USE_SYNTH) $(NUM_CORES)
@@ -103,12 +103,29 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/droute.hash
 	touch $@
 
 # Timing ECO on the routed database: extraction in a session of its own,
-# then the repairs, legalization of the changed cells and routing of their
-# nets. It starts from the router's database each time and writes
-# 5_route.odb and the chain list.
+# then the repairs, legalization of the changed cells and the global route of
+# their nets, then their detailed route in a session of its own. It starts
+# from the router's database each time and writes 5_route.odb and the chain
+# list. Where the router stops on a pin without an access point, the route
+# session lists the cell and ends, and a new session takes the wires of the
+# listed cells' nets away and routes again, up to ECO_ROUTE_SESSIONS in all.
+ECO_ROUTE_SESSIONS ?= 5
+
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco_extract.tcl
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl
+	@for session in $$(seq 1 $(ECO_ROUTE_SESSIONS)); do \
+	    listed=$$(wc -l < $(RESULTS)/5_4_eco_unreached.txt); \
+	    echo "ECO route: session $$session, $$listed cells listed"; \
+	    if $(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(DONT_USE_FLOW)' run \
+	        RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$session; then \
+	        exit 0; \
+	    fi; \
+	    if [ $$(wc -l < $(RESULTS)/5_4_eco_unreached.txt) -le $$listed ]; then \
+	        echo "ECO route: session $$session failed with no new cell listed"; exit 1; \
+	    fi; \
+	done; \
+	echo "ECO route: no clean route in $(ECO_ROUTE_SESSIONS) sessions"; exit 1
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.hash
@@ -159,6 +176,12 @@ early: $(STAMPS)/place.done macro-liberty
 SIGNOFF_OUT ?= build/signoff/sequencer
 OWN_CHECKS   = check-floorplan check-reset-x check-scan check-vt check-clocks check-shift-exceptions
 
+# The sign-off runs record their main figures in runs/signoff.csv, which is
+# committed after the run. SIGNOFF_RECORD= leaves the file as it is, and the
+# check record then compares the run with it.
+SIGNOFF_RECORD ?= --record
+export SIGNOFF_RECORD
+
 .PHONY: signoff signoff-base own-checks
 
 signoff: $(STAMPS)/final.done macro-liberty
@@ -169,7 +192,7 @@ signoff: $(STAMPS)/final.done macro-liberty
 
 signoff-base: $(STAMPS)/final.done macro-liberty
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -6,6 +6,8 @@
 
 FLOW_HOME      ?= /opt/orfs/flow
 NUM_CORES      ?= 4
+# Detailed routing runs at its own thread count, as in the base flow
+REDUCED_ROUTE_CORES ?= 10
 PYTHON_EXE     ?= python3
 SIGNOFF        ?= signoff
 
@@ -69,10 +71,30 @@ $(REDUCED_RESULTS)/reduced_2_grt.odb: $(REDUCED_RESULTS)/reduced_1_outline.spef 
         flow/constraints/func.sdc
 	$(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_grt.tcl RUN_LOG_NAME_STEM=reduced_2_grt
 
-# Detailed route of the nets without wires, then fill
+# Detailed route of the nets without wires, then fill. Where the router
+# stops on a pin without an access point, the session lists the cell and
+# ends, and a new session takes the wires of the listed cells' nets away and
+# routes again, up to REDUCED_ROUTE_SESSIONS in all (reduce_route.tcl).
+REDUCED_ROUTE_SESSIONS ?= 5
+
+define reduced_route
+	@rm -f $(REDUCED_RESULTS)/$(2)_unreached.txt; touch $(REDUCED_RESULTS)/$(2)_unreached.txt; \
+	for session in $$(seq 1 $(REDUCED_ROUTE_SESSIONS)); do \
+	    listed=$$(wc -l < $(REDUCED_RESULTS)/$(2)_unreached.txt); \
+	    echo "Reduced route: $(2), session $$session, $$listed cells listed"; \
+	    if REDUCED_ROUTE_IN=$(1) REDUCED_ROUTE_OUT=$(2) $(REDUCED_ORFS) NUM_CORES=$(REDUCED_ROUTE_CORES) run \
+	        RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_route.tcl RUN_LOG_NAME_STEM=$(2)_$$session; then \
+	        exit 0; \
+	    fi; \
+	    if [ $$(wc -l < $(REDUCED_RESULTS)/$(2)_unreached.txt) -le $$listed ]; then \
+	        echo "Reduced route: session $$session failed with no new cell listed"; exit 1; \
+	    fi; \
+	done; \
+	echo "Reduced route: no clean route in $(REDUCED_ROUTE_SESSIONS) sessions"; exit 1
+endef
+
 $(REDUCED_RESULTS)/reduced_3_route.odb: $(REDUCED_RESULTS)/reduced_2_grt.odb $(SCRIPTS)/reduce_route.tcl
-	REDUCED_ROUTE_IN=reduced_2_grt REDUCED_ROUTE_OUT=reduced_3_route \
-	    $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_route.tcl RUN_LOG_NAME_STEM=reduced_3_route
+	$(call reduced_route,reduced_2_grt,reduced_3_route)
 
 # Timing ECO on the routed database, read with every net extracted, then
 # detailed route of the nets that it changed. The stock final stage reads
@@ -82,8 +104,7 @@ $(REDUCED_RESULTS)/reduced_4_eco.odb: $(REDUCED_RESULTS)/reduced_3_route.spef $(
 	$(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_eco.tcl RUN_LOG_NAME_STEM=reduced_4_eco
 
 $(REDUCED_RESULTS)/5_route.odb: $(REDUCED_RESULTS)/reduced_4_eco.odb $(SCRIPTS)/reduce_route.tcl
-	REDUCED_ROUTE_IN=reduced_4_eco REDUCED_ROUTE_OUT=5_route \
-	    $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_route.tcl RUN_LOG_NAME_STEM=reduced_5_route
+	$(call reduced_route,reduced_4_eco,5_route)
 
 # The stock final stage: extraction, drop analysis, 6_final.odb and the GDS
 $(REDUCED_RESULTS)/6_final.gds: $(REDUCED_RESULTS)/5_route.odb $(SCRIPTS)/final.tcl
@@ -153,9 +174,13 @@ handoff-reduced: $(REDUCED_RESULTS)/6_final.gds
 # and either fails the target.
 SIGNOFF_REDUCED_OUT ?= build/signoff/sequencer_reduced
 
+# As in the Makefile: the run records its figures unless SIGNOFF_RECORD is
+# set empty
+SIGNOFF_RECORD ?= --record
+
 signoff-reduced: $(REDUCED_RESULTS)/6_final.gds
 	@$(MAKE) --no-print-directory macro-liberty
 	@status=0; \
-	$(SIGNOFF) run $(REDUCED_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_REDUCED_OUT) || status=1; \
+	$(SIGNOFF) run $(REDUCED_CONFIG) -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_REDUCED_OUT) || status=1; \
 	$(MAKE) --no-print-directory -f mk/reduced.mk check-pins || status=1; \
 	exit $$status

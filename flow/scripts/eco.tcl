@@ -4,9 +4,9 @@
 
 # Slew, setup and hold repair on the extracted parasitics, with only new and
 # resized cells moving in legalization. Every net whose pins changed or moved
-# loses its wires and is routed again, and the filler is put back. The result
-# is 5_route.odb, which the final stage reads, and the chain list traced again
-# from the ports.
+# loses its wires, and the incremental global route gives them guides. The
+# result is 5_4_eco_grt.odb; eco_route.tcl routes it in a session of its own
+# and writes 5_route.odb, which the final stage reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(PROJECT_SCRIPTS)/hold_leftovers.tcl
@@ -86,64 +86,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-
-# ------------------------------------------------------------------------------
-# Chains
-# ------------------------------------------------------------------------------
-
-proc chain_next {net} {
-    set queue [list $net]
-    set seen {}
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-                return [list port $bterm $net]
-            }
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI" || ($pin eq "D" && [string match DLL* [[$inst getMaster] getName]])} {
-                return [list element $iterm $net]
-            }
-            if {[string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]]} {
-                lappend queue [[scan::signal_output $inst] getNet]
-            }
-        }
-    }
-    return {}
-}
-
-# A chain from its scan_in port: each element with the net that feeds its
-# scan pin, and the net that reaches the scan_out port
-proc trace_chain {k} {
-    set net [[$::block findBTerm "scan_in\[$k\]"] getNet]
-    set elements {}
-    for {set guard 0} {$guard < 100000} {incr guard} {
-        set next [chain_next $net]
-        if {![llength $next]} {
-            error "ECO: chain $k breaks after [llength $elements] elements at [$net getName]"
-        }
-        lassign $next kind object feed
-        if {$kind eq "port"} {
-            return [list $elements $feed]
-        }
-        set inst [$object getInst]
-        lappend elements [list $inst $object $feed]
-        set out [expr {[$inst findITerm QN] ne "NULL" ? "QN" : "Q"}]
-        set net [[$inst findITerm $out] getNet]
-    }
-    error "ECO: chain $k does not end"
-}
 
 # ------------------------------------------------------------------------------
 # Electrical and timing repair
@@ -243,54 +185,9 @@ if {![llength $changed]} {
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
     global_route -end_incremental
-
-    # Where a pin still has no access point (DRT-1231), the nets of its cell
-    # lose their wires and the router runs again. The pin is read from the
-    # router's log, since the error itself carries only its number.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-                               -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        set names [lsort -unique [lmap {match name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $log] {set name}]]
-        if {$attempt >= 3 || ![llength $names]} {
-            error "ECO: detailed routing failed: $message"
-        }
-        global_route -start_incremental
-        foreach inst_name $names {
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                error "ECO: detailed routing failed on $inst_name, which is not in the database: $message"
-            }
-            puts "ECO: routing attempt $attempt stopped at $inst_name without an access point; its nets lose their wires"
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-        }
-        global_route -end_incremental
-    }
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
-# The chain list, traced again from the ports
-set channel [open $::env(RESULTS_DIR)/scan_chains.tsv w]
-puts $channel "chain\tposition\tinstance\tcell"
-for {set k 0} {$k < $scan::chains} {incr k} {
-    set position 0
-    foreach element [lindex [trace_chain $k] 0] {
-        set inst [lindex $element 0]
-        puts $channel "$k\t$position\t[$inst getName]\t[[$inst getMaster] getName]"
-        incr position
-    }
-}
-close $channel
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The detailed route runs in a session of its own (eco_route.tcl), which
+# starts with no cell on the list of cells whose nets lose their wires
+close [open $::env(RESULTS_DIR)/5_4_eco_unreached.txt w]
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

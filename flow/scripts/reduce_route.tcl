@@ -21,32 +21,53 @@ set block [ord::get_db_block]
 
 # Nets that kept their wires are held in the router's first passes, which
 # route only the nets without wires. Later passes mend every marker.
-# Where a pin has no access point (DRT-1231), the nets of its cell lose their
-# wires and the router runs again, as in the base's ECO.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/reduced_route_drc.rpt -verbose 1 \
-                           -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {$attempt >= 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log - inst_name]} {
-        error "Reduced: detailed routing failed: $message"
-    }
+#
+# Where a pin has no access point (DRT-1231), the cell is written to the
+# stage's list of such cells and the session ends with an error: a second
+# detailed_route in one session does not start from the database but routes
+# the whole die again (eco_route.tcl gives the cause). mk/reduced.mk then runs
+# this script in a new session, which first takes the wires of every listed
+# cell's nets away. The nets keep their guides, since the cells have not
+# moved.
+set unreached_file $::env(RESULTS_DIR)/$::env(REDUCED_ROUTE_OUT)_unreached.txt
+set unreached {}
+if {[file exists $unreached_file]} {
+    set channel [open $unreached_file]
+    set unreached [lsort -unique [split [string trim [read $channel]] \n]]
+    close $channel
+}
+set cleared 0
+foreach inst_name $unreached {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
-        error "Reduced: detailed routing failed on $inst_name, which is not in the database: $message"
+        error "Reduced: $inst_name, listed in $unreached_file, is not in the database"
     }
-    puts "Reduced: routing attempt $attempt stopped at $inst_name without an access point; its nets lose their wires"
-    global_route -start_incremental
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            incr cleared
         }
     }
-    global_route -end_incremental
+}
+puts "Reduced: [llength $unreached] cells listed without an access point, $cleared of their nets lose their wires"
+
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/$::env(REDUCED_ROUTE_OUT)_drc.rpt -verbose 1 \
+                       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+    set names [lsort -unique [lmap {match name} \
+                   [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $log] {set name}]]
+    if {[llength $names]} {
+        set channel [open $unreached_file a]
+        foreach name $names {
+            puts $channel $name
+            puts "Reduced: routing stopped at $name without an access point; listed for the next session"
+        }
+        close $channel
+    }
+    error "Reduced: detailed routing failed: $message"
 }
 
 # ------------------------------------------------------------------------------
