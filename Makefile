@@ -107,8 +107,8 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/droute.hash
 # their nets, then their detailed route in a session of its own. It starts
 # from the router's database each time and writes 5_route.odb and the chain
 # list. Where the router stops on a pin without an access point, the route
-# session lists the cell and ends, and a new session takes the wires of the
-# listed cells' nets away and routes again, up to ECO_ROUTE_SESSIONS in all.
+# session lists the pin and ends, and a new session takes the wires of the
+# listed pins' nets away and routes again, up to ECO_ROUTE_SESSIONS in all.
 ECO_ROUTE_SESSIONS ?= 5
 
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
@@ -116,13 +116,13 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl
 	@for session in $$(seq 1 $(ECO_ROUTE_SESSIONS)); do \
 	    listed=$$(wc -l < $(RESULTS)/5_4_eco_unreached.txt); \
-	    echo "ECO route: session $$session, $$listed cells listed"; \
+	    echo "ECO route: session $$session, $$listed pins listed"; \
 	    if $(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(DONT_USE_FLOW)' run \
 	        RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$session; then \
 	        exit 0; \
 	    fi; \
 	    if [ $$(wc -l < $(RESULTS)/5_4_eco_unreached.txt) -le $$listed ]; then \
-	        echo "ECO route: session $$session failed with no new cell listed"; exit 1; \
+	        echo "ECO route: session $$session failed with no new pin listed"; exit 1; \
 	    fi; \
 	done; \
 	echo "ECO route: no clean route in $(ECO_ROUTE_SESSIONS) sessions"; exit 1

@@ -191,8 +191,11 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # Margins of the timing ECO on the routed database, read with its extracted
 # parasitics (ps). Setup is repaired at the slow corner and hold at the fast.
+# In R15 the ECO left hold at +2.03 ps on its reading, and sign-off measured
+# -1.8 ps at FF on an input port path after the ECO's route, a loss of
+# 3.8 ps; the hold margin covers it with 2 ps to spare.
 export ECO_SETUP_MARGIN       = 10
-export ECO_HOLD_MARGIN        = 2
+export ECO_HOLD_MARGIN        = 6
 
 # Slew and capacitance repair keeps this share (%) below the Liberty limits.
 export ECO_SLEW_MARGIN        = 10

@@ -72,8 +72,8 @@ $(REDUCED_RESULTS)/reduced_2_grt.odb: $(REDUCED_RESULTS)/reduced_1_outline.spef 
 	$(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_grt.tcl RUN_LOG_NAME_STEM=reduced_2_grt
 
 # Detailed route of the nets without wires, then fill. Where the router
-# stops on a pin without an access point, the session lists the cell and
-# ends, and a new session takes the wires of the listed cells' nets away and
+# stops on a pin without an access point, the session lists the pin and
+# ends, and a new session takes the wires of the listed pins' nets away and
 # routes again, up to REDUCED_ROUTE_SESSIONS in all (reduce_route.tcl).
 REDUCED_ROUTE_SESSIONS ?= 5
 
@@ -81,13 +81,13 @@ define reduced_route
 	@rm -f $(REDUCED_RESULTS)/$(2)_unreached.txt; touch $(REDUCED_RESULTS)/$(2)_unreached.txt; \
 	for session in $$(seq 1 $(REDUCED_ROUTE_SESSIONS)); do \
 	    listed=$$(wc -l < $(REDUCED_RESULTS)/$(2)_unreached.txt); \
-	    echo "Reduced route: $(2), session $$session, $$listed cells listed"; \
+	    echo "Reduced route: $(2), session $$session, $$listed pins listed"; \
 	    if REDUCED_ROUTE_IN=$(1) REDUCED_ROUTE_OUT=$(2) $(REDUCED_ORFS) NUM_CORES=$(REDUCED_ROUTE_CORES) run \
 	        RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_route.tcl RUN_LOG_NAME_STEM=$(2)_$$session; then \
 	        exit 0; \
 	    fi; \
 	    if [ $$(wc -l < $(REDUCED_RESULTS)/$(2)_unreached.txt) -le $$listed ]; then \
-	        echo "Reduced route: session $$session failed with no new cell listed"; exit 1; \
+	        echo "Reduced route: session $$session failed with no new pin listed"; exit 1; \
 	    fi; \
 	done; \
 	echo "Reduced route: no clean route in $(REDUCED_ROUTE_SESSIONS) sessions"; exit 1

@@ -9,6 +9,10 @@
 # and writes 5_route.odb, which the final stage reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+# The flow's list of cells that repair may not use. Without it the ECO of
+# R15 buffered a long clock-gate enable net with HB1xp67, whose slew then
+# failed sign-off (359 ps at SS against 320).
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_SCRIPTS)/hold_leftovers.tcl
 source $::env(PROJECT_SCRIPTS)/scan.tcl
 

@@ -13,11 +13,12 @@
 # pin lies outside it, so a kept wire ends at a point that the access points
 # of this run do not include. A second detailed_route in the same session does
 # not start from the database: it routed the whole die again (27,726 markers
-# after its first pass in R15, and 398 left after its last in R13). So such a
-# cell is written to 5_4_eco_unreached.txt and the session ends with an
+# after its first pass in R15, and 398 left after its last in R13). So the
+# pin is written to 5_4_eco_unreached.txt and the session ends with an
 # error; make runs this script again in a new session, which takes the wires
-# of every listed cell's nets away before routing. The nets keep their
-# guides, since the cells have not moved.
+# of every listed pin's net away before routing. The nets keep their guides,
+# since the cells have not moved. Only the pin's own net is cleared, so that
+# no clock net is routed again unless its pin is the one listed.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_grt.odb 5_1_grt.sdc
 source $::env(PROJECT_SCRIPTS)/scan.tcl
@@ -29,20 +30,23 @@ set channel [open $unreached_file]
 set unreached [lsort -unique [split [string trim [read $channel]] \n]]
 close $channel
 set cleared 0
-foreach inst_name $unreached {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "ECO route: $inst_name, listed in $unreached_file, is not in the database"
+foreach pin_name $unreached {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$slash < 0 || $inst eq "NULL"} {
+        error "ECO route: $pin_name, listed in $unreached_file, is not an instance pin of the database"
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        error "ECO route: $pin_name, listed in $unreached_file, is not an instance pin of the database"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
     }
 }
-puts "ECO route: [llength $unreached] cells listed without an access point, $cleared of their nets lose their wires"
+puts "ECO route: [llength $unreached] pins listed without an access point, $cleared of their nets lose their wires"
 
 # Nets of two pins or more without wires
 proc open_nets {} {
@@ -69,12 +73,12 @@ if {$to_route == 0} {
         # The pin is read from the router's log, since the error itself
         # carries only its number
         set names [lsort -unique [lmap {match name} \
-                       [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $log] {set name}]]
+                       [regexp -all -inline {Pin (\S+) does not have access point} $log] {set name}]]
         if {[llength $names]} {
             set channel [open $unreached_file a]
             foreach name $names {
                 puts $channel $name
-                puts "ECO route: stopped at $name without an access point; listed for the next session"
+                puts "ECO route: stopped at pin $name without an access point; listed for the next session"
             }
             close $channel
         }

@@ -22,12 +22,12 @@ set block [ord::get_db_block]
 # Nets that kept their wires are held in the router's first passes, which
 # route only the nets without wires. Later passes mend every marker.
 #
-# Where a pin has no access point (DRT-1231), the cell is written to the
-# stage's list of such cells and the session ends with an error: a second
+# Where a pin has no access point (DRT-1231), the pin is written to the
+# stage's list of such pins and the session ends with an error: a second
 # detailed_route in one session does not start from the database but routes
 # the whole die again (eco_route.tcl gives the cause). mk/reduced.mk then runs
 # this script in a new session, which first takes the wires of every listed
-# cell's nets away. The nets keep their guides, since the cells have not
+# pin's net away. The nets keep their guides, since the cells have not
 # moved.
 set unreached_file $::env(RESULTS_DIR)/$::env(REDUCED_ROUTE_OUT)_unreached.txt
 set unreached {}
@@ -37,20 +37,23 @@ if {[file exists $unreached_file]} {
     close $channel
 }
 set cleared 0
-foreach inst_name $unreached {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "Reduced: $inst_name, listed in $unreached_file, is not in the database"
+foreach pin_name $unreached {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$slash < 0 || $inst eq "NULL"} {
+        error "Reduced: $pin_name, listed in $unreached_file, is not an instance pin of the database"
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        error "Reduced: $pin_name, listed in $unreached_file, is not an instance pin of the database"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
     }
 }
-puts "Reduced: [llength $unreached] cells listed without an access point, $cleared of their nets lose their wires"
+puts "Reduced: [llength $unreached] pins listed without an access point, $cleared of their nets lose their wires"
 
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/$::env(REDUCED_ROUTE_OUT)_drc.rpt -verbose 1 \
@@ -58,12 +61,12 @@ set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/$::env(REDUCED
 set log [utl::teeStringEnd]
 if {$failed} {
     set names [lsort -unique [lmap {match name} \
-                   [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $log] {set name}]]
+                   [regexp -all -inline {Pin (\S+) does not have access point} $log] {set name}]]
     if {[llength $names]} {
         set channel [open $unreached_file a]
         foreach name $names {
             puts $channel $name
-            puts "Reduced: routing stopped at $name without an access point; listed for the next session"
+            puts "Reduced: routing stopped at pin $name without an access point; listed for the next session"
         }
         close $channel
     }
