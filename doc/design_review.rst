@@ -195,10 +195,10 @@ same form as above.
        hung on the core tree net that lands the ring node on the core's
        mean arrival (specification, section 8).
      - ``signoff run`` timing in ``shift`` on the routed database
-     - closed for the ring node: R14's sign-off run meets shift-mode hold
-       on every path between the ring node and the core; the head latches
-       of chains 5 and 6, a later change of the stitch, miss by 64 ps in
-       both modes and stay open
+     - closed: R15's sign-off run meets shift-mode hold at every corner
+       (+1.5 ps at FF, +14.5 ps at SS), the ring node's paths and the
+       chains' lockup latches included; R14 had missed by 64 ps at the
+       head latches of chains 5 and 6, which R15's stitch (DR21) replaced
    * - DR17
      - high
      - Repair to a setup margin of 0 ps left +0.9 ps at global route and
@@ -253,7 +253,10 @@ same form as above.
        run between two lockup latches, each on the clock of the run before
        it (specification, section 8).
      - ``signoff run`` slack and constrained; scan shift check
-     - open: the stitch is changed, and placed in a trial only
+     - closed: R15's sign-off run passes slack and constrained in both
+       modes, the four lockup latches meet hold by 17.7 ps or more at FF on
+       global-route estimates, and the scan shift check passes on its final
+       netlist
 
 4 Checked Without Finding
 =========================

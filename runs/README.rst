@@ -28,6 +28,8 @@ R11    e2ec165    detailed route   +10.8     0          -6.6 (shift)    0       
 R12    ---        routing study    ---       ---        ---             ---         ---    windows of R10
 R13    2524257    sign-off run     +6.6      0          -6.6 (FF)       0           0      76,298 cells, 12,588 um2
 R14    dcefe6e    sign-off run     +1.1      0          -64.0 (SS)      0           0      76,413 cells, 12,515 um2
+R15    6c89aed    sign-off run     +7.8      0          +1.5 (FF)       0           0      76,171 cells, 12,497 um2
+R16    2e10cd1    reduced route    +9.0      0          -71.6 (FF)      0           ---    R14's database, stopped
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -66,8 +68,12 @@ R11's placement through the tree, global route and detailed route of
 commit 2524257 (clock gate copies, no clock routing rule), and its figures
 are those of its full sign-off run before its ECO, whose route did not
 converge. R14 is the whole flow of commit dcefe6e from the floorplan,
-ECO included, with its sign-off run.
+ECO included, with its sign-off run. R15 is the whole flow with the stitch
+of commit 2c3764b and the ECO stage of commit 6c89aed, whose sign-off run
+passed (the base closure); its commit column gives the ECO's commit. R16
+is a trial of the outline change on R14's database, stopped in detailed
+routing; its timing is on global-route estimates.
 
 signoff.csv holds the main figures of the last ``signoff run --record``
-(R08), written by the ``signoff`` command itself; later runs compare their
+(R15), written by the ``signoff`` command itself; later runs compare their
 figures with it in the check ``record``.

@@ -4,16 +4,16 @@ sequencer,bench_lds_issues_per_cycle,1
 sequencer,bench_salu_issues_per_cycle,1
 sequencer,bench_valu_issues_per_cycle,1
 sequencer,bench_vmem_issues_per_cycle,1
-sequencer,cell_area_um2,12514.7
+sequencer,cell_area_um2,12497
 sequencer,core_area_um2,39211.9
 sequencer,die_area_um2,40144.9
 sequencer,excepted_endpoints,220
 sequencer,exceptions,13
-sequencer,hold_slack_ns,-0.064044
+sequencer,hold_slack_ns,0.001542
 sequencer,max_delays_ns,11.25
 sequencer,period_ns,1.25
-sequencer,power_mw,30.8229
-sequencer,setup_slack_ns,0.001069
+sequencer,power_mw,30.8011
+sequencer,setup_slack_ns,0.007768
 sequencer,synth_cells,66449
-sequencer,timed_endpoints,68480
-sequencer,wire_length_um,897230
+sequencer,timed_endpoints,68478
+sequencer,wire_length_um,901029

@@ -10,26 +10,23 @@ instructions on four SGPR bank macros. The outline is an L whose north-east
 notch is left for the instruction and scalar caches that two compute units
 share.
 
-![Routed layout of R14](runs/route.png)
+![Routed layout of R15](runs/route.png)
 
-The picture shows run R14 after detailed routing and its ECO: the eight
+The picture shows run R15 after detailed routing and its ECO: the eight
 instruction-buffer macros along the north edge, the four SGPR banks at the
 south centre, the hatched notch, logic cells (blue), clock buffers and
 clock gates (orange) and hold buffers (green); filler is left out.
 
-**Status: not signed off.** RTL is frozen. Run R14 built the block from the
-floorplan with the flow of commit dcefe6e (its ECO stage as of commit
-f0177da), routed it clean in 31 minutes, and its full `signoff run` passed
-every check but one real miss: hold at the two lockup latches at the head
-of chains 5 and 6, -64.0 ps at the slow corner and about as much at the
-others, in both modes (runs/R14). Setup, clocks, signal slew, crossings,
-power, drop, DRC and LVS pass. Three further checks of that run failed
-only because `signoff/pending` still listed rows from R13 that R14 had
-closed, and `record` because R13's figures were the recorded ones. With the
-list brought to R14, `signoff run --only
-slack,clocks,constrained,crossings,faults,record --record` on the same
-database judged slack open and the others passed (runs/R14). No base
-closure is tagged.
+**Status: the base outline `sequencer` is signed off; the reduced outline
+is not.** RTL is frozen. Run R15 built the base outline from the floorplan
+with the flow of commit 2c3764b (the same stage scripts as the commit
+tagged below) and its ECO stage of commit 6c89aed, and the full
+`signoff run signoff/sequencer.toml --record` on its final database ended
+`SIGNOFF PASS sequencer: 29 passed` (runs/R15). The project's own checks
+pass on the same database. The commit that records it is the base
+closure, tagged `base-closure`; runs/R15 names it. The reduced outline
+`sequencer_reduced`, built as an ECO on that database, has not reached
+sign-off; see Open.
 
 ## RTL Freeze
 
@@ -58,44 +55,45 @@ estimate.
 Each figure names the run that produced it (runs/README.rst) and the commit
 of the flow it ran. Figures that involve the macros rest on their
 typical-only placeholder model and are estimates. Unless marked, the
-figures are those of the full `signoff run` on R14's final database (flow
-of commit dcefe6e, ECO of f0177da).
+figures are those of the full `signoff run` on R15's final database (stage
+scripts of commit 2c3764b, ECO stage of commit 6c89aed), which ended
+`SIGNOFF PASS`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz, setup WNS >= 0 after routing | +1.1 ps at SS (scan_in[6] into its head latch; the worst register-to-register path is better), +23.7 ps at TT, +37.0 ps at FF | R14 |
-| Hold, functional mode | >= 0 at every corner | -64.0 ps (SS), -61.4 ps (TT), -58.5 ps (FF), only at the two head latches; every other endpoint met | R14 |
-| Hold, shift mode | >= 0 at every corner | -63.9, -61.0 and -59.4 ps, the same two latches; every other endpoint met | R14 |
-| Ring node in shift mode | on the core's mean arrival | -1.3 ps after the tree, no delay buffer (R08: about +550 ps, 20 buffers) | R14 |
-| Clock-pin slew | at most 60 ps at TT | 47.0 ps worst, no pin over (R08: 117.4 ps on 17) | R14 |
-| Port registers, `core_clk` | within 62.5 ps of the mean | 42.0 ps at SS, 42.0 ps at TT, 43.1 ps at FF | R14 |
-| Clock skew, `core_clk` | 100 ps (specification) | 83.5 ps at SS; insertion 389 ps mean | R14 |
-| Ring clock | 100 MHz, asynchronous | 136 sinks, port registers within 2.4 ps | R14 |
-| Signal slew, capacitance | 320 ps, Liberty limits | worst 301.1 ps at SS, 18.9 fF of 23.04; no pin over | R14 |
-| Scan shift | 100 MHz, 8 chains within 1% | 8 chains of 1,951 to 1,952 flops, 4 lockup latches; shift simulation passes on the final netlist | R14 |
+| Core clock | 800 MHz, setup WNS >= 0 after routing | +7.8 ps at SS (`u_issue_arbiter.sel_win[37]` to a clock gate's enable), +211.1 ps at TT, +293.9 ps at FF | R15 |
+| Hold, functional mode | >= 0 at every corner | +24.3 ps (SS), +12.4 ps (TT), +1.6 ps (FF) | R15 |
+| Hold, shift mode | >= 0 at every corner | +14.5 ps (SS), +9.2 ps (TT), +1.5 ps (FF) | R15 |
+| Ring node in shift mode | on the core's mean arrival | -0.3 ps after the tree, no delay buffer (R08: about +550 ps, 20 buffers) | R15 |
+| Clock-pin slew | at most 60 ps at TT | 53.1 ps worst, no pin over (R08: 117.4 ps on 17) | R15 |
+| Port registers, `core_clk` | within 62.5 ps of the mean | 49.6 ps at SS, 50.7 ps at TT, 52.2 ps at FF | R15 |
+| Clock skew, `core_clk` | 100 ps (specification) | 94.1 ps at SS; insertion 373 ps mean | R15 |
+| Ring clock | 100 MHz, asynchronous | port registers within 1.9 ps of the mean | R15 |
+| Signal slew, capacitance | 320 ps, Liberty limits | worst 287.1 ps at SS, 18.1 fF of 23.04; no pin over | R15 |
+| Scan shift | 100 MHz, 8 chains within 1% | 8 chains of 1,951 to 1,952 flops, 4 lockup latches; shift simulation passes on the final netlist | R15 |
 | Uncertainty | 38 ps setup, 8 ps hold | in both SDCs | R03 |
-| Size | about 50,000 cells | 66,449 cells after synthesis; 76,413 placed, about 4,700 of them hold buffers | R14 |
-| Starting utilization of the L | 42% | 41.2% at the floorplan, 46.0% at the end | R14 |
-| Die area | at most 40,145 um2 | 40,144.9 um2 (the 253.44 x 158.4 um box) | R14 |
-| Signal layers, pin layers | M1 to M7, pins M4 to M6 | routing on M2 to M7, pins on M4 to M6 | R14 |
-| Global route | no overflow | 0 overflow, 40.1% usage | R14 |
-| Detailed route | no violation | 0 after 5 passes in 30 min 44 s at 10 threads, 16.9 GB (R08: 3 h 45 min, 38.1 GB); DRC and LVS pass | R14 |
-| SLVT share | at most 25% of cells | 0.7% | R14 |
-| Static IR drop | at most 2.5% per rail | 1.32% on VDD (9.26 mV), 1.24% on VSS | R14 |
-| Power | (for the grid) | 30.82 mW on the workload at 1.25 ns, at TT, 10.28 mW of it in the macros | R14 |
-| Issue rate, workload run | 1.0 of each of the five types | 1.000 for VALU, SALU, VMEM, LDS and export | R14 (bench) |
-| Coverage | 90% of lines and branches | 100% of 842 lines and 317 branches | R14 (coverage) |
+| Size | about 50,000 cells | 66,449 cells after synthesis; 76,171 placed, about 4,400 of them hold buffers | R15 |
+| Starting utilization of the L | 42% | 41.2% at the floorplan, 46.1% at the end | R15 |
+| Die area | at most 40,145 um2 | 40,144.9 um2 (the 253.44 x 158.4 um box) | R15 |
+| Signal layers, pin layers | M1 to M7, pins M4 to M6 | routing on M2 to M7, pins on M4 to M6 | R15 |
+| Global route | no overflow | 0 overflow, 40.3% usage | R15 |
+| Detailed route | no violation | 0 after 7 passes in 27 min 49 s at 10 threads, 16.7 GB (R08: 3 h 45 min, 38.1 GB); DRC and LVS pass | R15 |
+| SLVT share | at most 25% of cells | 0.6% | R15 |
+| Static IR drop | at most 2.5% per rail | 1.32% on VDD (9.26 mV), 1.23% on VSS | R15 |
+| Power | (for the grid) | 30.80 mW on the workload at 1.25 ns, at TT, 10.28 mW of it in the macros | R15 |
+| Issue rate, workload run | 1.0 of each of the five types | 1.000 for VALU, SALU, VMEM, LDS and export | R15 (bench) |
+| Coverage | 90% of lines and branches | 100% of 842 lines and 317 branches | R15 (coverage) |
 
-### Own checks on R14
+### Own checks on R15
 
-The project's own checks ran on R14's final database.
+The project's own checks ran on R15's final database (`make own-checks`).
 
 | Check | Input | Result |
 |---|---|---|
-| Floorplan and scan targets (`check-floorplan`) | final database | fail: the ECO stage left the 12 macros PLACED instead of fixed (mended in the stage since); the other 7 targets pass |
+| Floorplan and scan targets (`check-floorplan`) | final database | pass, all 8 targets (macros fixed again) |
 | Four-state reset (`check-reset-x`) | synthesized netlist | pass, 22 control outputs known |
 | Scan shift (`check-scan`) | final netlist | pass, 8 chains, 256 bits each |
-| SLVT share (`check-vt`) | final database | pass, 0.7% |
+| SLVT share (`check-vt`) | final database | pass, 0.6% |
 | Clocks (`check-clocks`) | final database and SPEF | pass at both corners |
 | Shift-mode exceptions (`check-shift-exceptions`) | final database | pass, 40 D pins of scan flops whose SE scan_en drives |
 
@@ -129,28 +127,41 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run signoff/sequencer.toml --only
 lock,design,bench,coverage,mutants` beside the flow through global
 placement, then `signoff run --early` on the placed database and the
-floorplan check, and ends with a line `N passed, N failed`. On a fresh clone
+floorplan check, then for the reduced outline `signoff run
+signoff/sequencer_reduced.toml --only lock,design` and the pin comparison
+on its good and planted cases, and ends with a line `N passed, N failed`. On a fresh clone
 with an empty HOME it took about 30 minutes at 3 flow threads.
 
-`make signoff` builds the final database from a clean checkout, runs the
-whole `signoff run` on it and then the project's own checks
-(`check-floorplan`, `check-reset-x`, `check-scan`, `check-vt`,
-`check-clocks`, `check-shift-exceptions`). It takes about two hours and is
-not part of CI. `make handoff` writes the hand-off views of the final
-database into `build/handoff/`: GDS, LEF abstract with the L outline,
-Liberty timing models for the slow, typical and fast corners (one session
-each), netlist, SPEF per corner and SDC per mode.
+`make signoff` builds every level from a clean checkout: the base
+outline's final database, the whole `signoff run --record` on it and the
+project's own checks (`check-floorplan`, `check-reset-x`, `check-scan`,
+`check-vt`, `check-clocks`, `check-shift-exceptions`), then the reduced
+outline `sequencer_reduced` as an ECO on that database
+(`make -f mk/reduced.mk reduced`), its `signoff run --record` and its pin
+comparison with the base (`check-pins`). Each part runs and any failure
+fails the target. It takes about four hours and is not part of CI; the
+runs record their figures in `runs/signoff.csv`, which is committed after
+the run (`SIGNOFF_RECORD=` leaves it alone). `make handoff` writes the
+hand-off views of the base's final database into `build/handoff/`, and
+`make -f mk/reduced.mk handoff-reduced` those of the reduced one into
+`build/handoff/sequencer_reduced/`: GDS, LEF abstract with the L outline
+(the reduced one with its origin at the die's lower-left corner, 0 and
+12.672 um), Liberty timing models for the slow, typical and fast corners
+(one session each, from an SDC without `set_driving_cell`), netlist, SPEF
+per corner and SDC per mode.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt` (global
 route), `route` (detailed route and fill, at `ROUTE_CORES` threads), `eco`
 (slew, setup and hold repair on the extracted routed database, with only
-the changed cells legalized and their nets routed again; it keeps the
-routing when repair changes nothing) and `final` (each stage reruns when
-the content of its inputs changes), `macro-liberty`, `picture` and `early`.
-`build/` holds every result and is not committed. The outline change has
-its own rules: `make -f mk/reduced.mk reduced` builds `sequencer_reduced`
-from the base's final database into `build/reduced/`, and `check-pins`
-compares its pins with the base's.
+the changed cells legalized and their nets routed again in a session of
+its own; where the router stops on a pin without an access point, DRT-1231,
+a new session clears that pin's net and routes again, up to
+`ECO_ROUTE_SESSIONS`) and `final` (each stage reruns when the content of
+its inputs changes), `macro-liberty`, `picture` and `early`. `build/`
+holds every result and is not committed. The outline change has its own
+rules in `mk/reduced.mk`: `reduced` builds `sequencer_reduced` from the
+base's final database into `build/reduced/`, `signoff-reduced` runs its
+sign-off and `check-pins`, which compares its pins with the base's.
 
 Each own check has a fault entry in `signoff/own_checks.toml` that plants a
 bad input and expects the check to fail with its message.
@@ -160,41 +171,38 @@ bad input and expects the check to fail with its message.
 The list below gives what is not done, and the weaknesses found so far.
 `signoff/pending` holds the open sign-off items with their figures.
 
-- Hold at the head lockup latches of chains 5 and 6 misses by 64 ps in
-  both modes (R14), the one real miss of R14's sign-off run. The latches
-  hang on late `core_clk` leaves while `scan_in` is timed from the mean
-  arrival with no minimum delay, and hold repair leaves them because their
-  setup check at the opening edge leaves less than 100 ps for a buffer.
-  R13, with the latches on the ring node's clock, met this hold but
-  failed `constrained`. Since commit 2c3764b the stitch starts such a
-  chain on one core register and takes the ring node's run between two
-  lockup latches; a placed trial passes the scan shift check and the
-  early sign-off run, but it has not been routed or signed off.
-- The ECO stage left the 12 macros PLACED instead of fixed on R14's final
-  database, which the floorplan check caught; it now restores only the
-  cells that it locked itself. Not yet run again.
+- The reduced outline `sequencer_reduced` is not signed off. Its run on
+  R15's final database (runs/R17) routed the strip's cells again, but the
+  timing after its detailed route read setup -185.4 ps on 121 endpoints
+  and hold -59.5 ps, and its ECO left setup at -139.3 ps on 47 endpoints.
+  The repair before its global route saw +10.7 ps where the routed
+  extraction gave -185 ps. The likely cause, not proven: that repair read
+  back the outline stage's parasitics for nets whose pins it had changed
+  (the timer warned that their pins were no longer on those nets), and
+  the moved cells' nets had no wires then, so the long nets that the
+  strip's cells now drive were timed too short. The worst routed path
+  runs through an OR5x1 driving 37 fF (252 ps). Review rows DR4 and DR10, the
+  pin comparison (`kept_pins` in `signoff/pending`), its sign-off run and
+  release 1.0 wait for a reduced run that closes.
+- The detailed router stops with DRT-1231 (a pin without an access point)
+  on unchanged SDFHx1 flops in ECO routes: twice in each of R15's two ECO
+  rounds (the same two SE pins), once in R16 and once in R17. Read in the
+  router's source, the error comes when a routing window finds a pin through
+  a wire inside the window while every access point of the pin lies outside
+  it; SDFHx1's SE pin has an M2 shape 1 um long. A second detailed_route in
+  one session routed the whole die again, so each route session now lists
+  the pin and ends, and a new session clears that pin's net and routes
+  again (up to 5). Each stop costs a session (4 to 15 minutes).
+- The base ECO reads the routed extraction for the nets it keeps, and
+  times the nets it creates with no wire at all (EST-0027); its margins
+  (10 ps setup, 6 ps hold) cover what R15 lost after its route.
 - After the tree, slow clock pins only get larger drivers and leaf copies.
-  With the repeaters of R13 the pins met slew but the port registers of
-  their branches lay 74.8 ps from the mean; without them (R14) every pin
-  meets 60 ps at the typical corner after extraction, although global
-  route estimates 378 pins over 55 ps at the slow corner. The estimates
-  before routing are much more pessimistic than extraction.
-- The timing ECO's detailed route stopped on DRT-1231 (a pin without an
-  access point) on two unchanged scan flops in R13's ECO, as in R09. No
-  new cell stood within 0.6 um of either. The likely cause, not proven, is
-  that the router's pin-access classes change when new cells appear and a
-  class's access points, found on another member, are blocked at these by
-  the kept wires of their neighbours. The stage now takes the wires of
-  every such cell's nets away and routes again, at most three times. In
-  R13 the second try routed the whole die again and stalled at 398
-  markers; R14's ECO routed clean at the first try.
-- The hand-off views (`make -f mk/handoff.mk handoff`) were last written
-  from R08's final database; they have not been written from R14's.
-- The outline change (`sequencer_reduced`) reached global route on R08's
-  database (no overflow, +14.5 ps setup, -31.6 ps hold on estimates); it is
-  not routed. Its abstract needs the reduced die's origin, which
-  `handoff_lef.tcl` does not yet handle, and its rules are not yet part of
-  `make signoff`. Review rows DR4 and DR10 wait for it.
+  Global route estimates 341 pins over 55 ps at the slow corner in R15,
+  while every pin meets 60 ps at the typical corner after extraction
+  (worst 53.1 ps). The estimates before routing are much more pessimistic
+  than extraction.
+- The hand-off views of the base were written from R15's final database
+  (`make handoff`), those of the reduced outline not yet.
 - The specification's die goal for the reduced outline, 36,933.3 um2, is
   the box's area rounded down (36,933.304 um2), so the goal can fail by
   0.004 um2; it is kept as written and listed in `signoff/pending`.
