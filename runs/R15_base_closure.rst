@@ -160,7 +160,7 @@ shift-mode exceptions (40 D pins).
 Base closure
 ------------
 
-The commit that adds this record is tagged ``base-closure``. Its stage
+The commit that added this record, 564d4a0, is tagged ``base-closure``. Its stage
 scripts up to detailed routing are those of commit 2c3764b, with which R15
 ran them (the stage hashes of the flow did not change), and its ECO and
 final stages are those of commit 6c89aed, with which the second round ran.

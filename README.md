@@ -23,8 +23,8 @@ with the flow of commit 2c3764b (the same stage scripts as the commit
 tagged below) and its ECO stage of commit 6c89aed, and the full
 `signoff run signoff/sequencer.toml --record` on its final database ended
 `SIGNOFF PASS sequencer: 29 passed` (runs/R15). The project's own checks
-pass on the same database. The commit that records it is the base
-closure, tagged `base-closure`; runs/R15 names it. The reduced outline
+pass on the same database. The base closure is commit 564d4a0, tagged
+`base-closure`. The reduced outline
 `sequencer_reduced`, built as an ECO on that database, has not reached
 sign-off; see Open.
 
