@@ -69,7 +69,9 @@ first review and DR11 to DR15 from the second.
        not stitched again.
      - ``sequencer_reduced`` frozen check; scan shift simulation on the
        reduced netlist
-     - open: waits for the outline change
+     - open: R17 built the reduced outline from the base's stitched
+       database without a new stitch, but its setup misses (-139.3 ps
+       after its ECO), so its sign-off and scan check are not run
    * - DR5
      - medium
      - Waves looping on two-register scalar loads back up the returns, and a
@@ -121,8 +123,9 @@ first review and DR11 to DR15 from the second.
      - The reduced outline keeps the base coordinate frame. H is a multiple
        of 2.4 um, so 0.08 H is a multiple of 0.192 um.
      - kept-pin comparison; ``sequencer_reduced`` routing
-     - open: H = 158.4 um makes the strip 66 x 0.192 um; the comparison waits
-       for the outline change
+     - open: H = 158.4 um makes the strip 66 x 0.192 um; R17 routed the
+       reduced outline in the base frame, and the comparison waits for its
+       final database
    * - DR11
      - high
      - A fetch made past a wave's END returns after the slot was relaunched,

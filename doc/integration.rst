@@ -17,8 +17,10 @@ be placed and routed there. The SIMD row lies along the south edge, the
 vector-memory, LDS and export units to the east below the notch, and the
 dispatcher, completion strobes and register ring to the west.
 
-The block is delivered in the reduced outline, which the table compares with
-the base outline that it replaces.
+The block is to be delivered in the reduced outline, which the table
+compares with the base outline that it replaces. The base outline is
+signed off (run R15); the reduced outline is built but not yet signed off
+(run R17 left setup at -139.3 ps), so its views are not yet handed off.
 
 ========================  ===========================  ===============================
 Quantity                  Base outline                 Reduced outline

@@ -164,3 +164,18 @@ The commit that added this record, 564d4a0, is tagged ``base-closure``. Its stag
 scripts up to detailed routing are those of commit 2c3764b, with which R15
 ran them (the stage hashes of the flow did not change), and its ECO and
 final stages are those of commit 6c89aed, with which the second round ran.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote the base's views from R15's final database into
+``build/handoff/``: the GDS, the LEF abstract (``SIZE 253.44 BY 158.4``,
+14 layers cut to the L, the notch left free), the netlist, SPEF and a
+Liberty model for each corner, and an SDC for each mode. Each Liberty
+model was written in a session with one corner loaded, from the functional
+SDC without its ``set_driving_cell``. The clock-to-output of
+``simd0_valid`` at the smallest load shows each corner's own delay::
+
+    sequencer_slow.lib     cell_rise 646.8 ps
+    sequencer_typical.lib  cell_rise 487.4 ps
+    sequencer_fast.lib     cell_rise 399.0 ps

@@ -30,6 +30,7 @@ R13    2524257    sign-off run     +6.6      0          -6.6 (FF)       0       
 R14    dcefe6e    sign-off run     +1.1      0          -64.0 (SS)      0           0      76,413 cells, 12,515 um2
 R15    6c89aed    sign-off run     +7.8      0          +1.5 (FF)       0           0      76,171 cells, 12,497 um2
 R16    2e10cd1    reduced route    +9.0      0          -71.6 (FF)      0           ---    R14's database, stopped
+R17    6c89aed    reduced ECO      -139.3    -2,347     +6.0 (FF)       0           ---    reduced outline on R15
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -72,7 +73,9 @@ ECO included, with its sign-off run. R15 is the whole flow with the stitch
 of commit 2c3764b and the ECO stage of commit 6c89aed, whose sign-off run
 passed (the base closure); its commit column gives the ECO's commit. R16
 is a trial of the outline change on R14's database, stopped in detailed
-routing; its timing is on global-route estimates.
+routing; its timing is on global-route estimates. R17 is the outline change
+on R15's final database; its timing is the ECO's reading after its repair,
+on the routed extraction with the changed nets estimated.
 
 signoff.csv holds the main figures of the last ``signoff run --record``
 (R15), written by the ``signoff`` command itself; later runs compare their

@@ -175,13 +175,14 @@ The list below gives what is not done, and the weaknesses found so far.
   R15's final database (runs/R17) routed the strip's cells again, but the
   timing after its detailed route read setup -185.4 ps on 121 endpoints
   and hold -59.5 ps, and its ECO left setup at -139.3 ps on 47 endpoints.
-  The repair before its global route saw +10.7 ps where the routed
-  extraction gave -185 ps. The likely cause, not proven: that repair read
-  back the outline stage's parasitics for nets whose pins it had changed
-  (the timer warned that their pins were no longer on those nets), and
-  the moved cells' nets had no wires then, so the long nets that the
-  strip's cells now drive were timed too short. The worst routed path
-  runs through an OR5x1 driving 37 fF (252 ps). Review rows DR4 and DR10, the
+  The likely cause, from two probes (runs/R17): the strip's cells, the SIMD
+  packet registers and their logic among them, were placed again in the
+  6.77 um channel below the SGPR banks, and their nets run along the new
+  south edge past the banks; the worst path's OR5x1 drives 37.3 fF routed
+  against 12.0 fF estimated. The repair before global route also read the
+  outline stage's SPEF after the estimates, which left every moved cell's
+  net with no wire at all. The next run should keep that channel for
+  routing or move the banks up with the edge. Review rows DR4 and DR10, the
   pin comparison (`kept_pins` in `signoff/pending`), its sign-off run and
   release 1.0 wait for a reduced run that closes.
 - The detailed router stops with DRT-1231 (a pin without an access point)
