@@ -65,3 +65,16 @@ routing (a placement blockage below the banks, so that those cells land
 beside or above them) or move the banks up with the edge, judge it on the
 routed extraction, and time the moved cells' nets on estimates in the
 repair before global route.
+
+The picture (``runs/reduced_route.png``, the reduced final database drawn
+as the base's) shows the strip's cells packed below and between SGPR banks
+1 to 3 along the new south edge, where the base had a free band.
+
+Final database
+--------------
+
+The reduced ECO's route (603 nets) ended clean after 35 passes in one
+session, and the finish stage wrote the final database and GDS. The pin
+comparison on it passes::
+
+    PINS PASS: 1077 kept pins unchanged, 776 south pins up 12.672 um with order, layer and pitch kept (east 454, notch 376, south 776, west 247)

@@ -175,6 +175,10 @@ The list below gives what is not done, and the weaknesses found so far.
   R15's final database (runs/R17) routed the strip's cells again, but the
   timing after its detailed route read setup -185.4 ps on 121 endpoints
   and hold -59.5 ps, and its ECO left setup at -139.3 ps on 47 endpoints.
+  Its sign-off run fails slack (setup -120.9 ps at SS; hold met) and
+  electrical (147 pins over 320 ps at SS, worst 513.7 ps), both listed in
+  `signoff/pending`; frozen (no new stitch, netlist equivalent) and the pin
+  comparison pass.
   The likely cause, from two probes (runs/R17): the strip's cells, the SIMD
   packet registers and their logic among them, were placed again in the
   6.77 um channel below the SGPR banks, and their nets run along the new
