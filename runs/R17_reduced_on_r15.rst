@@ -78,3 +78,23 @@ session, and the finish stage wrote the final database and GDS. The pin
 comparison on it passes::
 
     PINS PASS: 1077 kept pins unchanged, 776 south pins up 12.672 um with order, layer and pitch kept (east 454, notch 376, south 776, west 247)
+
+Sign-off run
+------------
+
+``signoff run signoff/sequencer_reduced.toml --record`` on the reduced
+final database ended::
+
+    SIGNOFF FAIL sequencer_reduced (not signed off): 27 passed; failed: electrical; open: slack, goals; not applicable: antenna, rebuilt, levels, record
+
+- slack: setup -120.9 ps at SS (five endpoints under 0 in its report);
+  hold met, +2.9 ps at FF in both modes.
+- electrical: 147 pins over the 320 ps slew limit at SS, 62 at TT and 43
+  at FF, worst 513.7 ps at ``_107838_/A1``; no capacitance over. Its row
+  was added to ``signoff/pending`` while the run was under way, so the run
+  judged it failed rather than open.
+- goals: the die goal of 36,933.3 um2 against the box's 36,933.304 um2, as
+  listed in ``signoff/pending``.
+- frozen passes (logic, pin order and pins against the base, the SIMD pins
+  excepted), and so do crossings, clocks, constrained, power, ir, drc, lvs
+  and faults.
