@@ -246,10 +246,13 @@ ci-early: macro-liberty
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 
-# The reduced outline is an ECO on the routed base, so CI reads only its
-# configuration and design, and runs the pin comparison on its cases.
+# The reduced outline is an ECO on the routed base, which CI does not build.
+# So CI reads its configuration and design, runs its early sign-off on the
+# frozen netlist (the base's synthesized one, which CI has), and runs the pin
+# comparison on its cases.
 ci-reduced:
 	$(SIGNOFF) run signoff/sequencer_reduced.toml -j $(NUM_CORES) --only lock,design --out build/ci/reduced
+	$(SIGNOFF) run signoff/sequencer_reduced.toml -j $(NUM_CORES) --early $(RESULTS)/1_2_yosys.v --out build/ci/reduced_early
 	$(MAKE) --no-print-directory -f mk/reduced.mk check-pins-cases
 
 # Project checks: four-state reset, scan shift, SLVT share, clocks

@@ -58,9 +58,12 @@ database with the netlist frozen, and the list below gives what changed.
 * The power grid is built again by the base's own script on the new core.
   Above the first row every strap, rail and via is where it was, and the
   supply pins remain the M9 straps at their base x positions.
-* The cells of the removed rows, among them the SIMD packet registers behind
-  the south pins, are placed again in the nearest free sites above. Every
-  other cell keeps its place unless timing repair resizes it.
+* Inside the block the four SGPR banks move up by 8.64 um, and the cells of
+  the south band (below y = 45 um in the base frame), among them the SIMD
+  packet registers behind the south pins, are pressed into the kept rows at
+  about 0.7 of their base height, keeping their x and their order
+  (specification, section 9.6). Every other cell keeps its place unless
+  timing repair resizes it. None of this is seen at the block's boundary.
 * Timing repair adds buffers and changes sizes and Vt only. Registers keep
   their names and the scan chains are those of the base.
 

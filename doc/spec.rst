@@ -493,7 +493,8 @@ pair is mirrored (MY), so the pins of both face a 10 um channel between
 them. The 4 SGPR banks stand at the south centre in two mirrored pairs, 19.44
 um above the south edge and clear of the keep-out, with a 24 um gap for the
 scalar ALU and bypass between the pairs. Every macro lies on the row and
-site grid, with its M4 pins on track.
+site grid, with its M4 pins on track. The outline change moves the banks up
+by 8.64 um (section 9.6).
 
 9.4 Pins
 --------
@@ -514,7 +515,7 @@ resets, test
 ===========================  =============  ===========  ==================================
 
 No west or east pin and no macro lies within the south keep-out, so the
-outline change moves only the south pins.
+outline change moves no pin but the south pins.
 
 9.5 Power Grid
 --------------
@@ -530,9 +531,9 @@ supply pins. Nothing of the grid enters the notch.
 After base closure the SIMD row of the compute unit takes a strip of
 12.672 um (0.08 H) along the whole south edge. The block is then built again
 from the base's final database with its netlist frozen. The rows of the
-strip are removed, their cells are placed again in the rows above, and only
-buffering, sizing and Vt swaps follow. The table gives the reduced figures
-beside the base ones.
+strip are removed, the SGPR banks move up, the cells of the south band are
+placed again in the kept rows, and only buffering, sizing and Vt swaps
+follow. The table gives the reduced figures beside the base ones.
 
 =============================  ===========================  ================================
 Quantity                       Base                         Reduced
@@ -543,20 +544,51 @@ Notch                          88.704 x 63.36 um, from      unchanged
                                (164.736, 95.04)
 L outline                      34,524.6 um2                 31,313.0 um2
 First row                      y = 1.08 um                  y = 13.77 um (base row 47)
+SGPR banks                     y = 19.44 to 53.04 um        y = 28.08 to 61.68 um
 L core (rows)                  33,606 um2                   30,418 um2
-Utilization                    41.4% at the floorplan       50.1% once the strip's cells are
-                                                            placed again, before repair
+Utilization                    41.4% at the floorplan       51.5% of the L core once the
+                                                            band is placed again, before
+                                                            repair (R18)
 =============================  ===========================  ================================
 
 The strip is 46.93 rows of 0.27 um, so the new edge does not fall on a row
 boundary. Every kept row stays at its base place and orientation, and the
 first row is the lowest base row that keeps at least the base margin of
 1.08 um from the new edge. That is base row 47 at y = 13.77 um, 1.098 um
-above the edge, and rows 0 to 46 are removed. No row moves, so the M1 and
-M2 rails, the straps above the first row, every routing track and the sites
-of the cells outside the strip keep their base places. The strip is 264 M4
+above the edge, and rows 0 to 46 are removed. No row moves (the rows
+beside the SGPR banks are only cut again around them), so the M1 and M2
+rails, the straps above the first row and every routing track keep their
+base places. The strip is 264 M4
 tracks and 198 M6 tracks, so the new edge also keeps the base edge's track
 phase on both pin layers.
+
+Below the SGPR banks the strip leaves 4.59 um of rows between the first
+row and the banks' halo, against 17.28 um in the base. Moved up by the row
+shift and then to the nearest free site, the strip's cells (the SIMD packet registers and
+their logic) packed those rows to about twice their base density, and the
+nets that pass below the banks were routed at about twice their length on
+M2 and M3, which cost 196 ps of setup slack after detailed routing (run
+R17). So the outline change does two things to the placement:
+
+- The four SGPR banks move up by 8.64 um, the smallest shift that is a whole
+  number of rows (32) and of M4 tracks (45), so that each bank stays on the
+  row grid with its M4 pins on track. The rows below them then keep
+  13.23 um. The rows from the banks' old lower halo to their new upper halo
+  are cut again around the banks' new places. Cells in the banks' new
+  places move to the nearest free site, taps there go, and the banks' nets
+  are routed again.
+- The south band, every placed cell below y = 45 um in the base frame, is
+  pressed into the kept rows below that height: a cell at height y moves to
+  13.77 + (y - 1.08) x (45 - 13.77 - h) / (45 - 1.08 - h) um, where h is its
+  height, and in the columns of the banks the band ends at the banks' halo
+  (1.08 um below the bank) before and after the move. Every cell keeps its
+  x and its order from south to north, so the base placement, the clock
+  tree's leaves and the SIMD packet registers along their pins keep their
+  arrangement at about 0.7 of the band's base height. The legalizer then
+  moves each cell to the nearest free site.
+
+The nets of every moved cell and of the banks lose their wires and are
+routed again. Every other cell and wire keeps its base place.
 
 The reduced database and its DEF keep the base frame. The die runs from
 (0, 12.672) to (253.44, 158.4) um, and every pin on the north, east, west and

@@ -31,6 +31,15 @@ REDUCED_STRIP            = 12.672
 # How far the cells of the removed rows may move to a free site (um, x and y)
 REDUCED_MAX_DISPLACEMENT = 60 30
 
+# Macros within REDUCED_BANK_GAP um of the new edge (the SGPR banks) move up
+# by REDUCED_BANK_SHIFT um, 32 rows and 45 M4 tracks, so that the rows below
+# them keep 13.2 um against the 5.67 um that the strip leaves, and the south
+# band up to REDUCED_COMPRESS_TOP um is pressed into the kept rows below
+# that height (runs/R18, reduce_outline.tcl).
+REDUCED_BANK_SHIFT       = 8.64
+REDUCED_BANK_GAP         = 10
+REDUCED_COMPRESS_TOP     = 45
+
 # Global-route derating of M2 and M3 for the nets routed again. The base's
 # 0.65 and 0.5 leave the detailed router room for pin access on a route of
 # the whole die. Here the kept wires already stand as blockages, and with the
@@ -41,7 +50,8 @@ REDUCED_GRT_ADJUST_M2    = 0.25
 REDUCED_GRT_ADJUST_M3    = 0.25
 
 REDUCED_ENV  = REDUCED_START_ODB=$(abspath $(REDUCED_START)) REDUCED_STRIP=$(REDUCED_STRIP) \
-               REDUCED_MAX_DISPLACEMENT='$(REDUCED_MAX_DISPLACEMENT)'
+               REDUCED_MAX_DISPLACEMENT='$(REDUCED_MAX_DISPLACEMENT)' \
+               REDUCED_BANK_SHIFT=$(REDUCED_BANK_SHIFT) REDUCED_BANK_GAP=$(REDUCED_BANK_GAP) REDUCED_COMPRESS_TOP=$(REDUCED_COMPRESS_TOP)
 REDUCED_ORFS = $(REDUCED_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(REDUCED_WORK)) \
                FLOW_VARIANT=reduced NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_FLOW)' \
@@ -66,7 +76,7 @@ $(REDUCED_RESULTS)/%.spef: $(REDUCED_RESULTS)/%.odb $(SCRIPTS)/reduce_extract.tc
 
 # Setup and hold repair on those parasitics, then global route of the nets
 # without wires
-$(REDUCED_RESULTS)/reduced_2_grt.odb: $(REDUCED_RESULTS)/reduced_1_outline.spef $(SCRIPTS)/reduce_grt.tcl \
+$(REDUCED_RESULTS)/reduced_2_grt.odb: $(REDUCED_RESULTS)/reduced_1_outline.odb $(SCRIPTS)/reduce_grt.tcl \
         $(SCRIPTS)/hold_leftovers.tcl $(SCRIPTS)/repair_end.tcl $(SCRIPTS)/vt_share.tcl $(SCRIPTS)/final.tcl \
         flow/constraints/func.sdc
 	$(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_grt.tcl RUN_LOG_NAME_STEM=reduced_2_grt
@@ -115,6 +125,24 @@ reduced-grt:     $(REDUCED_RESULTS)/reduced_2_grt.odb
 reduced-route:   $(REDUCED_RESULTS)/reduced_3_route.odb
 reduced-eco:     $(REDUCED_RESULTS)/5_route.odb
 reduced:         $(REDUCED_RESULTS)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Placement judged on a global route of every net
+# ------------------------------------------------------------------------------
+
+# Analysis only (grt_judge.tcl): JUDGE_ODB timed on a global route of the
+# whole design with the base flow's derating, in JUDGE_WORK. R18 compared
+# placements of the outline change and the base's final database with it.
+JUDGE_ODB  ?= $(REDUCED_RESULTS)/reduced_2_grt.odb
+JUDGE_WORK ?= build/judge
+
+.PHONY: judge-grt
+
+judge-grt:
+	JUDGE_DATABASE=$(abspath $(JUDGE_ODB)) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(JUDGE_WORK)) FLOW_VARIANT=judge \
+	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_FLOW)' \
+	    run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/grt_judge.tcl RUN_LOG_NAME_STEM=judge_grt
 
 # ------------------------------------------------------------------------------
 # Kept pins against the base pin placement

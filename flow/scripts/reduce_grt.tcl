@@ -15,13 +15,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 
-# Kept wires carry their extracted parasitics, and every other net an
-# estimate from placement, which repair keeps up for the nets it changes
-proc kept_parasitics {spef} {
+# Every net is timed on estimates from placement. Read after the estimates,
+# the outline stage's SPEF left every net that it lacks, the nets of moved
+# cells among them, with no wire at all (runs/R17), so the kept wires are not
+# read from it here.
+proc placement_parasitics {} {
     estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
 }
 
 proc timing_status {label} {
@@ -80,17 +79,19 @@ proc legalize_changed {} {
     }
 }
 
-kept_parasitics $::env(RESULTS_DIR)/reduced_1_outline.spef
+placement_parasitics
 timing_status "placed"
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-# Setup is repaired at the slow corner and hold at the fast one, as in the
-# base's ECO, with the hold margin and buffer bound of its global route.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+# Setup is repaired at the slow corner and hold at the fast one, with the
+# base flow's margins before routing: slew and capacitance 20% below the
+# limits and setup 20 ps, derived in the specification from the difference
+# between estimates and extracted slack.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_GRT_MARGIN) \
                 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
@@ -100,10 +101,9 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_GRT_MARGIN) \
 }
 
 # One buffer ahead of each hold endpoint that repair leaves, where setup can
-# take it. Its rounds estimate every net from placement, so the kept wires'
-# parasitics are read again after it.
+# take it.
 fix_hold_leftovers $::env(HOLD_LEFTOVER_MARGIN) $::env(HOLD_SETUP_RESERVE) 3
-kept_parasitics $::env(RESULTS_DIR)/reduced_1_outline.spef
+placement_parasitics
 timing_status "repaired"
 
 legalize_changed
@@ -167,18 +167,11 @@ orfs_write_sdc $::env(RESULTS_DIR)/reduced_2_grt.sdc
 # Report
 # ------------------------------------------------------------------------------
 
-# Global routes give the parasitics of the nets without wires, extraction
-# those of the kept wires. Extraction drops the router's patches in memory,
-# so it follows the database's write.
-estimate_parasitics -global_routing
-source $::env(PROJECT_SCRIPTS)/final.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/reduced_2_grt.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/reduced_2_grt.spef
-}
-timing_status "globally routed"
+# The global router's estimate covers only the nets that it routed, and a
+# kept net would read as no wire at all, so the report stays on placement
+# estimates. The outline change is judged on its detailed route.
+placement_parasitics
+timing_status "globally routed, on placement estimates"
 
 report_worst_slack -max
 report_worst_slack -min

@@ -167,6 +167,134 @@ dict for {name bterm} $south_pins {
 puts "Outline: [dict size $south_pins] south pins moved up [um $strip] um"
 
 # ------------------------------------------------------------------------------
+# SGPR banks
+# ------------------------------------------------------------------------------
+
+# The banks stand 19.44 um above the base edge, clear of the strip, and the
+# strip leaves 5.67 um of rows below them. Placed there again, the strip's
+# cells packed those rows to about twice their base density and the routes
+# below the banks came out at twice their length, on M2 and M3 (runs/R17).
+# So every macro within REDUCED_BANK_GAP um of the new edge moves up by
+# REDUCED_BANK_SHIFT um, a whole number of rows and of M4 tracks, so that
+# the macro stays on the row grid and its M4 pins on track. The rows are cut
+# again around the macros' new places, the cells in the way move with the
+# strip's, and the macros' nets are routed again.
+set bank_shift [expr {round($::env(REDUCED_BANK_SHIFT) * $units)}]
+set banks {}
+set bank_nets {}
+if {$bank_shift > 0} {
+    set m4_step [lindex [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] 2]
+    if {$bank_shift % $row_height || $bank_shift % $m4_step} {
+        error "Outline: a macro shift of [um $bank_shift] um is not a whole number of rows and M4 tracks"
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] - $edge_y <= round($::env(REDUCED_BANK_GAP) * $units)} {
+            lappend banks $inst
+        }
+    }
+    set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $units)}]
+    set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $units)}]
+    set row_y0 ""
+    set row_y1 ""
+    foreach inst $banks {
+        set box [$inst getBBox]
+        set y0 [expr {[$box yMin] - $halo_y}]
+        set y1 [expr {[$box yMax] + $bank_shift + $halo_y}]
+        set row_y0 [expr {$row_y0 eq "" ? $y0 : min($row_y0, $y0)}]
+        set row_y1 [expr {$row_y1 eq "" ? $y1 : max($row_y1, $y1)}]
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {$y + $bank_shift}]
+        $inst setPlacementStatus $status
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set bank_nets [$net getName] $net
+            }
+        }
+    }
+
+    # Rows between the lowest old and the highest new macro edge, halos
+    # included, are made again: at each height, the span of its segments
+    # less every macro there with its halo.
+    set blocked {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend blocked [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                                 [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+        }
+    }
+    set segments {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $row_y0 || [$box yMin] >= $row_y1} {
+            continue
+        }
+        lassign [$row getOrigin] x y
+        dict lappend segments $y [list [$box xMin] [$box xMax] [$row getSite] [$row getOrient] [$row getName]]
+        odb::dbRow_destroy $row
+    }
+    set made 0
+    dict for {y list} $segments {
+        set x0 [tcl::mathfunc::min {*}[lmap seg $list {lindex $seg 0}]]
+        set x1 [tcl::mathfunc::max {*}[lmap seg $list {lindex $seg 1}]]
+        lassign [lindex $list 0] - - site orient name
+        set step [$site getWidth]
+        set cuts {}
+        foreach box $blocked {
+            lassign $box bx0 by0 bx1 by1
+            if {$by1 > $y && $by0 < $y + [$site getHeight] && $bx1 > $x0 && $bx0 < $x1} {
+                lappend cuts [list $bx0 $bx1]
+            }
+        }
+        set from $x0
+        set part 0
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut bx0 bx1
+            set sites [expr {($bx0 - $from) / $step}]
+            if {$sites > 0} {
+                odb::dbRow_create $block ${name}_r$part $site $from $y $orient HORIZONTAL $sites $step
+                incr part
+                incr made
+            }
+            set from [expr {max($from, $x0 + (($bx1 - $x0 + $step - 1) / $step) * $step)}]
+        }
+        set sites [expr {($x1 - $from) / $step}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_r$part $site $from $y $orient HORIZONTAL $sites $step
+            incr made
+        }
+    }
+
+    # Cells and taps in the macros' new places, halos included: cells move
+    # with the strip's, taps go
+    set in_way 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach bank $banks {
+            set bank_box [$bank getBBox]
+            if {[$box xMax] > [$bank_box xMin] - $halo_x && [$box xMin] < [$bank_box xMax] + $halo_x
+                && [$box yMax] > [$bank_box yMin] - $halo_y && [$box yMin] < [$bank_box yMax] + $halo_y} {
+                if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+                    odb::dbInst_destroy $inst
+                } else {
+                    set in_way_cell($inst) 1
+                    incr in_way
+                }
+                break
+            }
+        }
+    }
+    puts "Outline: [llength $banks] macros up [um $bank_shift] um, [dict size $segments] row heights made again\
+          in $made segments, $in_way cells in their way"
+}
+
+# ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
 
@@ -212,13 +340,66 @@ pdngen
 # Cells out of the removed rows
 # ------------------------------------------------------------------------------
 
-# Each cell of the removed rows moves up by the row shift and then to the
-# nearest free site. Every other cell is locked, so it keeps its place.
-foreach inst $moved {
-    lassign [$inst getLocation] x y
-    $inst setLocation $x [expr {$y + $row_shift}]
+# Moved up by the row shift and then only to the nearest free site, as in
+# R17, the strip's cells packed the rows below the SGPR banks to about twice
+# their base density, and the routes there came out at twice their length,
+# on M2 and M3 (runs/R17). So the whole south band, up to
+# REDUCED_COMPRESS_TOP um in the base frame, is pressed into the kept rows
+# below that height, and the legalizer then moves each cell only as far as
+# the next free site. Every cell keeps its x and its order from south to
+# north, so the base placement, its clock tree and the SIMD packet registers
+# along the south pins keep their arrangement at about 0.7 of their base
+# height. With REDUCED_COMPRESS_TOP at 0 the strip's cells alone move up by
+# the row shift, as in R17.
+if {$::env(REDUCED_COMPRESS_TOP) > 0} {
+    # The south band up to REDUCED_COMPRESS_TOP um is pressed into the kept
+    # rows below that height: each cell keeps its x and its place in the
+    # band's order from south to north, at the band's new scale. Below a
+    # moved macro the band runs from the first row to the macro's halo.
+    set compress_top [expr {round($::env(REDUCED_COMPRESS_TOP) * $units)}]
+    set columns {}
+    foreach bank $banks {
+        set box [$bank getBBox]
+        lappend columns [list [expr {[$box xMin] - $halo_x}] [expr {[$box xMax] + $halo_x}] \
+                             [expr {[$box yMin] - $bank_shift - $halo_y}] [expr {[$box yMin] - $halo_y}]]
+    }
+    set pressed 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$inst isFixed] || [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}
+            || [$box yMin] >= $compress_top} {
+            continue
+        }
+        set top_old $compress_top
+        set top_new $compress_top
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        foreach column $columns {
+            lassign $column x0 x1 old_bottom new_bottom
+            if {$centre_x >= $x0 && $centre_x <= $x1 && [$box yMin] < $old_bottom} {
+                set top_old $old_bottom
+                set top_new $new_bottom
+                break
+            }
+        }
+        lassign [$inst getLocation] x y
+        set scale [expr {double($top_new - [$box getDY] - $core_y0) / ($top_old - [$box getDY] - $base_core_y0)}]
+        set y_new [expr {$core_y0 + round(($y - $base_core_y0) * $scale)}]
+        $inst setLocation $x [expr {min($y_new, $top_new - [$box getDY])}]
+        set moving($inst) 1
+        incr pressed
+    }
+    puts "Outline: $pressed cells of the band below [um $compress_top] um pressed into the kept rows"
+} else {
+    foreach inst $moved {
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {$y + $row_shift}]
+        set moving($inst) 1
+    }
+}
+foreach inst [array names in_way_cell] {
     set moving($inst) 1
 }
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![info exists moving($inst)]} {
@@ -226,12 +407,15 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+
 detailed_placement -max_displacement $::env(REDUCED_MAX_DISPLACEMENT)
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "Outline: [llength $moved] cells moved out of the removed rows"
+set strip_cells [llength $moved]
+set moved [array names moving]
+puts "Outline: [llength $moved] cells moved, $strip_cells of them out of the removed rows"
 
 # ------------------------------------------------------------------------------
 # Wires to route again
@@ -253,6 +437,9 @@ dict for {name bterm} $south_pins {
     if {$net ne "NULL"} {
         dict set reroute [$net getName] $net
     }
+}
+dict for {name net} $bank_nets {
+    dict set reroute $name $net
 }
 
 # The wire decoder gives code 4 for a point, 5 for a point with an extension

@@ -128,8 +128,9 @@ It runs `signoff run signoff/sequencer.toml --only
 lock,design,bench,coverage,mutants` beside the flow through global
 placement, then `signoff run --early` on the placed database and the
 floorplan check, then for the reduced outline `signoff run
-signoff/sequencer_reduced.toml --only lock,design` and the pin comparison
-on its good and planted cases, and ends with a line `N passed, N failed`. On a fresh clone
+signoff/sequencer_reduced.toml --only lock,design`, its `signoff run
+--early` on the frozen (synthesized) netlist and the pin comparison on its
+good and planted cases, and ends with a line `N passed, N failed`. On a fresh clone
 with an empty HOME it took about 30 minutes at 3 flow threads.
 
 `make signoff` builds every level from a clean checkout: the base
@@ -161,7 +162,9 @@ its inputs changes), `macro-liberty`, `picture` and `early`. `build/`
 holds every result and is not committed. The outline change has its own
 rules in `mk/reduced.mk`: `reduced` builds `sequencer_reduced` from the
 base's final database into `build/reduced/`, `signoff-reduced` runs its
-sign-off and `check-pins`, which compares its pins with the base's.
+sign-off and `check-pins`, which compares its pins with the base's, and
+`judge-grt` times a database on a global route of every net (analysis
+only, runs/R18).
 
 Each own check has a fault entry in `signoff/own_checks.toml` that plants a
 bad input and expects the check to fail with its message.
