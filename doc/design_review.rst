@@ -69,9 +69,10 @@ first review and DR11 to DR15 from the second.
        not stitched again.
      - ``sequencer_reduced`` frozen check; scan shift simulation on the
        reduced netlist
-     - open: R17 built the reduced outline from the base's stitched
-       database without a new stitch, but its setup misses (-139.3 ps
-       after its ECO), so its sign-off and scan check are not run
+     - closed: R18 built the reduced outline from the base's stitched
+       database without a new stitch; its ``signoff run`` passes frozen
+       (logic, pin order, pins) and equiv, and the scan shift simulation
+       passes on its final netlist (8 chains, 256 bits each)
    * - DR5
      - medium
      - Waves looping on two-register scalar loads back up the returns, and a
@@ -123,9 +124,11 @@ first review and DR11 to DR15 from the second.
      - The reduced outline keeps the base coordinate frame. H is a multiple
        of 2.4 um, so 0.08 H is a multiple of 0.192 um.
      - kept-pin comparison; ``sequencer_reduced`` routing
-     - open: H = 158.4 um makes the strip 66 x 0.192 um; R17 routed the
-       reduced outline in the base frame, and the comparison waits for its
-       final database
+     - closed: H = 158.4 um makes the strip 66 x 0.192 um; R18 routed the
+       reduced outline in the base frame with no router violation and DRC
+       passing, and ``check-pins`` passes on its final database (1,077 kept
+       pins unchanged, 776 south pins up 12.672 um); the comparison fails
+       on the planted case of a pin one track off
    * - DR11
      - high
      - A fetch made past a wave's END returns after the slot was relaunched,

@@ -19,8 +19,12 @@ dispatcher, completion strobes and register ring to the west.
 
 The block is to be delivered in the reduced outline, which the table
 compares with the base outline that it replaces. The base outline is
-signed off (run R15); the reduced outline is built but not yet signed off
-(run R17 left setup at -139.3 ps), so its views are not yet handed off.
+signed off (run R15). The reduced outline meets every target in run R18
+(setup +14.0 ps at SS, hold +2.7 ps at FF), and its sign-off run is OPEN
+only on the specification's die goal, which is the reduced box's area
+rounded down by 0.004 um2; it is therefore not signed off. Its views are
+written by ``make -f mk/reduced.mk handoff-reduced`` from R18's final
+database.
 
 ========================  ===========================  ===============================
 Quantity                  Base outline                 Reduced outline

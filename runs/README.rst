@@ -31,6 +31,7 @@ R14    dcefe6e    sign-off run     +1.1      0          -64.0 (SS)      0       
 R15    6c89aed    sign-off run     +7.8      0          +1.5 (FF)       0           0      76,171 cells, 12,497 um2
 R16    2e10cd1    reduced route    +9.0      0          -71.6 (FF)      0           ---    R14's database, stopped
 R17    6c89aed    reduced ECO      -139.3    -2,347     +6.0 (FF)       0           ---    reduced outline on R15
+R18    v1.0       sign-off run     +14.0     0          +2.7 (FF)       0           0      76,484 cells, 12,524 um2
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -75,8 +76,13 @@ passed (the base closure); its commit column gives the ECO's commit. R16
 is a trial of the outline change on R14's database, stopped in detailed
 routing; its timing is on global-route estimates. R17 is the outline change
 on R15's final database; its timing is the ECO's reading after its repair,
-on the routed extraction with the changed nets estimated.
+on the routed extraction with the changed nets estimated. R18 is the
+outline change placed again (SGPR banks up, the south band pressed into
+the kept rows) on R15's final database, after eight placement trials; its
+figures are those of its full sign-off run (OPEN on the die goal alone),
+and its commit column names the release tag.
 
-signoff.csv holds the main figures of the last ``signoff run --record``
-(R15), written by the ``signoff`` command itself; later runs compare their
+signoff.csv holds the main figures of the last ``signoff run --record`` of
+each level (R15 for ``sequencer``, R18 for ``sequencer_reduced``), written
+by the ``signoff`` command itself; later runs compare their
 figures with it in the check ``record``.

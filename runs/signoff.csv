@@ -22,16 +22,16 @@ sequencer_reduced,bench_lds_issues_per_cycle,1
 sequencer_reduced,bench_salu_issues_per_cycle,1
 sequencer_reduced,bench_valu_issues_per_cycle,1
 sequencer_reduced,bench_vmem_issues_per_cycle,1
-sequencer_reduced,cell_area_um2,12540
+sequencer_reduced,cell_area_um2,12524.1
 sequencer_reduced,core_area_um2,36023.4
 sequencer_reduced,die_area_um2,36933.3
 sequencer_reduced,excepted_endpoints,220
 sequencer_reduced,exceptions,13
-sequencer_reduced,hold_slack_ns,0.002851
+sequencer_reduced,hold_slack_ns,0.002697
 sequencer_reduced,max_delays_ns,11.25
 sequencer_reduced,period_ns,1.25
-sequencer_reduced,power_mw,31.0324
-sequencer_reduced,setup_slack_ns,-0.120918
+sequencer_reduced,power_mw,30.8474
+sequencer_reduced,setup_slack_ns,0.014008
 sequencer_reduced,synth_cells,66449
 sequencer_reduced,timed_endpoints,68478
-sequencer_reduced,wire_length_um,939176
+sequencer_reduced,wire_length_um,889718

@@ -55,8 +55,13 @@ proc net_signature {net} {
     return [lsort $pins]
 }
 
+# A cell's master without its Vt suffix, and its place. The kit's Vt variants
+# of a cell have the same pins, so a Vt swap keeps the wires of its nets. In
+# R18's first ECO, a Vt swap and a gate clone made the router take up two
+# nets of 24 and 72 sinks, whose new routes cost 58 ps on the path that the
+# ECO had just repaired.
 proc cell_signature {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    return [list [regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation]]
 }
 
 remove_fillers
@@ -80,7 +85,10 @@ routed_parasitics
 # ------------------------------------------------------------------------------
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+# No gate is cloned and no pin swapped, since either moves a sink onto a net
+# that then loses its wires, however many sinks it has.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
+    -verbose
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
         error $message

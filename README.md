@@ -10,92 +10,86 @@ instructions on four SGPR bank macros. The outline is an L whose north-east
 notch is left for the instruction and scalar caches that two compute units
 share.
 
-![Routed layout of R15](runs/route.png)
+![Routed layout of the reduced outline, R18](runs/reduced_route.png)
 
-The picture shows run R15 after detailed routing and its ECO: the eight
-instruction-buffer macros along the north edge, the four SGPR banks at the
-south centre, the hatched notch, logic cells (blue), clock buffers and
-clock gates (orange) and hold buffers (green); filler is left out.
+The picture shows the reduced outline `sequencer_reduced` of run R18 after
+detailed routing and its ECO: the eight instruction-buffer macros along the
+north edge, the four SGPR banks at the south centre (8.64 um higher than in
+the base), the hatched notch, logic cells (blue), clock buffers and clock
+gates (orange) and hold buffers (green); filler is left out. The base
+outline's picture is `runs/route.png`.
 
-**Status: the base outline `sequencer` is signed off; the reduced outline
-is not.** RTL is frozen. Run R15 built the base outline from the floorplan
-with the flow of commit 2c3764b (the same stage scripts as the commit
-tagged below) and its ECO stage of commit 6c89aed, and the full
-`signoff run signoff/sequencer.toml --record` on its final database ended
-`SIGNOFF PASS sequencer: 29 passed` (runs/R15). The project's own checks
-pass on the same database. The base closure is commit 564d4a0, tagged
-`base-closure`. The reduced outline
-`sequencer_reduced`, built as an ECO on that database, has not reached
-sign-off; see Open.
-
-## RTL Freeze
-
-RTL is frozen at commit 2fcd14c. Later RTL changes need a reason from a
-report, a review or a failing test, named in their commit. The figures of
-the frozen design are below.
-
-| Item | Value | Source |
-|---|---|---|
-| `WAVE_SLOTS` | 8 | parameter of `rtl/sequencer.sv` |
-| Cells after synthesis | 66,461 (12,638 um2) in the flow's synthesis; 52,350 in a flat mapping | R07, R02 |
-| Outline box | 253.44 x 158.4 um (W = 1.6 H) | `flow/config.mk` |
-| Notch | 88.704 x 63.36 um at the north-east corner, from (164.736, 95.04) | doc/spec.rst 9.2 |
-| Die area (the L) | 34,524.6 um2 | |
-| Core area (the L, 1.08 um margin) | 33,609 um2, 41.2% utilization at floorplan | R07 |
-
-The planned size is about 50,000 cells. The accepted value of `WAVE_SLOTS`
-nearest to it, 8, gives 52,350 cells in a flat mapping and 66,461 cells in
-the flow's synthesis, where only the flow's ABC maps (with its speed
-script), since `-noabc` takes Yosys's own ABC step out of the second
-`synth` run, and no adder map is used (doc/spec.rst 9.1). The design is neither padded nor cut to meet the
-estimate.
+**Status.** RTL is frozen. The base outline `sequencer` is signed off: run
+R15 (stage scripts of commit 2c3764b, ECO stage of commit 6c89aed) ended
+`SIGNOFF PASS sequencer: 29 passed`, and the project's own checks pass on
+its final database. The base closure is commit 564d4a0, tagged
+`base-closure`. The reduced outline `sequencer_reduced` is **not signed
+off**: run R18 (scripts of this release) ended `SIGNOFF OPEN
+sequencer_reduced (not signed off): 29 passed; open: goals`, and its pin
+comparison passes. The one
+open item is the specification's die goal of 36,933.3 um2, which is the
+reduced box's own area (36,933.304 um2) rounded down and so excludes it by
+0.004 um2 (`signoff/pending`). The release commit is tagged
+`v1.0` (the commit is named in runs/R18). One `make signoff` from a clean checkout
+was not run in one piece for this release: R15 built the base, and R18
+built the reduced outline in stages from R15's final database (runs/R18
+says which).
 
 ## Targets and Results
 
-Each figure names the run that produced it (runs/README.rst) and the commit
-of the flow it ran. Figures that involve the macros rest on their
-typical-only placeholder model and are estimates. Unless marked, the
-figures are those of the full `signoff run` on R15's final database (stage
-scripts of commit 2c3764b, ECO stage of commit 6c89aed), which ended
-`SIGNOFF PASS`.
+Each figure names its run (runs/README.rst). Figures that involve the
+macros rest on their typical-only placeholder model and are estimates. The
+base figures are those of the full `signoff run` on R15's final database,
+the reduced ones those of the full `signoff run` on R18's (scripts of the
+release commit).
 
-| Target | Required | Measured | Run |
+| Target | Required | Base `sequencer`, R15 | Reduced `sequencer_reduced`, R18 |
 |---|---|---|---|
-| Core clock | 800 MHz, setup WNS >= 0 after routing | +7.8 ps at SS (`u_issue_arbiter.sel_win[37]` to a clock gate's enable), +211.1 ps at TT, +293.9 ps at FF | R15 |
-| Hold, functional mode | >= 0 at every corner | +24.3 ps (SS), +12.4 ps (TT), +1.6 ps (FF) | R15 |
-| Hold, shift mode | >= 0 at every corner | +14.5 ps (SS), +9.2 ps (TT), +1.5 ps (FF) | R15 |
-| Ring node in shift mode | on the core's mean arrival | -0.3 ps after the tree, no delay buffer (R08: about +550 ps, 20 buffers) | R15 |
-| Clock-pin slew | at most 60 ps at TT | 53.1 ps worst, no pin over (R08: 117.4 ps on 17) | R15 |
-| Port registers, `core_clk` | within 62.5 ps of the mean | 49.6 ps at SS, 50.7 ps at TT, 52.2 ps at FF | R15 |
-| Clock skew, `core_clk` | 100 ps (specification) | 94.1 ps at SS; insertion 373 ps mean | R15 |
-| Ring clock | 100 MHz, asynchronous | port registers within 1.9 ps of the mean | R15 |
-| Signal slew, capacitance | 320 ps, Liberty limits | worst 287.1 ps at SS, 18.1 fF of 23.04; no pin over | R15 |
-| Scan shift | 100 MHz, 8 chains within 1% | 8 chains of 1,951 to 1,952 flops, 4 lockup latches; shift simulation passes on the final netlist | R15 |
-| Uncertainty | 38 ps setup, 8 ps hold | in both SDCs | R03 |
-| Size | about 50,000 cells | 66,449 cells after synthesis; 76,171 placed, about 4,400 of them hold buffers | R15 |
-| Starting utilization of the L | 42% | 41.2% at the floorplan, 46.1% at the end | R15 |
-| Die area | at most 40,145 um2 | 40,144.9 um2 (the 253.44 x 158.4 um box) | R15 |
-| Signal layers, pin layers | M1 to M7, pins M4 to M6 | routing on M2 to M7, pins on M4 to M6 | R15 |
-| Global route | no overflow | 0 overflow, 40.3% usage | R15 |
-| Detailed route | no violation | 0 after 7 passes in 27 min 49 s at 10 threads, 16.7 GB (R08: 3 h 45 min, 38.1 GB); DRC and LVS pass | R15 |
-| SLVT share | at most 25% of cells | 0.6% | R15 |
-| Static IR drop | at most 2.5% per rail | 1.32% on VDD (9.26 mV), 1.23% on VSS | R15 |
-| Power | (for the grid) | 30.80 mW on the workload at 1.25 ns, at TT, 10.28 mW of it in the macros | R15 |
-| Issue rate, workload run | 1.0 of each of the five types | 1.000 for VALU, SALU, VMEM, LDS and export | R15 (bench) |
-| Coverage | 90% of lines and branches | 100% of 842 lines and 317 branches | R15 (coverage) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | OPEN, 29 passed, goals open (die goal, see Status) |
+| Core clock | 800 MHz, setup WNS >= 0 after routing | +7.8 ps at SS, +211.1 ps TT, +293.9 ps FF | +14.0 ps at SS (`u_branch_unit.line[41]`), +195.2 ps TT, +281.9 ps FF |
+| Hold, functional mode | >= 0 at every corner | +24.3 (SS), +12.4 (TT), +1.6 ps (FF) | +25.5 (SS), +12.7 (TT), +3.5 ps (FF) |
+| Hold, shift mode | >= 0 at every corner | +14.5 (SS), +9.2 (TT), +1.5 ps (FF) | +14.6 (SS), +8.1 (TT), +2.7 ps (FF) |
+| Clock-pin slew | at most 60 ps at TT | 53.1 ps, no pin over | 53.1 ps, no pin over |
+| Port registers, `core_clk` | within 62.5 ps of the mean | 52.2 ps | 52.1 ps |
+| Clock skew, `core_clk` | 100 ps (specification) | 94.1 ps at SS, insertion 373 ps | 92.0 ps at SS, insertion 372 ps |
+| Signal slew, capacitance | 320 ps, Liberty limits | no pin over (worst 287.1 ps) | no pin over |
+| Scan shift | 100 MHz, 8 chains within 1% | 8 chains of 1,951 to 1,952 flops; shift simulation passes | the base's chains, not stitched again; shift simulation passes on the final netlist |
+| Size | about 50,000 cells | 66,449 after synthesis, 76,171 placed | 76,484 placed |
+| Die area | base at most 40,145 um2; reduced at most 36,933.3 um2 | 40,144.9 um2 | 36,933.304 um2 (the 253.44 x 145.728 um box), open |
+| Utilization of the L | 42% at the start (base), about 48% (reduced) | 41.2% at the floorplan | 51.5% of the L core once the band is placed again (R18 outline stage) |
+| Kept pins | kept edges unchanged, south pins up 12.672 um | --- | 1,077 kept, 776 south pins up 12.672 um (`check-pins`) |
+| Signal layers, pin layers | M1 to M7, pins M4 to M6 | M2 to M7, pins M4 to M6 | M2 to M7, pins M4 to M6 |
+| Detailed route | no violation | 0, 27 min 49 s at 10 threads, 16.7 GB | 0; 32 min 55 s at 10 threads, 17.9 GB, after two sessions stopped on DRT-1231; ECO route 7 min 35 s |
+| SLVT share | at most 25% of cells | 0.6% | 0.7% |
+| Static IR drop | at most 2.5% per rail | 1.32% (VDD), 1.23% (VSS) | 1.35% (9.48 mV), sign-off's worst rail |
+| Power | (for the grid) | 30.80 mW at TT on the workload, 10.28 mW in the macros | 30.85 mW, 10.29 mW in the macros |
+| Issue rate, workload | 1.0 of each of the five types | 1.000 for all five | 1.000 for all five |
+| Coverage | 90% of lines and branches | 100% of 842 lines and 317 branches | 100% and 100% |
 
-### Own checks on R15
+### Own checks
 
-The project's own checks ran on R15's final database (`make own-checks`).
+The project's own checks ran on R15's final database (`make own-checks`)
+and, by hand with the same targets, on R18's. `check-floorplan` holds the
+base floorplan's targets and was not run on the reduced outline, whose
+banks stand 8.64 um higher by design (doc/spec.rst, 9.6).
 
-| Check | Input | Result |
-|---|---|---|
-| Floorplan and scan targets (`check-floorplan`) | final database | pass, all 8 targets (macros fixed again) |
-| Four-state reset (`check-reset-x`) | synthesized netlist | pass, 22 control outputs known |
-| Scan shift (`check-scan`) | final netlist | pass, 8 chains, 256 bits each |
-| SLVT share (`check-vt`) | final database | pass, 0.6% |
-| Clocks (`check-clocks`) | final database and SPEF | pass at both corners |
-| Shift-mode exceptions (`check-shift-exceptions`) | final database | pass, 40 D pins of scan flops whose SE scan_en drives |
+| Check | Input | Base, R15 | Reduced, R18 |
+|---|---|---|---|
+| Floorplan and scan targets (`check-floorplan`) | final database | pass, all 8 targets | not run |
+| Four-state reset (`check-reset-x`) | synthesized netlist (frozen) | pass, 22 control outputs known | the same netlist |
+| Scan shift (`check-scan`) | final netlist | pass, 8 chains, 256 bits each | pass, 8 chains, 256 bits each |
+| SLVT share (`check-vt`) | final database | pass, 0.6% | pass, 0.7% |
+| Clocks (`check-clocks`) | final database and SPEF | pass at both corners | pass at both corners |
+| Shift-mode exceptions (`check-shift-exceptions`) | final database | pass, 40 D pins | pass, 40 D pins |
+| Kept pins (`check-pins`) | base and reduced final databases | --- | pass, 1,077 kept and 776 south pins |
+
+## RTL Freeze
+
+RTL is frozen at commit 2fcd14c with `WAVE_SLOTS` = 8, the accepted value
+nearest the planned 50,000 cells: 52,350 cells in a flat mapping, 66,449
+in the flow's synthesis and about 76,000 placed, where about 4,400 are hold
+buffers (doc/spec.rst 9.1). The design is neither padded nor cut to meet
+the estimate.
 
 ## Repository
 
@@ -174,27 +168,25 @@ bad input and expects the check to fail with its message.
 The list below gives what is not done, and the weaknesses found so far.
 `signoff/pending` holds the open sign-off items with their figures.
 
-- The reduced outline `sequencer_reduced` is not signed off. Its run on
-  R15's final database (runs/R17) routed the strip's cells again, but the
-  timing after its detailed route read setup -185.4 ps on 121 endpoints
-  and hold -59.5 ps, and its ECO left setup at -139.3 ps on 47 endpoints.
-  Its sign-off run fails slack (setup -120.9 ps at SS; hold met) and
-  electrical (147 pins over 320 ps at SS, worst 513.7 ps), both listed in
-  `signoff/pending`; frozen (no new stitch, netlist equivalent) and the pin
-  comparison pass.
-  The likely cause, from two probes (runs/R17): the strip's cells, the SIMD
-  packet registers and their logic among them, were placed again in the
-  6.77 um channel below the SGPR banks, and their nets run along the new
-  south edge past the banks; the worst path's OR5x1 drives 37.3 fF routed
-  against 12.0 fF estimated. The repair before global route also read the
-  outline stage's SPEF after the estimates, which left every moved cell's
-  net with no wire at all. The next run should keep that channel for
-  routing or move the banks up with the edge. Review rows DR4 and DR10, the
-  pin comparison (`kept_pins` in `signoff/pending`), its sign-off run and
-  release 1.0 wait for a reduced run that closes.
+- The reduced outline `sequencer_reduced` is not signed off: R18's
+  sign-off run is OPEN on its die goal alone. The goal of 36,933.3 um2 is
+  the reduced box's area rounded down (253.44 x 145.728 um is 36,933.304
+  um2), so the box that the requirements set fails it by 0.004 um2. It is
+  kept as written and listed in `signoff/pending`.
+- One `make signoff` from a clean checkout was not run for this release.
+  R18's outline and global-route stages ran at 2 threads (the make default
+  is 4) with a version of `reduce_outline.tcl` that also held the global
+  placer's trials, on a path that R18 did not take; its ECO ran twice, and
+  the second, with the ECO of the release commit, made the final database.
+  The stages repeat exactly only at a fixed thread count, so a rebuild at
+  the defaults may differ in detail from R18.
+- The reduced ECO's own reading after repair re-reads the routed SPEF onto
+  nets that repair changed (STA-1651), so it is not a prediction: R18's
+  first ECO read -12.8 ps where its repair had reached +10.1 ps.
 - The detailed router stops with DRT-1231 (a pin without an access point)
-  on unchanged SDFHx1 flops in ECO routes: twice in each of R15's two ECO
-  rounds (the same two SE pins), once in R16 and once in R17. Read in the
+  on SDFHx1 flops: twice in each of R15's two ECO rounds (the same two SE
+  pins), once in R16 and R17, and twice in R18's route of the reduced
+  outline (an SI and an SE pin, each stop costing 21 minutes). Read in the
   router's source, the error comes when a routing window finds a pin through
   a wire inside the window while every access point of the pin lies outside
   it; SDFHx1's SE pin has an M2 shape 1 um long. A second detailed_route in
@@ -209,11 +201,8 @@ The list below gives what is not done, and the weaknesses found so far.
   while every pin meets 60 ps at the typical corner after extraction
   (worst 53.1 ps). The estimates before routing are much more pessimistic
   than extraction.
-- The hand-off views of the base were written from R15's final database
-  (`make handoff`), those of the reduced outline not yet.
-- The specification's die goal for the reduced outline, 36,933.3 um2, is
-  the box's area rounded down (36,933.304 um2), so the goal can fail by
-  0.004 um2; it is kept as written and listed in `signoff/pending`.
+- The hand-off views were written from R15's final database (`make
+  handoff`) and from R18's (`make -f mk/reduced.mk handoff-reduced`).
 - On the stitched netlist `scan_out` is unknown after reset in functional
   mode, because each chain ends on a data flop without reset. The
   four-state reset simulation passes on the synthesized netlist, where
