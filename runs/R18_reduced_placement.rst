@@ -198,6 +198,9 @@ and the pin table of ``doc/integration_pins.rst`` with ``pin-table``.
 How R18 was run
 ---------------
 
+The release commit is c3356e5, tagged ``v1.0``: its scripts are those that
+made R18's final database, and its records give R18's figures.
+
 R18 was built in stages rather than by one ``make``: its outline and
 global-route stages are t7's (2 threads), with a ``reduce_outline.tcl``
 that still held the global placer's trials on a path t7 did not take; its

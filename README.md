@@ -29,8 +29,8 @@ sequencer_reduced (not signed off): 29 passed; open: goals`, and its pin
 comparison passes. The one
 open item is the specification's die goal of 36,933.3 um2, which is the
 reduced box's own area (36,933.304 um2) rounded down and so excludes it by
-0.004 um2 (`signoff/pending`). The release commit is tagged
-`v1.0` (the commit is named in runs/R18). One `make signoff` from a clean checkout
+0.004 um2 (`signoff/pending`). The release is commit c3356e5,
+tagged `v1.0`; a tag can be lost, so the commit is named here. One `make signoff` from a clean checkout
 was not run in one piece for this release: R15 built the base, and R18
 built the reduced outline in stages from R15's final database (runs/R18
 says which).
