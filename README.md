@@ -98,7 +98,7 @@ the estimate.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/lib/` wrappers for the clock gate, clock mux, synchronizers and macros |
 | `model/` | reference model, and behavioural models of the two register-file macros on their LEF pins |
 | `tb/` | self-checking testbench and partner models |
-| `tests/` | four-state reset simulation, scan shift simulation, planted faults for the own checks |
+| `tests/` | four-state reset and scan shift simulations; `tests/cases/` the project's own test inputs (pin tables of the kept-pin comparison, good and with one pin a track off; shift-exception cases); `tests/faults/` scripts that plant each own check's fault into a copy of a build database at run time, so they have no stored input |
 | `flow/` | constraints by mode, ORFS settings and the project's Tcl hooks |
 | `mk/` | make rules of the own checks and the hand-off views |
 | `signoff/` | sign-off configuration, fault entries of the own checks, locked limits and the list of open items |
