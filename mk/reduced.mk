@@ -6,6 +6,9 @@
 
 FLOW_HOME      ?= /opt/orfs/flow
 NUM_CORES      ?= 4
+# The outline and global-route stages run at their own thread count, the one
+# R18 ran them at: a stage repeats exactly only at a fixed count.
+REDUCED_PLACE_CORES ?= 2
 # Detailed routing runs at its own thread count, as in the base flow
 REDUCED_ROUTE_CORES ?= 10
 PYTHON_EXE     ?= python3
@@ -67,7 +70,8 @@ REDUCED_ORFS = $(REDUCED_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Outline, south pins, power grid and the cells of the removed rows. The scan
 # chains are the base's.
 $(REDUCED_RESULTS)/reduced_1_outline.odb: $(REDUCED_START) $(SCRIPTS)/reduce_outline.tcl $(SCRIPTS)/pdn.tcl
-	$(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_outline.tcl RUN_LOG_NAME_STEM=reduced_1_outline
+	$(REDUCED_ORFS) NUM_CORES=$(REDUCED_PLACE_CORES) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_outline.tcl \
+	    RUN_LOG_NAME_STEM=reduced_1_outline
 	cp $(dir $(REDUCED_START))scan_chains.tsv $(REDUCED_RESULTS)/scan_chains.tsv
 
 # Parasitics of a stage's wired nets, in a session of its own
@@ -79,7 +83,8 @@ $(REDUCED_RESULTS)/%.spef: $(REDUCED_RESULTS)/%.odb $(SCRIPTS)/reduce_extract.tc
 $(REDUCED_RESULTS)/reduced_2_grt.odb: $(REDUCED_RESULTS)/reduced_1_outline.odb $(SCRIPTS)/reduce_grt.tcl \
         $(SCRIPTS)/hold_leftovers.tcl $(SCRIPTS)/repair_end.tcl $(SCRIPTS)/vt_share.tcl $(SCRIPTS)/final.tcl \
         flow/constraints/func.sdc
-	$(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_grt.tcl RUN_LOG_NAME_STEM=reduced_2_grt
+	$(REDUCED_ORFS) NUM_CORES=$(REDUCED_PLACE_CORES) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_grt.tcl \
+	    RUN_LOG_NAME_STEM=reduced_2_grt
 
 # Detailed route of the nets without wires, then fill. Where the router
 # stops on a pin without an access point, the session lists the pin and
