@@ -203,9 +203,14 @@ handoff-reduced: $(REDUCED_RESULTS)/6_final.gds
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The sign-off run of the reduced outline, then its own pin check. Both run,
-# and either fails the target.
+# The sign-off run of the reduced outline, its own pin check, and the
+# project's own checks on its final database: scan shift, SLVT share, clocks
+# and shift-mode exceptions. The four-state reset check reads the frozen
+# synthesized netlist, which the base's own checks already run, and the
+# floorplan check holds the base floorplan's targets (doc/spec.rst, 9.6).
+# Each runs, and any failure fails the target.
 SIGNOFF_REDUCED_OUT ?= build/signoff/sequencer_reduced
+REDUCED_OWN_CHECKS   = check-scan check-vt check-clocks check-shift-exceptions
 
 # As in the Makefile: the run records its figures unless SIGNOFF_RECORD is
 # set empty
@@ -216,4 +221,17 @@ signoff-reduced: $(REDUCED_RESULTS)/6_final.gds
 	@status=0; \
 	$(SIGNOFF) run $(REDUCED_CONFIG) -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_REDUCED_OUT) || status=1; \
 	$(MAKE) --no-print-directory -f mk/reduced.mk check-pins || status=1; \
+	$(MAKE) --no-print-directory -f mk/reduced.mk reduced-own-checks || status=1; \
 	exit $$status
+
+.PHONY: reduced-own-checks
+
+reduced-own-checks: $(REDUCED_RESULTS)/6_final.gds
+	@failed=0; \
+	for check in $(REDUCED_OWN_CHECKS); do \
+	    echo "==== $$check (sequencer_reduced)"; \
+	    $(MAKE) --no-print-directory -f Makefile $$check CHECKS_RESULTS=$(REDUCED_RESULTS) \
+	        CHECKS_WORK=$(REDUCED_WORK)/checks || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
+	done; \
+	echo "own checks, sequencer_reduced: $$failed failed"; \
+	test $$failed -eq 0

@@ -132,8 +132,10 @@ outline's final database, the whole `signoff run --record` on it and the
 project's own checks (`check-floorplan`, `check-reset-x`, `check-scan`,
 `check-vt`, `check-clocks`, `check-shift-exceptions`), then the reduced
 outline `sequencer_reduced` as an ECO on that database
-(`make -f mk/reduced.mk reduced`), its `signoff run --record` and its pin
-comparison with the base (`check-pins`). Each part runs and any failure
+(`make -f mk/reduced.mk reduced`), its `signoff run --record`, its pin
+comparison with the base (`check-pins`) and the own checks that apply to it
+(`check-scan`, `check-vt`, `check-clocks`, `check-shift-exceptions`). Each
+part runs and any failure
 fails the target. It takes about four hours and is not part of CI; the
 runs record their figures in `runs/signoff.csv`, which is committed after
 the run (`SIGNOFF_RECORD=` leaves it alone). `make handoff` writes the
