@@ -32,6 +32,7 @@ R15    6c89aed    sign-off run     +7.8      0          +1.5 (FF)       0       
 R16    2e10cd1    reduced route    +9.0      0          -71.6 (FF)      0           ---    R14's database, stopped
 R17    6c89aed    reduced ECO      -139.3    -2,347     +6.0 (FF)       0           ---    reduced outline on R15
 R18    v1.0       sign-off run     +14.0     0          +2.7 (FF)       0           0      76,484 cells, 12,524 um2
+R19    c5718ae    sign-off run     +7.8      0          +1.5 (FF)       0           0      both levels, one make signoff
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -81,6 +82,11 @@ outline change placed again (SGPR banks up, the south band pressed into
 the kept rows) on R15's final database, after eight placement trials; its
 figures are those of its full sign-off run (OPEN on the die goal alone),
 and its commit column names the release tag.
+
+R19 is one ``make signoff`` on a fresh clone of commit c5718ae, which
+rebuilt both levels from synthesis; every database of the base is byte for
+byte R15's and the reduced outline's routed design is R18's (runs/R19).
+Its row gives the base's figures; the reduced level's are R18's.
 
 signoff.csv holds the main figures of the last ``signoff run --record`` of
 each level (R15 for ``sequencer``, R18 for ``sequencer_reduced``), written

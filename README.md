@@ -19,33 +19,32 @@ the base), the hatched notch, logic cells (blue), clock buffers and clock
 gates (orange) and hold buffers (green); filler is left out. The base
 outline's picture is `runs/route.png`.
 
-**Status.** RTL is frozen. The base outline `sequencer` is signed off: run
-R15 (stage scripts of commit 2c3764b, ECO stage of commit 6c89aed) ended
-`SIGNOFF PASS sequencer: 29 passed`, and the project's own checks pass on
-its final database. The base closure is commit 564d4a0, tagged
-`base-closure`. The reduced outline `sequencer_reduced` is **not signed
-off**: run R18 (scripts of this release) ended `SIGNOFF OPEN
-sequencer_reduced (not signed off): 29 passed; open: goals`, and its pin
-comparison passes. The one
-open item is the specification's die goal of 36,933.3 um2, which is the
-reduced box's own area (36,933.304 um2) rounded down and so excludes it by
-0.004 um2 (`signoff/pending`). The release is commit c3356e5,
-tagged `v1.0`; a tag can be lost, so the commit is named here. One `make signoff` from a clean checkout
-was not run in one piece for this release: R15 built the base, and R18
-built the reduced outline in stages from R15's final database (runs/R18
-says which).
+**Status.** RTL is frozen. Run R19 rebuilt both levels from a clean
+checkout of commit c5718ae with one `make signoff` (synthesis to GDS at
+both levels, both sign-off runs and the own checks, 4 h 54 min). The base
+outline `sequencer` is signed off: R19 ended `SIGNOFF PASS sequencer`, and
+the project's own checks pass on its final database, which is byte for
+byte that of R15, the base closure (commit 564d4a0, tagged
+`base-closure`). The reduced outline `sequencer_reduced` is **not signed
+off**: R19 ended `SIGNOFF OPEN sequencer_reduced (not signed off): 29
+passed; open: goals`, and its pin comparison and own checks pass; its
+routed design is R18's. The one open item is the specification's die goal
+of 36,933.3 um2, which is the reduced box's own area (36,933.304 um2)
+rounded down and so excludes it by 0.004 um2 (`signoff/pending`). The
+release is the commit that records R19, tagged `v1.0` and named in
+runs/R19; a tag can be lost, so its flow commit c5718ae is named here too.
 
 ## Targets and Results
 
 Each figure names its run (runs/README.rst). Figures that involve the
 macros rest on their typical-only placeholder model and are estimates. The
-base figures are those of the full `signoff run` on R15's final database,
-the reduced ones those of the full `signoff run` on R18's (scripts of the
-release commit).
+figures are those of the full `signoff run` of each level in R19 (commit
+c5718ae), whose databases are R15's (base) and R18's (reduced), so each
+figure also stands for that run.
 
-| Target | Required | Base `sequencer`, R15 | Reduced `sequencer_reduced`, R18 |
+| Target | Required | Base `sequencer`, R19 (= R15) | Reduced `sequencer_reduced`, R19 (= R18) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | OPEN, 29 passed, goals open (die goal, see Status) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks (a second run with the lock reachable, runs/R19) | OPEN, 29 passed, goals open (die goal, see Status) |
 | Core clock | 800 MHz, setup WNS >= 0 after routing | +7.8 ps at SS, +211.1 ps TT, +293.9 ps FF | +14.0 ps at SS (`u_branch_unit.line[41]`), +195.2 ps TT, +281.9 ps FF |
 | Hold, functional mode | >= 0 at every corner | +24.3 (SS), +12.4 (TT), +1.6 ps (FF) | +25.5 (SS), +12.7 (TT), +3.5 ps (FF) |
 | Hold, shift mode | >= 0 at every corner | +14.5 (SS), +9.2 (TT), +1.5 ps (FF) | +14.6 (SS), +8.1 (TT), +2.7 ps (FF) |
@@ -59,7 +58,7 @@ release commit).
 | Utilization of the L | 42% at the start (base), about 48% (reduced) | 41.2% at the floorplan | 51.5% of the L core once the band is placed again (R18 outline stage) |
 | Kept pins | kept edges unchanged, south pins up 12.672 um | --- | 1,077 kept, 776 south pins up 12.672 um (`check-pins`) |
 | Signal layers, pin layers | M1 to M7, pins M4 to M6 | M2 to M7, pins M4 to M6 | M2 to M7, pins M4 to M6 |
-| Detailed route | no violation | 0, 27 min 49 s at 10 threads, 16.7 GB | 0; 32 min 55 s at 10 threads, 17.9 GB, after two sessions stopped on DRT-1231; ECO route 7 min 35 s |
+| Detailed route | no violation | 0; 21 min 26 s at 10 threads, 17.1 GB; ECO route 3 sessions (DRT-1231 twice) | 0; 3 sessions (DRT-1231 twice), 32, 25 and 46 min at 10 threads, 18.1 GB; ECO route 8 min 14 s |
 | SLVT share | at most 25% of cells | 0.6% | 0.7% |
 | Static IR drop | at most 2.5% per rail | 1.32% (VDD), 1.23% (VSS) | 1.35% (9.48 mV), sign-off's worst rail |
 | Power | (for the grid) | 30.80 mW at TT on the workload, 10.28 mW in the macros | 30.85 mW, 10.29 mW in the macros |
@@ -68,12 +67,12 @@ release commit).
 
 ### Own checks
 
-The project's own checks ran on R15's final database (`make own-checks`)
-and, by hand with the same targets, on R18's. `check-floorplan` holds the
+The project's own checks ran in R19's `make signoff` on each level's
+final database (`own-checks`, `reduced-own-checks`). `check-floorplan` holds the
 base floorplan's targets and was not run on the reduced outline, whose
 banks stand 8.64 um higher by design (doc/spec.rst, 9.6).
 
-| Check | Input | Base, R15 | Reduced, R18 |
+| Check | Input | Base, R19 | Reduced, R19 |
 |---|---|---|---|
 | Floorplan and scan targets (`check-floorplan`) | final database | pass, all 8 targets | not run |
 | Four-state reset (`check-reset-x`) | synthesized netlist (frozen) | pass, 22 control outputs known | the same netlist |
@@ -170,25 +169,24 @@ bad input and expects the check to fail with its message.
 The list below gives what is not done, and the weaknesses found so far.
 `signoff/pending` holds the open sign-off items with their figures.
 
-- The reduced outline `sequencer_reduced` is not signed off: R18's
+- The reduced outline `sequencer_reduced` is not signed off: R19's
   sign-off run is OPEN on its die goal alone. The goal of 36,933.3 um2 is
   the reduced box's area rounded down (253.44 x 145.728 um is 36,933.304
   um2), so the box that the requirements set fails it by 0.004 um2. It is
   kept as written and listed in `signoff/pending`.
-- One `make signoff` from a clean checkout was not run for this release.
-  R18's outline and global-route stages ran at 2 threads (the make default
-  is 4) with a version of `reduce_outline.tcl` that also held the global
-  placer's trials, on a path that R18 did not take; its ECO ran twice, and
-  the second, with the ECO of the release commit, made the final database.
-  The stages repeat exactly only at a fixed thread count, so a rebuild at
-  the defaults may differ in detail from R18.
+- R19's clone lay outside the project's usual place, where `signoff`
+  found no locked files to compare with, so the base's run in `make
+  signoff` judged `lock` not applicable (28 passed). A second full run on
+  the same checkout with the locked files reachable passed all 30 checks
+  (runs/R19).
 - The reduced ECO's own reading after repair re-reads the routed SPEF onto
   nets that repair changed (STA-1651), so it is not a prediction: R18's
   first ECO read -12.8 ps where its repair had reached +10.1 ps.
 - The detailed router stops with DRT-1231 (a pin without an access point)
   on SDFHx1 flops: twice in each of R15's two ECO rounds (the same two SE
   pins), once in R16 and R17, and twice in R18's route of the reduced
-  outline (an SI and an SE pin, each stop costing 21 minutes). Read in the
+  outline (an SI and an SE pin, each stop costing 21 minutes); R19's
+  rebuild stopped on the same four pins. Read in the
   router's source, the error comes when a routing window finds a pin through
   a wire inside the window while every access point of the pin lies outside
   it; SDFHx1's SE pin has an M2 shape 1 um long. A second detailed_route in
