@@ -34,25 +34,25 @@ Every trial ran ``reduce_outline.tcl`` and ``reduce_grt.tcl`` of this run
 at 2 to 4 threads on R15's final database. "Placed" is setup on placement
 estimates before repair; "Judged" is the analysis above.
 
-=====  ===========================================  =======  ======  =======  ===========================
-Trial  Placement of the outline change              Nets     Placed  GRT use  Judged (setup, endpoints)
-                                                    rerouted (ps)            (ps)
-=====  ===========================================  =======  ======  =======  ===========================
-t0     the strip's cells up 47 rows, nearest free    6,086   +22.3    7.46%   stopped after 45 min
-       site (R17's method)                                                    (the route did not end)
-t1     the strip and a 20 um band placed again by   16,092  -114.2   14.42%   -259.4 (1,397)
+=====  ===========================================  ========  =======  ========  ===========================
+Trial  Placement of the outline change              Nets      Placed   GRT use   Judged (setup, endpoints)
+                                                    routed    (ps)               (ps)
+=====  ===========================================  ========  =======  ========  ===========================
+t0     the strip's cells up 47 rows, nearest free   6,086     +22.3    7.46%     stopped after 45 min
+       site (R17's method)                                                       (the route did not end)
+t1     the strip and a 20 um band placed again by   16,092    -114.2   14.42%    -259.4 (1,397)
        the global placer, target density 0.65
-t2     as t1, rows below the banks held to 30%      16,092  -123.9   14.41%   -179.4 (415)
-t3     as t1, target density 0.55                   16,092  -173.3   14.84%   -315.1 (662)
-t4     as t2 at 0.55, registers outside the strip   15,618   -79.8   14.40%   -217.0 (657)
+t2     as t1, rows below the banks held to 30%      16,092    -123.9   14.41%    -179.4 (415)
+t3     as t1, target density 0.55                   16,092    -173.3   14.84%    -315.1 (662)
+t4     as t2 at 0.55, registers outside the strip   15,618    -79.8    14.40%    -217.0 (657)
        kept in place
-t5     SGPR banks up 8.64 um, the strip's cells as   8,609    +5.6    8.90%   -90.1 (67)
+t5     SGPR banks up 8.64 um, the strip's cells as  8,609     +5.6     8.90%     -90.1 (67)
        t0
-t6     SGPR banks up 17.28 um, the strip's cells     9,965    +4.1   11.60%   -104.0 (72)
+t6     SGPR banks up 17.28 um, the strip's cells    9,965     +4.1     11.60%    -104.0 (72)
        as t0
-t7     SGPR banks up 8.64 um, the band below 45 um  24,505   +44.0   18.11%   -88.6 (58)
+t7     SGPR banks up 8.64 um, the band below 45 um  24,505    +44.0    18.11%    -88.6 (58)
        pressed into the kept rows
-=====  ===========================================  =======  ======  =======  ===========================
+=====  ===========================================  ========  =======  ========  ===========================
 
 What the trials showed:
 
@@ -198,7 +198,9 @@ and the pin table of ``doc/integration_pins.rst`` with ``pin-table``.
 How R18 was run
 ---------------
 
-The release commit is c3356e5, tagged ``v1.0``: its scripts are those that
+R18's scripts are those of commit c3356e5, which was tagged ``v1.0`` until
+R19 rebuilt both levels from a clean checkout; the tag now names commit
+ddba17f (runs/R19). The scripts of c3356e5 are those that
 made R18's final database, and its records give R18's figures.
 
 R18 was built in stages rather than by one ``make``: its outline and

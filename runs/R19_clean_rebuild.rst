@@ -25,6 +25,10 @@ What changed before the run
 
 Neither touches a stage script of either level.
 
+The commit that records this run, ddba17f, is the release, tagged
+``v1.0``; the tag first named commit c3356e5, whose stage scripts gave
+the same databases but had not been rebuilt in one piece.
+
 Result
 ------
 

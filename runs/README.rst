@@ -31,7 +31,7 @@ R14    dcefe6e    sign-off run     +1.1      0          -64.0 (SS)      0       
 R15    6c89aed    sign-off run     +7.8      0          +1.5 (FF)       0           0      76,171 cells, 12,497 um2
 R16    2e10cd1    reduced route    +9.0      0          -71.6 (FF)      0           ---    R14's database, stopped
 R17    6c89aed    reduced ECO      -139.3    -2,347     +6.0 (FF)       0           ---    reduced outline on R15
-R18    v1.0       sign-off run     +14.0     0          +2.7 (FF)       0           0      76,484 cells, 12,524 um2
+R18    c3356e5    sign-off run     +14.0     0          +2.7 (FF)       0           0      76,484 cells, 12,524 um2
 R19    c5718ae    sign-off run     +7.8      0          +1.5 (FF)       0           0      both levels, one make signoff
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
@@ -81,7 +81,7 @@ on the routed extraction with the changed nets estimated. R18 is the
 outline change placed again (SGPR banks up, the south band pressed into
 the kept rows) on R15's final database, after eight placement trials; its
 figures are those of its full sign-off run (OPEN on the die goal alone),
-and its commit column names the release tag.
+and its commit column names the commit of its scripts.
 
 R19 is one ``make signoff`` on a fresh clone of commit c5718ae, which
 rebuilt both levels from synthesis; every database of the base is byte for

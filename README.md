@@ -31,8 +31,8 @@ passed; open: goals`, and its pin comparison and own checks pass; its
 routed design is R18's. The one open item is the specification's die goal
 of 36,933.3 um2, which is the reduced box's own area (36,933.304 um2)
 rounded down and so excludes it by 0.004 um2 (`signoff/pending`). The
-release is the commit that records R19, tagged `v1.0` and named in
-runs/R19; a tag can be lost, so its flow commit c5718ae is named here too.
+release is commit ddba17f, which records R19, tagged `v1.0`; a tag can be
+lost, so the commit is named here (its flow files are those of c5718ae).
 
 ## Targets and Results
 
@@ -179,6 +179,10 @@ The list below gives what is not done, and the weaknesses found so far.
   signoff` judged `lock` not applicable (28 passed). A second full run on
   the same checkout with the locked files reachable passed all 30 checks
   (runs/R19).
+- Five tables are malformed reStructuredText (docutils reports text in a
+  column margin): one each in doc/spec.rst, runs/R08 and runs/R13, two in
+  doc/interface.rst. Their text reads in a plain view, but a renderer does
+  not draw them as tables.
 - The reduced ECO's own reading after repair re-reads the routed SPEF onto
   nets that repair changed (STA-1651), so it is not a prediction: R18's
   first ECO read -12.8 ps where its repair had reached +10.1 ps.
