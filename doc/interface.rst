@@ -248,26 +248,26 @@ Source 0 (A) is SGPR[ssrc0]. Source 1 (B) is SGPR[ssrc1], or the immediate
 sign-extended to 64 bits when ``imm`` is set. The SCC bit and the exec mask
 belong to each wave. The table lists the operations of class SALU.
 
-====  ================  ========================  =================================
-Op    Name              Result to SGPR[sdst]      SCC and exec
-====  ================  ========================  =================================
-0     S_MOV             B                         unchanged
-1     S_ADD             A + B                     SCC = carry out of bit 63
-2     S_SUB             A - B                     SCC = borrow (A < B unsigned)
-3     S_AND             A & B                     SCC = result != 0
-4     S_OR              A | B                     SCC = result != 0
-5     S_XOR             A ^ B                     SCC = result != 0
-6     S_LSHL            A << B[5:0]               SCC = result != 0
-7     S_LSHR            A >> B[5:0]               SCC = result != 0
-8     S_ASHR            A >>> B[5:0]              SCC = result != 0
-9     S_CMP_EQ          not written               SCC = (A == B)
-10    S_CMP_LT          not written               SCC = (A < B), signed
-11    S_CMP_LTU         not written               SCC = (A < B), unsigned
-12    S_GET_EXEC        exec                      unchanged
-13    S_SET_EXEC        not written               exec = A
-14    S_AND_SAVEEXEC    exec before the operation exec = exec & A, SCC = new exec != 0
-15    S_NOP             not written               unchanged
-====  ================  ========================  =================================
+====  ================  =========================  =================================
+Op    Name              Result to SGPR[sdst]       SCC and exec
+====  ================  =========================  =================================
+0     S_MOV             B                          unchanged
+1     S_ADD             A + B                      SCC = carry out of bit 63
+2     S_SUB             A - B                      SCC = borrow (A < B unsigned)
+3     S_AND             A & B                      SCC = result != 0
+4     S_OR              A | B                      SCC = result != 0
+5     S_XOR             A ^ B                      SCC = result != 0
+6     S_LSHL            A << B[5:0]                SCC = result != 0
+7     S_LSHR            A >> B[5:0]                SCC = result != 0
+8     S_ASHR            A >>> B[5:0]               SCC = result != 0
+9     S_CMP_EQ          not written                SCC = (A == B)
+10    S_CMP_LT          not written                SCC = (A < B), signed
+11    S_CMP_LTU         not written                SCC = (A < B), unsigned
+12    S_GET_EXEC        exec                       unchanged
+13    S_SET_EXEC        not written                exec = A
+14    S_AND_SAVEEXEC    exec before the operation  exec = exec & A, SCC = new exec != 0
+15    S_NOP             not written                unchanged
+====  ================  =========================  =================================
 
 A scalar load (class SLOAD) reads 8-byte address A[47:0] + imm32 (sign
 extended) from the scalar data cache. Op bit 0 set loads two registers,
@@ -363,16 +363,16 @@ memory instructions, not the correctness of their data.
 Each issued instruction reaches its port a fixed number of cycles after its
 select cycle n, as the table shows.
 
-==================  ======================  ====================================
-Instruction         Packet at the port      Scalar effects
-==================  ======================  ====================================
-VALU                cycle n + 6             ---
-VMEM, LDS, EXPORT   cycle n + 2             counter raised from n + 2
-SALU                ---                     SGPR written at the end of n + 5
-SLOAD               request queued at n + 5 ---
-BRANCH              ---                     next instruction in slot n + 4 at
-                                            the earliest (not taken)
-==================  ======================  ====================================
+==================  =======================  ====================================
+Instruction         Packet at the port       Scalar effects
+==================  =======================  ====================================
+VALU                cycle n + 6              ---
+VMEM, LDS, EXPORT   cycle n + 2              counter raised from n + 2
+SALU                ---                      SGPR written at the end of n + 5
+SLOAD               request queued at n + 5  ---
+BRANCH              ---                      next instruction in slot n + 4 at
+                                             the earliest (not taken)
+==================  =======================  ====================================
 
 A scalar result, SCC or exec mask is seen by the same wave's instruction in
 its next slot (cycle n + 4), including the scalar operands of a VALU packet

@@ -43,28 +43,28 @@ outline change that follows base closure is signed off as
 The table lists the modules of each unit. Each module is one file under
 rtl/.
 
-=====================  ============================  ==========================================================
-Unit                   Modules                       Contents
-=====================  ============================  ==========================================================
-Wave launch            wave_launch                   two-entry launch queue, slot allocation, SGPR 0 write
-                                                     request, wave-end report
-Fetch and instruction  fetch_unit,                   fetch arbiter, in-order tag queue with cancel bits,
-buffers                instruction_buffer,           in-flight counts, 8 buffer macros, per-SIMD refill
-                       refill_scheduler,             reads, per-wave window, base line and even and odd
-                       wave_state, wave_slot         word registers
-Issue arbiter          issue_arbiter                 head decode and readiness for the next SIMD, age
-                                                     matrix per SIMD, five oldest-first selects, credit
-                                                     counters, dispatch and packet registers
-Scalar unit            sgpr_file, scalar_alu,        4 SGPR bank macros on a fixed schedule, bypass, 64-bit
-                       branch_unit, scalar_memory    ALU, branch resolution, scalar-cache requests and return
-                                                     buffers
-Register ring          register_ring                 ring node on ``ring_clk``, request and acknowledge
-                                                     crossing, control, status and counter registers
-Common                 sequencer_pkg, reset_control, constants and decode, reset synchronizers, wrappers of
-                       synchronizer, reset_sync,     the library's clock gate and of the macros
+=====================  =============================  ==========================================================
+Unit                   Modules                        Contents
+=====================  =============================  ==========================================================
+Wave launch            wave_launch                    two-entry launch queue, slot allocation, SGPR 0 write
+                                                      request, wave-end report
+Fetch and instruction  fetch_unit,                    fetch arbiter, in-order tag queue with cancel bits,
+buffers                instruction_buffer,            in-flight counts, 8 buffer macros, per-SIMD refill
+                       refill_scheduler,              reads, per-wave window, base line and even and odd
+                       wave_state, wave_slot          word registers
+Issue arbiter          issue_arbiter                  head decode and readiness for the next SIMD, age
+                                                      matrix per SIMD, five oldest-first selects, credit
+                                                      counters, dispatch and packet registers
+Scalar unit            sgpr_file, scalar_alu,         4 SGPR bank macros on a fixed schedule, bypass, 64-bit
+                       branch_unit, scalar_memory     ALU, branch resolution, scalar-cache requests and return
+                                                      buffers
+Register ring          register_ring                  ring node on ``ring_clk``, request and acknowledge
+                                                      crossing, control, status and counter registers
+Common                 sequencer_pkg, reset_control,  constants and decode, reset synchronizers, wrappers of
+                       synchronizer, reset_sync,      the library's clock gate and of the macros
                        clock_gate, clock_mux,
                        ib_ram, sgpr_bank
-=====================  ============================  ==========================================================
+=====================  =============================  ==========================================================
 
 ``WAVE_SLOTS`` (W) is the sizing parameter. Words per wave in the
 instruction buffer are 2 floor(64 / W), and SGPRs per wave are

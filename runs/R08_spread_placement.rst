@@ -49,17 +49,17 @@ flops, 2 lockup latches).
 Clock tree and repair
 ---------------------
 
-==========================================  ==============  ==============
-Figure                                      R07             R08
-==========================================  ==============  ==============
-Hold endpoints under the 15 ps margin       12,154          3,752
-Hold buffers after the tree                 10,579          5,423
-Hold buffers at global route                719             155
-Cells after the tree                        80,701          76,613
-Cells after global route                    81,485          76,966
-Setup WNS after repair, tree / global rt.   +0.095 / +0.883 +0.002 / +0.942 ps
-SLVT share after global route               0.5%            0.5%
-==========================================  ==============  ==============
+==========================================  ===============  ==============
+Figure                                      R07              R08
+==========================================  ===============  ==============
+Hold endpoints under the 15 ps margin       12,154           3,752
+Hold buffers after the tree                 10,579           5,423
+Hold buffers at global route                719              155
+Cells after the tree                        80,701           76,613
+Cells after global route                    81,485           76,966
+Setup WNS after repair, tree / global rt.   +0.095 / +0.883  +0.002 / +0.942 ps
+SLVT share after global route               0.5%             0.5%
+==========================================  ===============  ==============
 
 The project's clock check read the tree with parasitics estimated from
 placement (written by ``estimate_parasitics -spef_file``):

@@ -99,7 +99,7 @@ slack           setup -14.4 ps (SS); shift hold       setup +6.6 ps (SS); hold -
                                                       path in shift; shift elsewhere met
 clocks          slew 117.4 ps (TT) on 17 pins         slew 62.1 ps (TT) on 1 pin; port
                                                       registers 74.8 ps from the mean (SS)
-electrical      169 pins over 320 ps; 3 unbuffered   no pin over (worst 317.1 ps); every
+electrical      169 pins over 320 ps; 3 unbuffered    no pin over (worst 317.1 ps); every
                 scan_out                              port buffered
 crossings       chains 5 and 6 ending on the ring     pass
                 node

@@ -179,10 +179,6 @@ The list below gives what is not done, and the weaknesses found so far.
   signoff` judged `lock` not applicable (28 passed). A second full run on
   the same checkout with the locked files reachable passed all 30 checks
   (runs/R19).
-- Five tables are malformed reStructuredText (docutils reports text in a
-  column margin): one each in doc/spec.rst, runs/R08 and runs/R13, two in
-  doc/interface.rst. Their text reads in a plain view, but a renderer does
-  not draw them as tables.
 - The reduced ECO's own reading after repair re-reads the routed SPEF onto
   nets that repair changed (STA-1651), so it is not a prediction: R18's
   first ECO read -12.8 ps where its repair had reached +10.1 ps.
