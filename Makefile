@@ -42,8 +42,8 @@ INPUTS_cts       = $(addprefix $(SCRIPTS)/,cts.tcl cts_repair.tcl clock_slew.tcl
 INPUTS_route     = $(addprefix $(SCRIPTS)/,grt_repair.tcl grt_end.tcl clock_slew.tcl scan.tcl hold_leftovers.tcl \
                        repair_end.tcl vt_share.tcl)
 INPUTS_droute    =
-INPUTS_eco       = $(addprefix $(SCRIPTS)/,eco_extract.tcl eco.tcl eco_route.tcl hold_leftovers.tcl scan.tcl final.tcl) \
-                   flow/constraints/func.sdc
+INPUTS_eco       = $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_shift.tcl eco.tcl eco_route.tcl hold_leftovers.tcl scan.tcl \
+                       final.tcl) flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/shift_functional_d.tcl
 INPUTS_final     = $(SCRIPTS)/final.tcl
 SETTINGS_synth   = $(DONT_USE_SYNTH) $(NUM_CORES)
 SETTINGS_flow    = $(DONT_USE_FLOW) $(NUM_CORES)
@@ -103,7 +103,7 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/droute.hash
 	touch $@
 
 # Timing ECO on the routed database: extraction in a session of its own,
-# then the repairs, legalization of the changed cells and the global route of
+# the shift mode's hold endpoints listed in another, then the repairs, legalization of the changed cells and the global route of
 # their nets, then their detailed route in a session of its own. It starts
 # from the router's database each time and writes 5_route.odb and the chain
 # list. Where the router stops on a pin without an access point, the route
@@ -113,6 +113,7 @@ ECO_ROUTE_SESSIONS ?= 5
 
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco_extract.tcl
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco_shift.tcl
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl
 	@for session in $$(seq 1 $(ECO_ROUTE_SESSIONS)); do \
 	    listed=$$(wc -l < $(RESULTS)/5_4_eco_unreached.txt); \

@@ -468,6 +468,23 @@ the core's mean arrival. Delay buffers (BUFx2) beside the mux make up any
 shortfall of more than 8 ps. In ``func`` the mux passes ``ring_clk`` and the
 connection carries no clock.
 
+The stage reads that landing on estimated wires. In R23 it read the ring
+node 12.5 ps after the core's mean, and sign-off on the extracted route
+measured 42 ps at SS and 30 ps at FF: the estimate put the core registers
+43 ps later than the route does (a mean of 387.9 ps in the stage, 345 ps at
+sign-off) and the ring node's path only 13 ps later, so the window of the
+table above is missed (review row DR33). The ECO on the routed base
+therefore reads the ``shift`` constraints too, in a session of its own on
+the extracted parasitics, and each endpoint under its hold margin in
+``shift`` takes BUFx2s ahead of it until its earliest data arrival at FF has
+grown to 12 ps of slack on the ECO's reading. That is the ECO's 6 ps plus
+4.6 ps, by which the ECO's session (both corners at once, so another
+reference register for the port budgets) read R23's worst ``shift`` path
+above sign-off (one corner per session). In R23 these were the ring node's D pins fed from
+the ``ring_in`` ports (55 under 0 at FF, worst -25.3 ps), whose budgets
+count from the core's mean while the ring node's clock lands later; in
+``func`` those paths run on ``ring_clk`` with a 4 ns budget in 10 ns.
+
 Hold is repaired after the tree to 8 ps and at global route to 5 ps at
 every corner, with repair bounded at 7% of the cells in buffers and one
 BUFx2 put before each endpoint it leaves under 5 ps. Hold repair after the
@@ -475,7 +492,12 @@ tree and at global route may use the library's delay cell HB4xp67, which
 the platform keeps from every other repair. The ECOs on the routed
 databases and the reduced outline's repairs keep the platform's list and
 repair hold with BUFx2, because a weak cell inserted after routing once
-failed slew there. At FF it gives about 29 ps into a small load against 11 ps
+failed slew there. The ECO on the routed base splits any net whose loads
+stay over 288 ps of slew (90% of the Libraries' 320 ps) after the
+platform's slew repair: the loads more than 20 um from the driver move
+behind a BUFx4f at their centroid. The platform's repair times the slew on
+the extracted wires but plans its buffers on its own estimate, and in R23 it
+left a BUFx6f 52 to 68 um from 22 of its loads at 324 ps. At FF it gives about 29 ps into a small load against 11 ps
 for a BUFx2, in 1.4 times the area. In R15, D pins fed from input ports
 took 1,693 of the 4,490 hold buffers, about three each, because their
 minimum input delay of 0 counts from the clock of a reference register

@@ -225,9 +225,27 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # 3.8 ps; the hold margin covers it with 2 ps to spare.
 export ECO_SETUP_MARGIN       = 10
 export ECO_HOLD_MARGIN        = 6
+export SHIFT_SDC              = $(PROJECT_DIR)/flow/constraints/shift.sdc
+
+# Shift-mode hold endpoints under ECO_HOLD_MARGIN are brought to
+# ECO_SHIFT_HOLD_MARGIN with up to ECO_SHIFT_BUFFERS HOLD_BUFFERs each (about
+# 11 ps at FF each). The ECO reads both corners in one session, where the
+# port budgets' reference register is the one nearest the mean at both, and
+# sign-off reads one corner per session. On R23's routed database the ECO
+# read -20.7 ps at FF where sign-off read -25.3 ps, so the target is the
+# ECO's 6 ps plus that 4.6 ps, rounded up.
+export ECO_SHIFT_HOLD_MARGIN  = 12
+export ECO_SHIFT_BUFFERS      = 6
 
 # Slew and capacitance repair keeps this share (%) below the Liberty limits.
 export ECO_SLEW_MARGIN        = 10
+
+# Load pins still over ECO_SLEW_LIMIT ps after repair_design (90% of the
+# Libraries' 320 ps) have their net split: the loads more than ECO_SLEW_SPLIT
+# um from the driver move behind an ECO_SLEW_BUFFER at their centroid.
+export ECO_SLEW_LIMIT         = 288
+export ECO_SLEW_SPLIT         = 20
+export ECO_SLEW_BUFFER        = BUFx4f_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Final
