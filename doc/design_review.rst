@@ -653,6 +653,37 @@ same form as above.
      - ``signoff run`` timing at SS on the extracted database, with the gating
        checks listed apart
      - open
+   * - DR41
+     - medium
+     - In R23 the ECO left net18452 (a BUFx6f 52 to 68 um from 22 of its 24
+       loads) at 324 ps at SS against 320 ps. The split that follows judges
+       itself on the session's wire-load estimate, which reads no wire on the
+       new nets. A net whose far loads lie on both sides of the driver gets
+       its buffer beside the driver. Clock nets are not excluded, and the
+       288 ps limit stays in force for the later repairs.
+     - The stage logs each split with the span of its loads and stops on a
+       span over twice ECO_SLEW_SPLIT or on a pin left over 320 ps. Clock nets
+       are left out with a log line, and the limit is set back to 320 ps after
+       the pass. Section 8 states that the split is judged at sign-off.
+     - the ECO log of R24 (the split of net18452) and the ``signoff run``
+       slew of R24 at SS and FF in both modes
+     - open
+   * - DR42
+     - medium
+     - The shift list takes endpoints under 6 ps but raises them to 12 ps, so
+       a pin read at 7 ps signs off near 2.4 ps, below the 3 ps goal. The gain
+       is counted after the func repairs from a shortfall read before them,
+       which doubles a func hold buffer and misses a setup repair's speedup.
+       Setup slack is read once for up to six BUFx2 (108 ps or more at SS),
+       and a pin left short or an empty list does not stop the stage.
+     - The list uses ECO_SHIFT_HOLD_MARGIN, each pin's arrival is taken at the
+       start of the session, the gain is the smaller of the rise and fall
+       gains, and setup slack is read before each buffer. The stage stops on
+       a pin left short, on a pin without an arrival, and when the parsed
+       worst slack differs from the timer's.
+     - the ECO log of R24 and the ``signoff run`` of R24 (hold in ``shift``
+       at FF and SS, the hold goal, and setup in ``func`` at SS)
+     - open
 
 4 Checked Without Finding
 =========================

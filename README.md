@@ -189,30 +189,31 @@ The list below gives what is not done, and the weaknesses found so far.
 
 - Release 1.1 is not done. In main's flow each clock gate drives its
   registers directly (R23, commit a397390). Its tree has 1,023 buffers
-  against R15's 2,732, and the skew among core registers on placement
-  estimates is 35.5 ps at SS and 32.6 ps at FF. At global route it has
-  11,863 um2 of cells and 1,035 hold buffers with no overflow, and the
-  routing rule sits on 619 nets, on M4 to M7. Its detailed route was
-  clean but took 1 h 26 min against R15's 33 min (peak 33.7 GB), and the
-  ECO's route stopped twice on DRT-1231 before its third session, each
-  session taking 19 to 42 minutes. Its fourth ECO session routed
-  clean, and the sign-off run of that final database ends `SIGNOFF FAIL
-  sequencer: 26 passed; failed: slack, electrical, goals`: hold in
-  `shift` misses by up to 25.3 ps at FF from `ring_in_beat` to the ring
-  node, whose shift clock lands 12.5 ps late (DR33), and 7 pins miss the
-  320 ps slew limit by up to 4 ps. Its cell area (11,865.6 um2) and power
-  (29.16 mW at TT) meet the release's goals, and the skew on the flow's
-  extraction before the ECO is 41.4 ps at SS against R15's 94.1 ps
-  (runs/R23, `signoff/pending`). The reduced outline has
-  not been built from the new base, and no clean-checkout `make signoff`
-  of main has run. At these route times one such run takes longer than
-  R19's 4 h 54 min.
-- Review rows DR32 to DR40 on the new tree are open: a macro still lands
-  59 ps after its target and another 38 ps (T28e), the ring node lands
-  12.5 ps late in `shift` against the specification's 0 to +8 ps, the
+  against R15's 2,732, and the skew among core registers on the flow's
+  extraction of the routed database is 41.4 ps at SS against R15's
+  94.1 ps. Its detailed route was clean but took 1 h 26 min against R15's
+  33 min (peak 33.7 GB). The sign-off run of R23's final database ends
+  `SIGNOFF FAIL sequencer: 26 passed; failed: slack, electrical, goals`:
+  hold in `shift` misses by up to 25.3 ps at FF from `ring_in_beat` to the
+  ring node, whose shift clock lands 42 ps late at SS on sign-off's
+  extraction (DR33), and 7 pins of one net miss the 320 ps slew limit by
+  up to 4 ps. Its cell area (11,865.6 um2) and power (29.16 mW at TT) meet
+  the release's goals (runs/R23). R24 (commit abe459f) runs the ECO again
+  on R23's routed database, with the `shift` mode's hold endpoints read in
+  a session of their own and delayed on their data paths, and with that
+  net split (runs/R24). Its sign-off run had not ended when this commit
+  landed. The reduced outline has not been built from the new base, and
+  no clean-checkout `make signoff` of main has run. At these route times
+  one such run takes longer than R19's 4 h 54 min.
+- Review rows DR32 to DR42 on the new tree and ECO are open: a macro still
+  lands 59 ps after its target and another 38 ps (T28e), the ring node
+  lands 42 ps late in `shift` at SS against the specification's 0 to +8 ps, the
   sizing loop had not settled after five rounds, 52 clock pins end the
   tree stage over 50 ps (the worst, 113 ps, on the root net), and free
-  and gated registers are balanced at SS only (8.5 ps apart at FF).
+  and gated registers are balanced at SS only (8.5 ps apart at FF). The
+  ECO's new shift-hold and slew passes log a pin they leave but do not
+  stop the stage on it, and the slew pass reads its split nets with no
+  wire, so only sign-off judges them (DR41, DR42).
 - Up to T27a the tree stage measured its macro and ring hook-ups on a
   timer graph that did not hold pins connected after the tree was built
   (their slews read 0), and the hold repair after the tree ran on that
