@@ -473,8 +473,8 @@ node 12.5 ps after the core's mean, and sign-off on the extracted route
 measured 42 ps at SS and 30 ps at FF: the estimate put the core registers
 43 ps later than the route does (a mean of 387.9 ps in the stage, 345 ps at
 sign-off) and the ring node's path only 13 ps later, so the window of the
-table above is missed (review row DR33). The ECO on the routed base
-therefore reads the ``shift`` constraints too, in a session of its own on
+table above is missed (review row DR33). The ECOs on the routed
+databases of both outlines therefore read the ``shift`` constraints too, in a session of its own on
 the extracted parasitics, and each endpoint under its hold margin in
 ``shift`` takes BUFx2s ahead of it until its earliest data arrival at FF has
 grown to 12 ps of slack on the ECO's reading. That is the ECO's 6 ps plus
@@ -492,7 +492,7 @@ tree and at global route may use the library's delay cell HB4xp67, which
 the platform keeps from every other repair. The ECOs on the routed
 databases and the reduced outline's repairs keep the platform's list and
 repair hold with BUFx2, because a weak cell inserted after routing once
-failed slew there. The ECO on the routed base splits any net whose loads
+failed slew there. The ECOs on the routed databases of both outlines split any net whose loads
 stay over 288 ps of slew (90% of the Libraries' 320 ps) after the
 platform's slew repair: the loads more than 20 um from the driver move
 behind a BUFx4f at their centroid. The platform's repair times the slew on

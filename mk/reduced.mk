@@ -70,18 +70,21 @@ REDUCED_ORFS = $(REDUCED_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # As in the base flow, each stage reruns when the content of its inputs
 # changes, not their dates, so that a checkout laid anew beside an earlier
 # build/ does not build the level again. The first stage takes the base's
-# final database and chain list among its inputs.
+# final database and chain list among its inputs; the repair stages take
+# flow/config.mk whole, whose margins they read.
 REDUCED_STAMPS          = $(REDUCED_WORK)/stamps
 REDUCED_SETTINGS        = $(REDUCED_ENV) $(DONT_USE_FLOW) $(NUM_CORES) $(REDUCED_PLACE_CORES) $(REDUCED_ROUTE_CORES) \
                           $(REDUCED_GRT_ADJUST_M2) $(REDUCED_GRT_ADJUST_M3) $(REDUCED_ROUTE_SESSIONS)
 REDUCED_INPUTS_outline  = $(REDUCED_START) $(dir $(REDUCED_START))scan_chains.tsv \
                           $(SCRIPTS)/reduce_outline.tcl $(SCRIPTS)/pdn.tcl
 REDUCED_INPUTS_grt      = $(SCRIPTS)/reduce_grt.tcl $(SCRIPTS)/hold_leftovers.tcl $(SCRIPTS)/repair_end.tcl \
-                          $(SCRIPTS)/vt_share.tcl $(SCRIPTS)/final.tcl flow/constraints/func.sdc
+                          $(SCRIPTS)/vt_share.tcl $(SCRIPTS)/final.tcl flow/constraints/func.sdc flow/config.mk
 REDUCED_INPUTS_route    = $(SCRIPTS)/reduce_route.tcl
-REDUCED_INPUTS_eco      = $(SCRIPTS)/reduce_extract.tcl $(SCRIPTS)/final.tcl $(SCRIPTS)/reduce_eco.tcl \
-                          $(SCRIPTS)/hold_leftovers.tcl $(SCRIPTS)/repair_end.tcl $(SCRIPTS)/vt_share.tcl \
-                          $(SCRIPTS)/reduce_route.tcl flow/constraints/func.sdc
+REDUCED_INPUTS_eco      = $(SCRIPTS)/reduce_extract.tcl $(SCRIPTS)/final.tcl $(SCRIPTS)/reduce_shift.tcl \
+                          $(SCRIPTS)/reduce_eco.tcl $(SCRIPTS)/eco_passes.tcl $(SCRIPTS)/hold_leftovers.tcl \
+                          $(SCRIPTS)/repair_end.tcl $(SCRIPTS)/vt_share.tcl $(SCRIPTS)/reduce_route.tcl \
+                          flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/shift_functional_d.tcl \
+                          flow/config.mk
 REDUCED_INPUTS_final    = $(SCRIPTS)/final.tcl
 
 FORCE:
@@ -136,12 +139,14 @@ $(REDUCED_STAMPS)/route.done: $(REDUCED_STAMPS)/grt.done $(REDUCED_STAMPS)/route
 	$(call reduced_route,reduced_2_grt,reduced_3_route)
 	touch $@
 
-# Parasitics of the routed database in a session of its own, then the
-# timing ECO read with every net extracted, and detailed route of the nets
+# Parasitics of the routed database in a session of its own, the shift
+# mode's hold endpoints listed in another, then the timing ECO read with
+# every net extracted, and detailed route of the nets
 # that it changed. The stock final stage reads 5_route.odb and its SDC.
 $(REDUCED_STAMPS)/eco.done: $(REDUCED_STAMPS)/route.done $(REDUCED_STAMPS)/eco.hash
 	REDUCED_STAGE=reduced_3_route $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_extract.tcl \
 	    RUN_LOG_NAME_STEM=reduced_3_route_extract
+	$(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_shift.tcl RUN_LOG_NAME_STEM=reduced_3_route_shift
 	$(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/reduce_eco.tcl RUN_LOG_NAME_STEM=reduced_4_eco
 	$(call reduced_route,reduced_4_eco,5_route)
 	touch $@

@@ -92,5 +92,24 @@ the route of R24 is not exactly the one that ``make`` alone would give.
 Sign-off
 --------
 
-The sign-off run of R24's final database had not ended when this record
-was first committed.
+The full sign-off run of R24's final database (``signoff run
+signoff/sequencer.toml -j 8``, with the three pending rows of R23 still in
+``signoff/pending``) ended SIGNOFF FAIL, and every item that failed was
+either one of those rows or the record:
+
+- ``pending/sequencer:slack``, ``pending/sequencer:electrical`` and
+  ``pending/sequencer:goals``: nothing fails under the pending row, so the
+  row must go. Hold in shift, the slew limit and the hold goal all passed.
+- ``record``: the run's figures against ``runs/signoff.csv``, which then
+  held R20's (release 1.0.1): cell area 11,878 against 12,497 um2, power
+  29.162 against 30.801 mW, wire length 867,340 against 901,030 um.
+
+Its figures: setup slack +16.3 ps, hold slack +5.07 ps (the worst of both
+modes and both corners), cell area 11,878 um2, power 29.162 mW at TT on the
+workload, 66,449 cells after synthesis. The rows were then removed
+(commit e78bf91), and a second run with ``--record`` and no pending row
+was cut off by a restart of the machine before it ended. The machine was
+then replaced, and R24's build folder with its sign-off reports went with
+it; the figures above are those read from the run's report before that.
+R24 is therefore not a signed-off run: R25 rebuilds the same flow from a
+clean checkout and signs it off (runs/R25_clean_base.rst).

@@ -37,6 +37,7 @@ R20    665f440    sign-off run     +14.0     0          +2.7 (FF)       0       
 R21    e1e57cb    reading          ---       ---        ---             ---         ---    R15's tree, no stage run
 R22    e1e57cb    detailed route   +20.2     0          +5.1 (FF)       0           ---    72,862 cells, 12,190 um2, stopped
 R23    a397390    sign-off run     +15.9     0          -25.3 (FF)      0           0      base FAIL, 11,866 um2, 29.16 mW
+R24    abe459f    sign-off run     +16.3     0          +5.1            0           0      base, pending rows only, 11,878 um2
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -106,6 +107,15 @@ R22 is the first base run of the recovery flow, with the scripts of
 commit e1e57cb, stopped in the second pass of detailed routing; its
 figures are the flow's after repair at global route, on estimated
 parasitics.
+
+R23 is the flow of commit a397390 (each clock gate drives its registers
+directly, the clock rule on 619 nets) through sign-off, which failed on
+hold in shift at the ring node's inputs and on one slow net (runs/R23).
+R24 is the ECO of commit abe459f on R23's routed database; its sign-off
+run failed only on the pending rows, under which nothing failed any more,
+and on the record against R20's figures (runs/R24). Its hold figure is
+the worst of both modes and corners; which corner gave it was not noted
+before the machine, and R24's build with it, was replaced.
 
 signoff.csv holds the main figures of the last ``signoff run --record`` of
 each level (R20 for both, whose figures are R15's for ``sequencer`` and

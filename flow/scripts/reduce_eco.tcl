@@ -9,11 +9,17 @@
 # net extracted. Slew, setup at the slow corner and hold at the fast one are
 # repaired, the changed cells alone are legalized and their nets routed
 # globally. Detailed routing follows in reduce_route.tcl.
+#
+# As in the base's ECO (eco.tcl), nets that repair_design leaves over
+# ECO_SLEW_LIMIT are split, and the shift mode's hold endpoints that
+# reduce_shift.tcl lists are delayed on their data paths to
+# ECO_SHIFT_HOLD_MARGIN (eco_passes.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/reduced_3_route.odb
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(PROJECT_SCRIPTS)/hold_leftovers.tcl
+source $::env(PROJECT_SCRIPTS)/eco_passes.tcl
 
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
@@ -85,6 +91,7 @@ routed_parasitics
 # ------------------------------------------------------------------------------
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+eco_pass::split_slow_nets "Reduced ECO"
 # No gate is cloned and no pin swapped, since either moves a sink onto a net
 # that then loses its wires, however many sinks it has.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
@@ -96,6 +103,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer
     puts "Hold repair: buffer bound of 1% reached"
 }
 fix_hold_leftovers $::env(ECO_HOLD_MARGIN) $::env(HOLD_SETUP_RESERVE) 1
+eco_pass::delay_shift_hold $::env(RESULTS_DIR)/reduced_3_route_shift_hold.txt "Reduced ECO"
 routed_parasitics
 timing_status "repaired"
 
