@@ -684,6 +684,22 @@ same form as above.
      - the ECO log of R24 and the ``signoff run`` of R24 (hold in ``shift``
        at FF and SS, the hold goal, and setup in ``func`` at SS)
      - open
+   * - DR43
+     - medium
+     - The reduced outline's ECO runs the slew split and the shift pass of the
+       base's ECO. Placed after the func leftovers, the shift pass would judge
+       setup room and its own gain on placement estimates, since the
+       leftovers end with one. The SPEF read again after repair puts the
+       pre-ECO wires back on changed nets, so the ECO's repaired figure is
+       partly stale. The faults of DR41 and DR42 apply to this level too.
+     - The shift pass runs ahead of the leftovers, on the extracted wires.
+       Its cells carry the names reduced_hold_shift and reduced_slew, and the
+       stage's hash takes parasitics.tcl and config.mk. The stale reading
+       stays, as in release 1.0.1, and sign-off judges the level.
+     - the reduced ECO log and the reduced ``signoff run`` (hold in ``shift``
+       at FF and SS, slew, and the hold goal) of the first reduced run on
+       main's base
+     - open
 
 4 Checked Without Finding
 =========================

@@ -474,8 +474,8 @@ measured 42 ps at SS and 30 ps at FF: the estimate put the core registers
 43 ps later than the route does (a mean of 387.9 ps in the stage, 345 ps at
 sign-off) and the ring node's path only 13 ps later, so the window of the
 table above is missed (review row DR33). The ECOs on the routed
-databases of both outlines therefore read the ``shift`` constraints too, in a session of its own on
-the extracted parasitics, and each endpoint under its hold margin in
+databases of both outlines therefore read the ``shift`` constraints too,
+each in a session of its own on the extracted parasitics, and each endpoint under its hold margin in
 ``shift`` takes BUFx2s ahead of it until its earliest data arrival at FF has
 grown to 12 ps of slack on the ECO's reading. That is the ECO's 6 ps plus
 4.6 ps, by which the ECO's session (both corners at once, so another
@@ -492,8 +492,8 @@ tree and at global route may use the library's delay cell HB4xp67, which
 the platform keeps from every other repair. The ECOs on the routed
 databases and the reduced outline's repairs keep the platform's list and
 repair hold with BUFx2, because a weak cell inserted after routing once
-failed slew there. The ECOs on the routed databases of both outlines split any net whose loads
-stay over 288 ps of slew (90% of the Libraries' 320 ps) after the
+failed slew there. The ECOs on the routed databases of both outlines
+split any net whose loads stay over 288 ps of slew (90% of the Libraries' 320 ps) after the
 platform's slew repair: the loads more than 20 um from the driver move
 behind a BUFx4f at their centroid. The platform's repair times the slew on
 the extracted wires but plans its buffers on its own estimate, and in R23 it

@@ -77,12 +77,13 @@ REDUCED_SETTINGS        = $(REDUCED_ENV) $(DONT_USE_FLOW) $(NUM_CORES) $(REDUCED
                           $(REDUCED_GRT_ADJUST_M2) $(REDUCED_GRT_ADJUST_M3) $(REDUCED_ROUTE_SESSIONS)
 REDUCED_INPUTS_outline  = $(REDUCED_START) $(dir $(REDUCED_START))scan_chains.tsv \
                           $(SCRIPTS)/reduce_outline.tcl $(SCRIPTS)/pdn.tcl
-REDUCED_INPUTS_grt      = $(SCRIPTS)/reduce_grt.tcl $(SCRIPTS)/hold_leftovers.tcl $(SCRIPTS)/repair_end.tcl \
-                          $(SCRIPTS)/vt_share.tcl $(SCRIPTS)/final.tcl flow/constraints/func.sdc flow/config.mk
-REDUCED_INPUTS_route    = $(SCRIPTS)/reduce_route.tcl
+REDUCED_INPUTS_grt      = $(SCRIPTS)/reduce_grt.tcl $(SCRIPTS)/parasitics.tcl $(SCRIPTS)/hold_leftovers.tcl \
+                          $(SCRIPTS)/repair_end.tcl $(SCRIPTS)/vt_share.tcl $(SCRIPTS)/final.tcl flow/constraints/func.sdc flow/config.mk
+REDUCED_INPUTS_route    = $(SCRIPTS)/reduce_route.tcl $(SCRIPTS)/parasitics.tcl
 REDUCED_INPUTS_eco      = $(SCRIPTS)/reduce_extract.tcl $(SCRIPTS)/final.tcl $(SCRIPTS)/reduce_shift.tcl \
-                          $(SCRIPTS)/reduce_eco.tcl $(SCRIPTS)/eco_passes.tcl $(SCRIPTS)/hold_leftovers.tcl \
-                          $(SCRIPTS)/repair_end.tcl $(SCRIPTS)/vt_share.tcl $(SCRIPTS)/reduce_route.tcl \
+                          $(SCRIPTS)/reduce_eco.tcl $(SCRIPTS)/eco_passes.tcl $(SCRIPTS)/parasitics.tcl \
+                          $(SCRIPTS)/hold_leftovers.tcl $(SCRIPTS)/repair_end.tcl $(SCRIPTS)/vt_share.tcl \
+                          $(SCRIPTS)/reduce_route.tcl \
                           flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/shift_functional_d.tcl \
                           flow/config.mk
 REDUCED_INPUTS_final    = $(SCRIPTS)/final.tcl

@@ -14,7 +14,6 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 # failed sign-off (359 ps at SS against 320).
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_SCRIPTS)/hold_leftovers.tcl
-source $::env(PROJECT_SCRIPTS)/scan.tcl
 source $::env(PROJECT_SCRIPTS)/eco_passes.tcl
 
 set ::clock_tree_built 1

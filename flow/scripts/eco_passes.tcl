@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_passes.tcl : passes that both levels' timing ECOs run on a routed database
+# eco_passes.tcl : slew and shift-hold passes of the ECOs
 # ==============================================================================
 
 # The base's ECO (eco_shift.tcl, eco.tcl) and the reduced outline's
@@ -66,7 +66,7 @@ proc eco_pass::pins_over_slew {limit} {
     return [dict keys $pins]
 }
 
-proc eco_pass::split_slow_nets {label} {
+proc eco_pass::split_slow_nets {label {prefix eco_slew}} {
     set block [ord::get_db_block]
     set over [pins_over_slew $::env(ECO_SLEW_LIMIT)]
     puts "$label: [llength $over] load pins over $::env(ECO_SLEW_LIMIT) ps of slew after repair_design"
@@ -111,9 +111,9 @@ proc eco_pass::split_slow_nets {label} {
         set y [expr {$sy / [llength $far] / $dbu}]
         set index [dict size $split_nets]
         insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $far -location [list $x $y] \
-            -buffer_name eco_slew_$index -net_name eco_slew_${index}_net
-        puts [format "$label: %s split, %d of its loads behind eco_slew_%d at (%.1f, %.1f) um" [$net getName] \
-                  [llength $far] $index $x $y]
+            -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net
+        puts [format "$label: %s split, %d of its loads behind %s_%d at (%.1f, %.1f) um" [$net getName] \
+                  [llength $far] $prefix $index $x $y]
     }
     set over [pins_over_slew $::env(ECO_SLEW_LIMIT)]
     puts "$label: [llength $over] load pins over $::env(ECO_SLEW_LIMIT) ps of slew after the splits, on the parasitics at hand"
@@ -165,7 +165,7 @@ proc eco_pass::earliest_arrival {pin} {
 # (HOLD_SETUP_RESERVE). The added delay is the same in either mode, since it
 # lies on the data path alone. Returns the buffer count and the count of
 # endpoints left short.
-proc eco_pass::delay_shift_hold {list_file label} {
+proc eco_pass::delay_shift_hold {list_file label {buffer_name eco_hold_shift}} {
     if {![file isfile $list_file]} {
         error "$label: $list_file is missing; the shift session lists the shift mode's hold endpoints"
     }
@@ -196,7 +196,7 @@ proc eco_pass::delay_shift_hold {list_file label} {
         set start [earliest_arrival $pin]
         set added 0
         while {[earliest_arrival $pin] - $start < $need && $added < $::env(ECO_SHIFT_BUFFERS)} {
-            buffer_ahead $name eco_hold_shift
+            buffer_ahead $name $buffer_name
             incr added
         }
         set gained [expr {[earliest_arrival $pin] - $start}]

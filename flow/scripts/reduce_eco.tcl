@@ -91,7 +91,7 @@ routed_parasitics
 # ------------------------------------------------------------------------------
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
-eco_pass::split_slow_nets "Reduced ECO"
+eco_pass::split_slow_nets "Reduced ECO" reduced_slew
 # No gate is cloned and no pin swapped, since either moves a sink onto a net
 # that then loses its wires, however many sinks it has.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
@@ -102,8 +102,10 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer
     }
     puts "Hold repair: buffer bound of 1% reached"
 }
+# The shift pass runs while the extracted parasitics still stand, since
+# fix_hold_leftovers ends on placement estimates
+eco_pass::delay_shift_hold $::env(RESULTS_DIR)/reduced_3_route_shift_hold.txt "Reduced ECO" reduced_hold_shift
 fix_hold_leftovers $::env(ECO_HOLD_MARGIN) $::env(HOLD_SETUP_RESERVE) 1
-eco_pass::delay_shift_hold $::env(RESULTS_DIR)/reduced_3_route_shift_hold.txt "Reduced ECO"
 routed_parasitics
 timing_status "repaired"
 

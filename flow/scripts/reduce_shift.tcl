@@ -1,5 +1,5 @@
 # ==============================================================================
-# reduce_shift.tcl : hold endpoints of shift mode on the routed reduced outline
+# reduce_shift.tcl : shift-mode hold endpoints of the reduced route
 # ==============================================================================
 
 # As eco_shift.tcl for the base: the reduced outline's ECO session times func
