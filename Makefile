@@ -185,15 +185,24 @@ export SIGNOFF_RECORD
 
 .PHONY: signoff signoff-base own-checks
 
+# The base's sign-off run and own checks go beside the reduced outline's
+# build, on SIGNOFF_BASE_JOBS, and their output is shown once both have
+# ended. The reduced outline needs only the base's final database.
+SIGNOFF_JOBS      ?= $(NUM_CORES)
+SIGNOFF_BASE_JOBS ?= 4
+SIGNOFF_BASE_LOG   = build/signoff/signoff_base.log
+
 signoff: $(STAMPS)/final.done macro-liberty
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
+	@mkdir -p $(dir $(SIGNOFF_BASE_LOG)); status=0; \
+	$(MAKE) --no-print-directory signoff-base SIGNOFF_JOBS=$(SIGNOFF_BASE_JOBS) > $(SIGNOFF_BASE_LOG) 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory -f mk/reduced.mk signoff-reduced REDUCED_START=$(RESULTS)/6_final.odb || status=1; \
+	wait $$base || status=1; \
+	echo "==== signoff-base ($(SIGNOFF_BASE_LOG))"; cat $(SIGNOFF_BASE_LOG); \
 	exit $$status
 
 signoff-base: $(STAMPS)/final.done macro-liberty
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -139,8 +139,9 @@ with an empty HOME it took about 30 minutes at 3 flow threads.
 `make signoff` builds every level from a clean checkout: the base
 outline's final database, the whole `signoff run --record` on it and the
 project's own checks (`check-floorplan`, `check-reset-x`, `check-reset-x-final`, `check-scan`,
-`check-vt`, `check-clocks`, `check-shift-exceptions`), then the reduced
-outline `sequencer_reduced` as an ECO on that database
+`check-vt`, `check-clocks`, `check-shift-exceptions`), and beside those,
+on their own 4 jobs with their output held in `build/signoff/signoff_base.log`
+until the end, the reduced outline `sequencer_reduced` as an ECO on that database
 (`make -f mk/reduced.mk reduced`), its `signoff run --record`, its pin
 comparison with the base (`check-pins`) and the own checks that apply to it
 (`check-reset-x-final`, `check-scan`, `check-vt`, `check-clocks`,
