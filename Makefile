@@ -42,7 +42,7 @@ INPUTS_cts       = $(addprefix $(SCRIPTS)/,cts.tcl cts_repair.tcl clock_slew.tcl
 INPUTS_route     = $(addprefix $(SCRIPTS)/,grt_repair.tcl grt_end.tcl clock_slew.tcl scan.tcl hold_leftovers.tcl \
                        repair_end.tcl vt_share.tcl)
 INPUTS_droute    =
-INPUTS_eco       = $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_shift.tcl eco.tcl eco_passes.tcl eco_route.tcl hold_leftovers.tcl scan.tcl \
+INPUTS_eco       = $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_shift.tcl eco.tcl eco_route.tcl hold_leftovers.tcl scan.tcl \
                        final.tcl) flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/shift_functional_d.tcl
 INPUTS_final     = $(SCRIPTS)/final.tcl
 SETTINGS_synth   = $(DONT_USE_SYNTH) $(NUM_CORES)

@@ -2,11 +2,10 @@
 # eco_passes.tcl : slew and shift-hold passes of the ECOs
 # ==============================================================================
 
-# The base's ECO (eco_shift.tcl, eco.tcl) and the reduced outline's
-# (reduce_shift.tcl, reduce_eco.tcl) share these procedures, each with its own
-# file names and message label. Every procedure works on the session's
-# database and timer; the caller has read the design, the constraints and
-# the extracted parasitics. Needs hold_leftovers.tcl (endpoints_under).
+# The reduced outline's ECO (reduce_shift.tcl, reduce_eco.tcl) runs the
+# passes that the base's ECO runs inline (eco_shift.tcl, eco.tcl). The base
+# keeps its own copy while its stages stay those of run R25, whose stage
+# hashes include those files. Needs hold_leftovers.tcl (endpoints_under).
 
 namespace eval eco_pass {}
 
