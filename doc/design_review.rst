@@ -693,9 +693,17 @@ same form as above.
        pre-ECO wires back on changed nets, so the ECO's repaired figure is
        partly stale. The faults of DR41 and DR42 apply to this level too.
      - The shift pass runs ahead of the leftovers, on the extracted wires.
-       Its cells carry the names reduced_hold_shift and reduced_slew, and the
-       stage's hash takes parasitics.tcl and config.mk. The stale reading
-       stays, as in release 1.0.1, and sign-off judges the level.
+       At this level it takes DR42's changes: the list holds every endpoint
+       under ECO_SHIFT_HOLD_MARGIN, each pin's rise and fall arrivals are
+       read at the start of the session and the smaller gain counts, and
+       func setup slack is read before each buffer. A smoke run on R25's
+       global-route database (estimated wires) listed 287 endpoints, gave
+       each of 8 ring node pins 4 BUFx2 (36.6 ps against 31.9 ps needed) and
+       4 other pins one each (9.3 ps against 5.3 ps), and logged a planted
+       pin name as left. Its cells carry the names reduced_hold_shift and
+       reduced_slew, and the stage's hash takes parasitics.tcl and
+       config.mk. The stale reading stays, as in release 1.0.1, and sign-off
+       judges the level. The base keeps R25's pass as DR42 describes it.
      - the reduced ECO log and the reduced ``signoff run`` (hold in ``shift``
        at FF and SS, slew, and the hold goal) of the first reduced run on
        main's base

@@ -153,25 +153,47 @@ proc eco_pass::list_shift_hold {out_file margin label} {
     puts "$label: $listed endpoints under $margin ps of hold in shift, worst [expr {$worst eq "" ? "none" : "$worst ps"}]"
 }
 
-proc eco_pass::earliest_arrival {pin} {
-    # get_property gives the time in the session's units (ps)
-    return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+# Earliest data arrival at a pin, rise and fall, in the session's units (ps)
+proc eco_pass::arrivals {pin} {
+    return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
 }
 
-# Each pin of list_file takes HOLD_BUFFERs ahead of it until its earliest
-# data arrival at the fast corner has grown by its shortfall against
-# ECO_SHIFT_HOLD_MARGIN, up to ECO_SHIFT_BUFFERS, where func setup allows
-# (HOLD_SETUP_RESERVE). The added delay is the same in either mode, since it
-# lies on the data path alone. Returns the buffer count and the count of
-# endpoints left short.
-proc eco_pass::delay_shift_hold {list_file label {buffer_name eco_hold_shift}} {
+# The arrivals of every listed pin at the start of the ECO session, before
+# any repair, so that a func hold buffer that lands on a listed path counts
+# towards its shortfall
+proc eco_pass::shift_start {list_file label} {
     if {![file isfile $list_file]} {
         error "$label: $list_file is missing; the shift session lists the shift mode's hold endpoints"
     }
-    set tight {}
-    foreach name [endpoints_under max $::env(HOLD_SETUP_RESERVE)] {
-        dict set tight $name 1
+    set start {}
+    set file [open $list_file]
+    foreach line [split [read $file] "\n"] {
+        if {[llength $line] != 2} {
+            continue
+        }
+        set pin [sta_pin [lindex $line 0]]
+        if {$pin ne "" && ![$pin is_top_level_port]} {
+            dict set start [lindex $line 0] [arrivals $pin]
+        }
     }
+    close $file
+    return $start
+}
+
+proc eco_pass::gain {pin start} {
+    lassign [arrivals $pin] rise fall
+    lassign $start rise_start fall_start
+    return [expr {min($rise - $rise_start, $fall - $fall_start)}]
+}
+
+# Each listed pin takes HOLD_BUFFERs ahead of it until its earliest data
+# arrival at the fast corner, rise and fall, has grown by its shortfall
+# against ECO_SHIFT_HOLD_MARGIN since the session's start, up to
+# ECO_SHIFT_BUFFERS. Setup slack in func is read before each buffer, which
+# is skipped under HOLD_SETUP_RESERVE. The added delay is the same in either
+# mode, since it lies on the data path alone. Returns the buffer count and
+# the count of endpoints left short, each of which is logged.
+proc eco_pass::delay_shift_hold {list_file start label {buffer_name eco_hold_shift}} {
     set shift_buffers 0
     set shift_left 0
     set file [open $list_file]
@@ -181,24 +203,22 @@ proc eco_pass::delay_shift_hold {list_file label {buffer_name eco_hold_shift}} {
         }
         lassign $line name slack
         set need [expr {$::env(ECO_SHIFT_HOLD_MARGIN) - $slack}]
-        set pin [sta_pin $name]
-        if {$pin eq "" || [$pin is_top_level_port]} {
+        if {![dict exists $start $name]} {
             puts "$label shift: $name left, not an instance pin"
             incr shift_left
             continue
         }
-        if {[dict exists $tight $name]} {
-            puts "$label shift: $name left, setup too tight for a buffer"
-            incr shift_left
-            continue
-        }
-        set start [earliest_arrival $pin]
+        set pin [sta_pin $name]
         set added 0
-        while {[earliest_arrival $pin] - $start < $need && $added < $::env(ECO_SHIFT_BUFFERS)} {
+        while {[gain $pin [dict get $start $name]] < $need && $added < $::env(ECO_SHIFT_BUFFERS)} {
+            if {[get_property $pin slack_max] < $::env(HOLD_SETUP_RESERVE)} {
+                puts [format "$label shift: %s setup slack %.2f ps, under the reserve" $name [get_property $pin slack_max]]
+                break
+            }
             buffer_ahead $name $buffer_name
             incr added
         }
-        set gained [expr {[earliest_arrival $pin] - $start}]
+        set gained [gain $pin [dict get $start $name]]
         incr shift_buffers $added
         if {$gained < $need} {
             puts [format "$label shift: %s left %.2f ps short after %d buffers" $name [expr {$need - $gained}] $added]

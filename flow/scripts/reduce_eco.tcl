@@ -45,6 +45,8 @@ proc timing_status {label} {
 
 routed_parasitics
 timing_status "routed"
+set shift_list  $::env(RESULTS_DIR)/reduced_3_route_shift_hold.txt
+set shift_start [eco_pass::shift_start $shift_list "Reduced ECO"]
 
 # ------------------------------------------------------------------------------
 # Start state
@@ -104,7 +106,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer
 }
 # The shift pass runs while the extracted parasitics still stand, since
 # fix_hold_leftovers ends on placement estimates
-eco_pass::delay_shift_hold $::env(RESULTS_DIR)/reduced_3_route_shift_hold.txt "Reduced ECO" reduced_hold_shift
+eco_pass::delay_shift_hold $shift_list $shift_start "Reduced ECO" reduced_hold_shift
 fix_hold_leftovers $::env(ECO_HOLD_MARGIN) $::env(HOLD_SETUP_RESERVE) 1
 routed_parasitics
 timing_status "repaired"
