@@ -1,0 +1,71 @@
+.. ==========================================================================
+.. R25_clean_base.rst : clean rebuild of main's base on a new machine
+.. ==========================================================================
+
+==================================================
+R25 Clean Rebuild of the Base
+==================================================
+
+The machine that held R23's and R24's databases was replaced, and with it
+every build folder. R25 is one ``make signoff`` on a fresh clone of commit
+e78bf91 (R24's flow, no pending row), laid in a folder of its own with an
+empty ``build/``, at the Makefile's thread counts (8 flow threads, 10 for
+detailed routing). It is the first time the flow of R23 and R24 runs from
+synthesis to the ECO in one piece, without the hand-listed pin of R24's
+ECO route.
+
+Later commits change only the reduced outline's scripts, the sign-off
+target and the documents. Every base stage hash (synthesis to final) of
+commit ef57bf1 and after equals the clone's, computed by the Makefile's
+own hash rule in both checkouts, so the base that R25 builds is the base
+of main.
+
+Reproduction
+------------
+
+The run repeats R23 exactly as far as it has gone. The tree stage logs the
+same figures, and the detailed route ends its first pass on the same
+count.
+
+=======================================  ==================  ==================
+Figure                                   R23 (and T28e)      R25
+=======================================  ==================  ==================
+Ring node after the tree (SS, estimate)  12.5 ps late        400.4 against 387.9 ps
+Hold buffers after the tree              1,022               1,022
+Hold buffers at global route             13                  13
+Pass 0 of detailed route, violations     20,401              20,401
+Pass 0 of detailed route, wall clock     17 min 14 s         44 min 52 s
+=======================================  ==================  ==================
+
+The new machine is slower. The same pass of the router took 2.6 times as
+long (7 h 2 min of CPU time at 10 threads), the tree stage 29 minutes and
+the global route stage 42 minutes. At that rate the detailed route takes
+about 3 h 45 min, and one ``make signoff`` of both levels takes longer
+than a working session. ``make signoff`` now runs the base's sign-off run
+beside the reduced outline's build, which saves about half an hour.
+
+Stage times
+-----------
+
+The stages ran at these wall-clock times (UTC, 2026-12-22).
+
+===============================  ===============
+Stage                            Ended
+===============================  ===============
+Start (clone, ``make signoff``)  20:59
+Synthesis                        21:03
+Floorplan                        21:05
+Placement                        21:17
+Clock tree                       21:46
+Global route                     22:28
+Detailed route                   running at 23:50
+===============================  ===============
+
+Status
+------
+
+R25 was still in detailed routing when this record was committed. No ECO,
+final stage or sign-off figure exists for it yet. The run ends with the
+session that started it. Where its folder survives, the stamps let the same
+clone go on from the last finished stage at commit e78bf91 or any later
+commit with the same base hashes.

@@ -199,14 +199,27 @@ The list below gives what is not done, and the weaknesses found so far.
   ring node, whose shift clock lands 42 ps late at SS on sign-off's
   extraction (DR33), and 7 pins of one net miss the 320 ps slew limit by
   up to 4 ps. Its cell area (11,865.6 um2) and power (29.16 mW at TT) meet
-  the release's goals (runs/R23). R24 (commit abe459f) runs the ECO again
+  the release's goals (runs/R23). R24 (commit abe459f) ran the ECO again
   on R23's routed database, with the `shift` mode's hold endpoints read in
   a session of their own and delayed on their data paths, and with that
-  net split (runs/R24). Its sign-off run had not ended when this commit
-  landed. The reduced outline has not been built from the new base, and
-  no clean-checkout `make signoff` of main has run. At these route times
-  one such run takes longer than R19's 4 h 54 min.
-- Review rows DR32 to DR42 on the new tree and ECO are open: a macro still
+  net split. Its sign-off run failed only on the pending rows, under which
+  nothing failed any more, and on the record check against release 1.0.1's
+  figures (setup +16.3 ps, hold +5.07 ps, 11,878 um2, 29.16 mW; runs/R24),
+  so the rows were removed. The machine was then replaced and R24's
+  databases were lost before a run without the rows had ended, so main's
+  base is not signed off. R25 rebuilds it from a clean clone of commit
+  e78bf91 and repeats R23 exactly as far as it has gone, but the new
+  machine routes 2.6 times slower (first pass of the detailed route 45 min
+  against 17 min), and R25 was still in detailed routing when this commit
+  landed (runs/R25). At that rate one `make signoff` of both levels takes
+  longer than a working session. The reduced outline has not been built
+  from the new base.
+- The reduced outline's ECO runs the base's slew split and `shift` hold
+  passes from `flow/scripts/eco_passes.tcl`, with the changes of review
+  row DR42 (DR43). The base's ECO keeps its own copy of those passes in
+  `eco.tcl` and `eco_shift.tcl`, unchanged since R24, so that its stage
+  hashes stay R25's; the two copies differ in DR42's points.
+- Review rows DR32 to DR43 on the new tree and ECOs are open: a macro still
   lands 59 ps after its target and another 38 ps (T28e), the ring node
   lands 42 ps late in `shift` at SS against the specification's 0 to +8 ps, the
   sizing loop had not settled after five rounds, 52 clock pins end the
