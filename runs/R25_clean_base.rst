@@ -68,4 +68,6 @@ R25 was still in detailed routing when this record was committed. No ECO,
 final stage or sign-off figure exists for it yet. The run ends with the
 session that started it. Where its folder survives, the stamps let the same
 clone go on from the last finished stage at commit e78bf91 or any later
-commit with the same base hashes.
+commit with the same base hashes. The clone is then brought to the later
+commit with ``git pull`` and ``make signoff`` is run again in it, and each
+base stage whose hash is unchanged keeps its database.
