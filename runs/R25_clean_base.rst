@@ -35,13 +35,17 @@ Hold buffers after the tree              1,022               1,022
 Hold buffers at global route             13                  13
 Pass 0 of detailed route, violations     20,401              20,401
 Pass 0 of detailed route, wall clock     17 min 14 s         44 min 52 s
+Pass 1 of detailed route, violations     4,407               4,407
+Whole detailed route, violations        0                   0
+Whole detailed route, router wall clock  1 h 26 min 23 s     3 h 37 min 23 s
+Peak memory of the route stage           33.7 GB             35.0 GB
 =======================================  ==================  ==================
 
 The new machine is slower. The same pass of the router took 2.6 times as
-long (7 h 2 min of CPU time at 10 threads), the tree stage 29 minutes and
-the global route stage 42 minutes. At that rate the detailed route takes
-about 3 h 45 min, and one ``make signoff`` of both levels takes longer
-than a working session. ``make signoff`` now runs the base's sign-off run
+long (7 h 2 min of CPU time at 10 threads), the whole route 2.5 times
+(33 h 14 min of CPU time), the tree stage 29 minutes and the global route
+stage 42 minutes. At that rate one ``make signoff`` of both levels takes
+longer than a working session. ``make signoff`` now runs the base's sign-off run
 beside the reduced outline's build, which saves about half an hour.
 
 Stage times
@@ -58,14 +62,16 @@ Floorplan                        21:05
 Placement                        21:17
 Clock tree                       21:46
 Global route                     22:28
-Detailed route                   running at 23:50
+Detailed route and fill          02:16
+ECO                              running at landing
 ===============================  ===============
 
 Status
 ------
 
-R25 was still in detailed routing when this record was committed. No ECO,
-final stage or sign-off figure exists for it yet. The run ends with the
+R25's detailed route ended clean and was stamped. Its ECO was running when
+this record was committed, so no ECO, final stage or sign-off figure
+exists for it yet. The run ends with the
 session that started it. Where its folder survives, the stamps let the same
 clone go on from the last finished stage at commit e78bf91 or any later
 commit with the same base hashes. The clone is then brought to the later

@@ -38,7 +38,7 @@ R21    e1e57cb    reading          ---       ---        ---             ---     
 R22    e1e57cb    detailed route   +20.2     0          +5.1 (FF)       0           ---    72,862 cells, 12,190 um2, stopped
 R23    a397390    sign-off run     +15.9     0          -25.3 (FF)      0           0      base FAIL, 11,866 um2, 29.16 mW
 R24    abe459f    sign-off run     +16.3     0          +5.1            0           0      base, pending rows only, 11,878 um2
-R25    e78bf91    detailed route   ---       ---        ---             ---         ---    clean rebuild, running at landing
+R25    e78bf91    detailed route   ---       ---        ---             ---         0      clean rebuild, ECO running at landing
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -120,7 +120,8 @@ before the machine, and R24's build with it, was replaced.
 
 R25 is one ``make signoff`` on a fresh clone of commit e78bf91 on the new
 machine. It repeats R23 stage for stage as far as it has gone, at 2.6
-times R23's routing time (runs/R25).
+times R23's routing time (runs/R25). Its detailed route ended clean; its
+ECO was running when its record landed, so it has no timing figure yet.
 
 signoff.csv holds the main figures of the last ``signoff run --record`` of
 each level (R20 for both, whose figures are R15's for ``sequencer`` and

@@ -210,7 +210,8 @@ The list below gives what is not done, and the weaknesses found so far.
   base is not signed off. R25 rebuilds it from a clean clone of commit
   e78bf91 and repeats R23 exactly as far as it has gone, but the new
   machine routes 2.6 times slower (first pass of the detailed route 45 min
-  against 17 min), and R25 was still in detailed routing when this commit
+  against 17 min, whole route 3 h 37 min against 1 h 26 min). R25's
+  detailed route ended clean, and its ECO was running when this commit
   landed (runs/R25). At that rate one `make signoff` of both levels takes
   longer than a working session. The reduced outline has not been built
   from the new base.
