@@ -63,15 +63,34 @@ Placement                        21:17
 Clock tree                       21:46
 Global route                     22:28
 Detailed route and fill          02:16
-ECO                              running at landing
+ECO repair                       02:24
+ECO route                        running at landing
 ===============================  ===============
+
+ECO
+---
+
+The ECO's repair, which reads the routed database and the shift list,
+repeats R24's to the cell. Its log::
+
+    ECO routed: setup worst -8.35 ps, 1 endpoints under 10 ps; hold worst -2.19 ps, 26 endpoints under 6 ps
+    ECO: net18452 split, 22 of its loads behind eco_slew_1 at (58.7, 101.8) um
+    ECO shift: 171 buffers ahead of the shift mode's hold endpoints, 0 endpoints left short
+    ECO repaired: setup worst 14.42 ps, 0 endpoints under 10 ps; hold worst 6.00 ps, 0 endpoints under 6 ps
+    ECO: 207 cells new, resized or moved (206 new), 304 nets to route again
+
+The shift list holds the same 66 endpoints under 6 ps, the worst
+``u_register_ring.u_ring_node.request_data[28]`` at -20.72 ps. The ECO's
+repair took about 8 minutes of the stage, and its first route session
+started at 02:24.
 
 Status
 ------
 
-R25's detailed route ended clean and was stamped. Its ECO was running when
-this record was committed, so no ECO, final stage or sign-off figure
-exists for it yet. The run ends with the
+R25's detailed route ended clean and was stamped. The ECO's first route
+session was running when this record was committed, so no final stage or
+sign-off figure exists for R25 yet. R24's route stopped on DRT-1231 in
+its first two sessions, each taking over 20 minutes on the old machine. The run ends with the
 session that started it. Where its folder survives, the stamps let the same
 clone go on from the last finished stage at commit e78bf91 or any later
 commit with the same base hashes. The clone is then brought to the later
