@@ -42,7 +42,7 @@ INPUTS_cts       = $(addprefix $(SCRIPTS)/,cts.tcl cts_repair.tcl clock_slew.tcl
 INPUTS_route     = $(addprefix $(SCRIPTS)/,grt_repair.tcl grt_end.tcl clock_slew.tcl scan.tcl hold_leftovers.tcl \
                        repair_end.tcl vt_share.tcl)
 INPUTS_droute    =
-INPUTS_eco       = $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_shift.tcl eco.tcl eco_route.tcl hold_leftovers.tcl scan.tcl \
+INPUTS_eco       = $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_shift.tcl eco.tcl pin_reach.tcl eco_route.tcl hold_leftovers.tcl scan.tcl \
                        final.tcl) flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/shift_functional_d.tcl
 INPUTS_final     = $(SCRIPTS)/final.tcl
 SETTINGS_synth   = $(DONT_USE_SYNTH) $(NUM_CORES)
@@ -106,7 +106,9 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/droute.hash
 # the shift mode's hold endpoints listed in another, then the repairs, legalization of the changed cells and the global route of
 # their nets, then their detailed route in a session of its own. It starts
 # from the router's database each time and writes 5_route.odb and the chain
-# list. Where the router stops on a pin without an access point, the route
+# list. Pins that a kept wire reaches away from every access point are
+# listed before the route (pin_reach.tcl), and their nets lose their wires.
+# Where the router still stops on a pin without an access point, the route
 # session lists the pin and ends, and a new session takes the wires of the
 # listed pins' nets away and routes again, up to ECO_ROUTE_SESSIONS in all.
 ECO_ROUTE_SESSIONS ?= 5
@@ -115,6 +117,8 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco_extract.tcl
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco_shift.tcl
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_FLOW)' run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl
+	PIN_REACH_IN=$(RESULTS)/5_4_eco_grt.odb PIN_REACH_OUT=$(RESULTS)/5_4_eco_unreached.txt \
+	    $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/pin_reach.tcl RUN_LOG_NAME_STEM=5_4_eco_pin_reach
 	@for session in $$(seq 1 $(ECO_ROUTE_SESSIONS)); do \
 	    listed=$$(wc -l < $(RESULTS)/5_4_eco_unreached.txt); \
 	    echo "ECO route: session $$session, $$listed pins listed"; \

@@ -79,11 +79,11 @@ REDUCED_INPUTS_outline  = $(REDUCED_START) $(dir $(REDUCED_START))scan_chains.ts
                           $(SCRIPTS)/reduce_outline.tcl $(SCRIPTS)/pdn.tcl
 REDUCED_INPUTS_grt      = $(SCRIPTS)/reduce_grt.tcl $(SCRIPTS)/parasitics.tcl $(SCRIPTS)/hold_leftovers.tcl \
                           $(SCRIPTS)/repair_end.tcl $(SCRIPTS)/vt_share.tcl $(SCRIPTS)/final.tcl flow/constraints/func.sdc flow/config.mk
-REDUCED_INPUTS_route    = $(SCRIPTS)/reduce_route.tcl $(SCRIPTS)/parasitics.tcl
+REDUCED_INPUTS_route    = $(SCRIPTS)/reduce_route.tcl $(SCRIPTS)/pin_reach.tcl $(SCRIPTS)/parasitics.tcl
 REDUCED_INPUTS_eco      = $(SCRIPTS)/reduce_extract.tcl $(SCRIPTS)/final.tcl $(SCRIPTS)/reduce_shift.tcl \
                           $(SCRIPTS)/reduce_eco.tcl $(SCRIPTS)/eco_passes.tcl $(SCRIPTS)/parasitics.tcl \
                           $(SCRIPTS)/hold_leftovers.tcl $(SCRIPTS)/repair_end.tcl $(SCRIPTS)/vt_share.tcl \
-                          $(SCRIPTS)/reduce_route.tcl \
+                          $(SCRIPTS)/reduce_route.tcl $(SCRIPTS)/pin_reach.tcl \
                           flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/shift_functional_d.tcl \
                           flow/config.mk
 REDUCED_INPUTS_final    = $(SCRIPTS)/final.tcl
@@ -114,15 +114,19 @@ $(REDUCED_STAMPS)/grt.done: $(REDUCED_STAMPS)/outline.done $(REDUCED_STAMPS)/grt
 	    RUN_LOG_NAME_STEM=reduced_2_grt
 	touch $@
 
-# Detailed route of the nets without wires, then fill. Where the router
-# stops on a pin without an access point, the session lists the pin and
-# ends, and a new session takes the wires of the listed pins' nets away and
-# routes again, up to REDUCED_ROUTE_SESSIONS in all (reduce_route.tcl).
+# Detailed route of the nets without wires, then fill. Pins that a kept
+# wire reaches away from every access point are listed first
+# (pin_reach.tcl). Where the router still stops on a pin without an access
+# point, the session lists the pin and ends, and a new session takes the
+# wires of the listed pins' nets away and routes again, up to
+# REDUCED_ROUTE_SESSIONS in all (reduce_route.tcl).
 REDUCED_ROUTE_SESSIONS ?= 5
 
 define reduced_route
-	@rm -f $(REDUCED_RESULTS)/$(2)_unreached.txt; touch $(REDUCED_RESULTS)/$(2)_unreached.txt; \
-	for session in $$(seq 1 $(REDUCED_ROUTE_SESSIONS)); do \
+	PIN_REACH_IN=$(REDUCED_RESULTS)/$(1).odb PIN_REACH_OUT=$(REDUCED_RESULTS)/$(2)_unreached.txt \
+	    $(REDUCED_ORFS) NUM_CORES=$(REDUCED_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/pin_reach.tcl \
+	    RUN_LOG_NAME_STEM=$(2)_pin_reach
+	@for session in $$(seq 1 $(REDUCED_ROUTE_SESSIONS)); do \
 	    listed=$$(wc -l < $(REDUCED_RESULTS)/$(2)_unreached.txt); \
 	    echo "Reduced route: $(2), session $$session, $$listed pins listed"; \
 	    if REDUCED_ROUTE_IN=$(1) REDUCED_ROUTE_OUT=$(2) $(REDUCED_ORFS) NUM_CORES=$(REDUCED_ROUTE_CORES) run \

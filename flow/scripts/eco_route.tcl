@@ -7,18 +7,19 @@
 # the chain list is traced again from the ports, and the result is
 # 5_route.odb, which the final stage reads.
 #
-# The router can stop with DRT-1231 (a pin without an access point) on a cell
-# that the ECO did not touch. It raises the error when a routing window finds
-# a pin through a kept wire inside the window while every access point of the
-# pin lies outside it, so a kept wire ends at a point that the access points
-# of this run do not include. A second detailed_route in the same session does
-# not start from the database: it routed the whole die again (27,726 markers
-# after its first pass in R15, and 398 left after its last in R13). So the
-# pin is written to 5_4_eco_unreached.txt and the session ends with an
-# error; make runs this script again in a new session, which takes the wires
-# of every listed pin's net away before routing. The nets keep their guides,
-# since the cells have not moved. Only the pin's own net is cleared, so that
-# no clock net is routed again unless its pin is the one listed.
+# The router stops with DRT-1231 (a pin without an access point) when a
+# routing window takes a pin into a net through a kept wire end on the pin,
+# while every access point of the pin lies outside the window. The full
+# route splits wires at its window edges, which lie on gcell lines, and can
+# leave such an end a few nanometres across a line from the access point.
+# pin_reach.tcl lists those pins before this session. A pin that the router
+# still stops on is written to 5_4_eco_unreached.txt and the session ends
+# with an error, because a second detailed_route in one session routes the
+# whole die again. make runs this script again in a new session, which
+# takes the wires of every listed pin's net away before routing. The nets
+# keep their guides, since the cells have not moved. Only the pin's own net
+# is cleared, so that no clock net is routed again unless its pin is the
+# one listed.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_grt.odb 5_1_grt.sdc
 source $::env(PROJECT_SCRIPTS)/scan.tcl
