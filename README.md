@@ -162,9 +162,10 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt` (global
 route), `route` (detailed route and fill, at `ROUTE_CORES` threads), `eco`
 (slew, setup and hold repair on the extracted routed database, with only
 the changed cells legalized and their nets routed again in a session of
-its own; where the router stops on a pin without an access point, DRT-1231,
-a new session clears that pin's net and routes again, up to
-`ECO_ROUTE_SESSIONS`) and `final` (each stage reruns when the content of
+its own; pins that a kept wire reaches across a gcell line from every
+access point are listed first and their nets cleared, and where the router
+still stops on a pin without an access point, DRT-1231, a new session
+clears that pin's net and routes again, up to `ECO_ROUTE_SESSIONS`) and `final` (each stage reruns when the content of
 its inputs changes), `macro-liberty`, `picture` and `early`. `build/`
 holds every result and is not committed. The outline change has its own
 rules in `mk/reduced.mk`: `reduced` builds `sequencer_reduced` from the
@@ -259,15 +260,25 @@ The list below gives what is not done, and the weaknesses found so far.
   first ECO read -12.8 ps where its repair had reached +10.1 ps.
 - The detailed router stops with DRT-1231 (a pin without an access point)
   on SDFHx1 flops: twice in each of R15's two ECO rounds (the same two SE
-  pins), once in R16 and R17, and twice in R18's route of the reduced
-  outline (an SI and an SE pin, each stop costing 21 minutes); R19's
-  rebuild stopped on the same four pins. Read in the
-  router's source, the error comes when a routing window finds a pin through
-  a wire inside the window while every access point of the pin lies outside
-  it; SDFHx1's SE pin has an M2 shape 1 um long. A second detailed_route in
-  one session routed the whole die again, so each route session now lists
-  the pin and ends, and a new session clears that pin's net and routes
-  again (up to 5). Each stop costs a session (4 to 15 minutes).
+  pins), once in R16 and R17, twice in R18's route of the reduced outline,
+  and three times, one pin a session, in the ECO routes of R23 and R24.
+  The router's source (FlexDR_init.cpp, read in the code index at a
+  commit near the installed 26Q2 binary) raises it when a routing window
+  takes a pin into a net through a kept wire end on the pin and none of
+  the pin's access points lies in the window. The full route splits wires
+  at its window edges, on gcell lines, and R25's routed database holds
+  wire ends 3 to 9 nm across such a line from the pin's access point.
+  `flow/scripts/pin_reach.tcl` recomputes the access points in a session
+  of its own (about 18 minutes of pin access at 4 threads, 1.4 GB) and
+  lists every pin whose kept wire end a gcell line can part from all of
+  them. On R25's ECO database it lists 6 pins, among them the three that
+  stopped R23's and R24's sessions, and predicts the pass of the first
+  stop (pass 0 for `even_word[13]`, which R25's first session confirmed).
+  The first route session of the ECO and of each reduced route now clears
+  the listed nets, and the session loop stays for any pin the check
+  misses. It looks at instance pins only, and takes the access points of
+  its own session to be the router's (both found 428 unique instances).
+  Whether one session then routes clean is judged in R25's ECO.
 - The base ECO reads the routed extraction for the nets it keeps, and
   times the nets it creates with no wire at all (EST-0027); its margins
   (10 ps setup, 6 ps hold) cover what R15 lost after its route.
