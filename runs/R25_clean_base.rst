@@ -51,7 +51,7 @@ beside the reduced outline's build, which saves about half an hour.
 Stage times
 -----------
 
-The stages ran at these wall-clock times (UTC, 2026-12-22).
+The stages ran at these wall-clock times (UTC, 2026-12-22 and 23).
 
 ===============================  ===============
 Stage                            Ended
@@ -64,7 +64,9 @@ Clock tree                       21:46
 Global route                     22:28
 Detailed route and fill          02:16
 ECO repair                       02:24
-ECO route                        running at landing
+ECO, again from its extraction   04:26 (commit 31f8b8f, 02:53)
+Pin list of commit 3687e84       04:51
+ECO route, pass 0 (2,083 left)   05:50
 ===============================  ===============
 
 ECO
@@ -83,6 +85,49 @@ The shift list holds the same 66 endpoints under 6 ps, the worst
 ``u_register_ring.u_ring_node.request_data[28]`` at -20.72 ps. The ECO's
 repair took about 8 minutes of the stage, and its first route session
 started at 02:24.
+
+That session ended with the session that started it. In the next one
+(commit 31f8b8f, the same base hashes), the ECO ran again from its
+extraction, repeated its repair line for line, and its first route
+session stopped on DRT-1231 at the SE pin of
+``u_wave_state.g_simd[2].g_slot[0].u_wave_slot.even_word[13]`` after 50
+minutes, at 80% of the router's first pass, as R23's and R24's had.
+
+Pins parted from their access points
+------------------------------------
+
+The router's source raises DRT-1231 when a routing window takes a pin
+into a net through a kept wire end on the pin (a wire end written with no
+extension, or a via centred on the pin shape) and none of the pin's
+access points lies inside the window. Read on the ECO database, the three
+pins that stopped R23's and R24's sessions have an M2 wire end on the
+pin, 3 to 9 nm across a gcell line from the access point that holds the
+kept via. The full route split the wire at a window edge on that line.
+A window of the ECO route with an edge on the same line holds the wire
+end and no access point. The line of ``even_word[13]`` (x = 95.760 um) is
+a window edge in the first pass, and those of the other two are first
+edges in the third pass, which is where R23's sessions stopped on them.
+
+``flow/scripts/pin_reach.tcl`` recomputes the access points in a session
+of its own, decodes every kept wire, and lists each pin whose wire end a
+gcell line can part from all of its access points. Commit 3687e84 runs it
+after the ECO's repair and before the first route session, which clears
+the listed nets. R25 was restarted from the ECO with that commit (04:26);
+the repair again gave the same figures, and the check listed 6 of
+325,897 wire ends on pins in 8 minutes at 10 threads::
+
+    pin reach check: u_issue_arbiter.lds_data\[7\]$_DFFE_PP_/D wire end (236550 87597), access points past x = 236550, first pass 2
+    pin reach check: u_scalar_memory.g_simd\[1\].g_entry\[0\].data\[84\]$_DFF_P_/D wire end (156750 60057), access points past x = 156750, first pass 2
+    pin reach check: u_register_ring.u_ring_node.reply_data\[18\]$_DFFE_PP_/SE wire end (5130 98235), access points past x = 5130, first pass 2
+    pin reach check: u_scalar_memory.g_order\[15\].address\[9\]$_DFF_P_/D wire end (172710 77103), access points past x = 172710, first pass 2
+    pin reach check: u_scalar_memory.g_order\[12\].address\[0\]$_DFF_P_/SE wire end (184680 87975), access points past x = 184680, first pass 2
+    pin reach check: u_wave_state.g_simd\[2\].g_slot\[0\].u_wave_slot.even_word\[13\]$_DFF_P_/SE wire end (95760 102105), access points past x = 95760, first pass 0
+    ECO route: 6 pins listed without an access point, 6 of their nets lose their wires
+    ECO route: 310 nets to route
+
+The three other pins stop the router only where their window holds a
+marker in the pass whose edge parts them. The check covers instance pins
+only, and takes its own session's access points to be the router's.
 
 Status
 ------
