@@ -64,9 +64,12 @@ Clock tree                       21:46
 Global route                     22:28
 Detailed route and fill          02:16
 ECO repair                       02:24
-ECO, again from its extraction   04:26 (commit 31f8b8f, 02:53)
-Pin list of commit 3687e84       04:51
+ECO at 31f8b8f, route stopped    03:56 (ECO started 02:53)
+ECO at 3687e84, repair           04:43 (ECO started 04:26)
+Pin list                         04:51
 ECO route, pass 0 (2,083 left)   05:50
+ECO route, clean in one session  07:26
+Final stage (GDS, 6_final.odb)   07:35
 ===============================  ===============
 
 ECO
@@ -128,6 +131,28 @@ the repair again gave the same figures, and the check listed 6 of
 The three other pins stop the router only where their window holds a
 marker in the pass whose edge parts them. The check covers instance pins
 only, and takes its own session's access points to be the router's.
+
+The route session passed the point where the first stop had come and
+ended clean, the first ECO route of the new tree to do so in one session.
+It took 2 h 26 min at 10 threads (22 h 45 min of CPU time, peak
+34.5 GB), against about 3 h 40 min for the four sessions that R23's and
+R24's stops imply at this machine's speed. The router's passes:
+
+=====  ==============  ============
+Pass   Violations      Wall clock
+=====  ==============  ============
+0      2,083           48 min 38 s
+1      1,795           47 min 55 s
+2      1,787           23 min 27 s
+3      31              21 min 8 s
+4-6    1, 1, 0         2 min 25 s
+=====  ==============  ============
+
+The first two passes run over the whole die and end on about 1,800
+violations spread over it, far more than the 310 routed nets can account
+for, and the third clears nearly all of them. Their cause has not been
+read. They make each ECO route session cost about as much as the first
+two passes of a full route.
 
 Status
 ------
