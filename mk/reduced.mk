@@ -123,7 +123,7 @@ $(REDUCED_STAMPS)/grt.done: $(REDUCED_STAMPS)/outline.done $(REDUCED_STAMPS)/grt
 REDUCED_ROUTE_SESSIONS ?= 5
 
 define reduced_route
-	PIN_REACH_IN=$(REDUCED_RESULTS)/$(1).odb PIN_REACH_OUT=$(REDUCED_RESULTS)/$(2)_unreached.txt \
+	PIN_REACH_IN=$(abspath $(REDUCED_RESULTS))/$(1).odb PIN_REACH_OUT=$(abspath $(REDUCED_RESULTS))/$(2)_unreached.txt \
 	    $(REDUCED_ORFS) NUM_CORES=$(REDUCED_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/pin_reach.tcl \
 	    RUN_LOG_NAME_STEM=$(2)_pin_reach
 	@for session in $$(seq 1 $(REDUCED_ROUTE_SESSIONS)); do \
