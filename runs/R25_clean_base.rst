@@ -154,15 +154,64 @@ for, and the third clears nearly all of them. Their cause has not been
 read. They make each ECO route session cost about as much as the first
 two passes of a full route.
 
+Final database
+--------------
+
+The final stage wrote ``6_final.odb`` and the GDS at 07:35. Its layout
+picture is byte for byte ``runs/final_r24.png``, since R25 placed every
+cell as R24 did. The flow's own drop analysis in that stage read 1.99%.
+The tree report (``make tree-report TREE_MODE=func``, the flow's
+extraction of the final database) and ``make tree-count`` give:
+
+==========================================  ===================  ==================
+Figure                                      Release 1.0.1 (R15)  R25
+==========================================  ===================  ==================
+Skew among core registers, SS               94.1 ps              41.3 ps
+Skew among core registers, FF               ---                  39.5 ps
+Insertion, core registers, SS (mean)        373 ps               345 ps
+Free against gated mean, SS / FF            ---                  -0.2 / +6.7 ps
+Hold buffers after the tree                 3,452                1,022
+Hold buffers at global route                4,118                1,035
+Hold buffers in the final database          4,490                1,233
+Worst hold, tree report, FF func            +1.6 ps              +5.07 ps
+==========================================  ===================  ==================
+
+The 1,233 hold buffers are 1,035 HB4xp67 from the tree and global route
+stages, 27 BUFx2 from the ECO's func hold repair and the ECO's 171 shift
+hold buffers.
+
+Sign-off
+--------
+
+The sign-off run of ``make signoff`` (``signoff run
+signoff/sequencer.toml -j 4 --record``) started at 07:36, beside the
+reduced outline's build. Its timing reports give setup +16.32 ps at SS
+(``u_sgpr_file.u_sgpr_bank3.u_macro/ren_in``) and hold +5.07 ps at FF in
+``func`` (``u_scalar_memory.g_simd[0].g_entry[3].data[108]`` SI) and
++4.77 ps at FF in ``shift`` (``u_register_ring.u_ring_node.state[2]``
+D), all above the release's 3 ps goal. The checks slack, corners,
+electrical, parasitics, equiv, crossings, lvs, bench, macros, grid,
+placement, structure, size, design and lock had passed by 08:02.
+
+The reduced outline's build on R25's final database began at 07:36.
+Its outline stage moved 21,184 cells (5,529 out of the removed rows) and
+took the wires off 23,539 nets, and its global route stage logged::
+
+    Reduced placed: setup 45.0 ps (TNS 0.0 ps, 0 endpoints under 0), hold -1.2 ps (5 under 0)
+    Reduced repaired: setup 45.0 ps (TNS 0.0 ps, 0 endpoints under 0), hold 5.0 ps (0 under 0)
+    Reduced: 106 cells new, resized or moved in repair, 98 more nets lose their wires
+
+It then stopped at its first route: the pin list's
+session was given a path relative to the flow's folder (ORD-0007).
+Commit 0fbf79f makes the paths absolute, and the reduced build was
+started again from its stamps (outline and global route kept) at 07:56.
+
 Status
 ------
 
-R25's detailed route ended clean and was stamped. The ECO's first route
-session was running when this record was committed, so no final stage or
-sign-off figure exists for R25 yet. R24's route stopped on DRT-1231 in
-its first two sessions, each taking over 20 minutes on the old machine. The run ends with the
-session that started it. Where its folder survives, the stamps let the same
-clone go on from the last finished stage at commit e78bf91 or any later
-commit with the same base hashes. The clone is then brought to the later
-commit with ``git pull`` and ``make signoff`` is run again in it, and each
-base stage whose hash is unchanged keeps its database.
+The run was stopped with the session that ran it, with the base's
+sign-off run and the reduced outline's route going. Its verdict and the
+power split are not in this record. The folder keeps its stamps, so the
+same clone can go on from the last finished stage: ``git pull`` and
+``make signoff`` run the base's sign-off again on the final database and
+take the reduced outline on from its last stamp.
