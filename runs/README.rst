@@ -38,7 +38,7 @@ R21    e1e57cb    reading          ---       ---        ---             ---     
 R22    e1e57cb    detailed route   +20.2     0          +5.1 (FF)       0           ---    72,862 cells, 12,190 um2, stopped
 R23    a397390    sign-off run     +15.9     0          -25.3 (FF)      0           0      base FAIL, 11,866 um2, 29.16 mW
 R24    abe459f    sign-off run     +16.3     0          +5.1            0           0      base, pending rows only, 11,878 um2
-R25    e78bf91    detailed route   ---       ---        ---             ---         0      clean rebuild, ECO running at landing
+R25    3687e84    final, sign-off  +16.3     0          +4.8 (FF)       0           0      clean rebuild, no verdict yet
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -119,9 +119,11 @@ the worst of both modes and corners; which corner gave it was not noted
 before the machine, and R24's build with it, was replaced.
 
 R25 is one ``make signoff`` on a fresh clone of commit e78bf91 on the new
-machine. It repeats R23 stage for stage as far as it has gone, at 2.6
-times R23's routing time (runs/R25). Its detailed route ended clean; its
-ECO was running when its record landed, so it has no timing figure yet.
+machine, taken on with the ECO of commit 3687e84 (the pin list before the
+ECO route). It repeats R23 and R24 stage for stage at 2.6 times R23's
+routing time, and its ECO routed clean in one session (runs/R25). Its
+figures are those of the sign-off run's timing reports; the run had no
+verdict when the session ended.
 
 signoff.csv holds the main figures of the last ``signoff run --record`` of
 each level (R20 for both, whose figures are R15's for ``sequencer`` and

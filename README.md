@@ -208,14 +208,21 @@ The list below gives what is not done, and the weaknesses found so far.
   figures (setup +16.3 ps, hold +5.07 ps, 11,878 um2, 29.16 mW; runs/R24),
   so the rows were removed. The machine was then replaced and R24's
   databases were lost before a run without the rows had ended, so main's
-  base is not signed off. R25 rebuilds it from a clean clone of commit
-  e78bf91 and repeats R23 exactly as far as it has gone, but the new
-  machine routes 2.6 times slower (first pass of the detailed route 45 min
-  against 17 min, whole route 3 h 37 min against 1 h 26 min). R25's
-  detailed route ended clean, and its ECO was running when this commit
-  landed (runs/R25). At that rate one `make signoff` of both levels takes
-  longer than a working session. The reduced outline has not been built
-  from the new base.
+  base is not signed off. R25 rebuilt it from a clean clone of commit
+  e78bf91 and repeats R23 and R24 exactly, but the new machine routes 2.6
+  times slower (first pass of the detailed route 45 min against 17 min,
+  whole route 3 h 37 min against 1 h 26 min). Its ECO, with the pin list
+  of commit 3687e84, routed clean in one session (2 h 26 min), and its
+  final database has 41.3 ps of skew among core registers at SS on the
+  flow's extraction, 1,233 hold buffers, setup +16.32 ps at SS and hold
+  +5.07 ps (`func`) and +4.77 ps (`shift`) at FF in the sign-off run's
+  timing reports. That sign-off run had passed its timing, equivalence,
+  LVS and bench checks when the session that ran it ended, so it has no
+  verdict (runs/R25). At that rate one `make signoff` of both levels
+  takes longer than a working session. The reduced outline's build on
+  R25's final database has passed its outline and global route stages
+  (setup +45.0 ps, hold +5.0 ps on placement estimates) and was in its
+  first detailed route.
 - The reduced outline's ECO runs the base's slew split and `shift` hold
   passes from `flow/scripts/eco_passes.tcl`, with the changes of review
   row DR42 (DR43). The base's ECO keeps its own copy of those passes in
