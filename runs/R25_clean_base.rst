@@ -180,6 +180,31 @@ The 1,233 hold buffers are 1,035 HB4xp67 from the tree and global route
 stages, 27 BUFx2 from the ECO's func hold repair and the ECO's 171 shift
 hold buffers.
 
+Power
+-----
+
+``make power-split`` on the sign-off run's power table (TT, the workload's
+activity) splits the standard-cell power as below, in mW, beside R20's
+figures (runs/R21). The macros' line holds their output nets only; the
+sign-off figure adds their full load of 10.000 mW.
+
+==================================  ========  ===========  ==========
+Class                               R20       R25 cells    R25
+==================================  ========  ===========  ==========
+Clock tree buffers and inverters    8.626     1,006        6.653
+Clock gates, dummy loads, mux       0.544     1,332        0.998
+Registers                           5.337     15,625       5.345
+Combinational logic                 5.921     52,064       5.873
+Hold buffers                        0.088     1,062        0.017
+Macros' output nets                 0.285     12           0.275
+Standard cells and nets             20.801    ---          19.162
+==================================  ========  ===========  ==========
+
+The clock network falls from 9.17 to 7.65 mW, and hold buffers all but
+vanish from the table. The split counts the 171 shift hold buffers of the
+ECO under logic cells, since their names do not start with the hold
+repair's prefix. Leakage is 0.119 mW in all, against 0.145 mW.
+
 Sign-off
 --------
 
