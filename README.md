@@ -285,7 +285,12 @@ The list below gives what is not done, and the weaknesses found so far.
   the listed nets, and the session loop stays for any pin the check
   misses. It looks at instance pins only, and takes the access points of
   its own session to be the router's (both found 428 unique instances).
-  Whether one session then routes clean is judged in R25's ECO.
+  With the list, R25's ECO routed clean in one session, where R23's and
+  R24's had taken four. On the reduced outline's global route database of
+  R25 it lists one pin (`u_issue_arbiter.lds_data[7]` D). Each ECO route
+  session still costs 2 h 26 min here, because its first two passes run
+  over the whole die and end on about 1,800 violations, whose cause has
+  not been read (runs/R25).
 - The base ECO reads the routed extraction for the nets it keeps, and
   times the nets it creates with no wire at all (EST-0027); its margins
   (10 ps setup, 6 ps hold) cover what R15 lost after its route.
