@@ -214,7 +214,11 @@ reduced outline's build. Its timing reports give setup +16.32 ps at SS
 (``u_sgpr_file.u_sgpr_bank3.u_macro/ren_in``) and hold +5.07 ps at FF in
 ``func`` (``u_scalar_memory.g_simd[0].g_entry[3].data[108]`` SI) and
 +4.77 ps at FF in ``shift`` (``u_register_ring.u_ring_node.state[2]``
-D), all above the release's 3 ps goal. The checks slack, corners,
+D), all above the release's 3 ps goal. Its clock arrivals at the 15,487
+``core_clk`` register and latch pins (``sink`` rows of the ``func``
+timing tables) span 328.4 to 369.7 ps at SS and 199.8 to 239.3 ps at FF,
+so the skew among core registers is 41.3 ps and 39.5 ps there, as the
+tree report read it, against the release's 50 ps target. The checks slack, corners,
 electrical, parasitics, equiv, crossings, lvs, bench, macros, grid,
 placement, structure, size, design and lock had passed by 08:02.
 
