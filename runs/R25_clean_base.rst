@@ -36,7 +36,7 @@ Hold buffers at global route             13                  13
 Pass 0 of detailed route, violations     20,401              20,401
 Pass 0 of detailed route, wall clock     17 min 14 s         44 min 52 s
 Pass 1 of detailed route, violations     4,407               4,407
-Whole detailed route, violations        0                   0
+Whole detailed route, violations         0                   0
 Whole detailed route, router wall clock  1 h 26 min 23 s     3 h 37 min 23 s
 Peak memory of the route stage           33.7 GB             35.0 GB
 =======================================  ==================  ==================
