@@ -248,7 +248,8 @@ The list below gives what is not done, and the weaknesses found so far.
   on a checkout laid anew beside an earlier `build/` they took every
   reduced stage as out of date, and R20 ran its sign-off and checks by
   their own commands (runs/R20). On main they go by the content of their
-  inputs, as the base flow's do; no reduced stage has run with them yet.
+  inputs, as the base flow's do; in R25 the outline and global route
+  stages kept their stamps across the restart of the reduced build.
 - R19's clone lay outside the project's usual place, where `signoff`
   found no locked files to compare with, so the base's run in `make
   signoff` judged `lock` not applicable (28 passed). A second full run on
