@@ -218,11 +218,12 @@ D), all above the release's 3 ps goal. Its clock arrivals at the 15,487
 ``core_clk`` register and latch pins (``sink`` rows of the ``func``
 timing tables) span 328.4 to 369.7 ps at SS and 199.8 to 239.3 ps at FF,
 so the skew among core registers is 41.3 ps and 39.5 ps there, as the
-tree report read it, against the release's 50 ps target. By 08:41 the run had passed 24 checks
+tree report read it, against the release's 50 ps target. By 08:48 the run had passed 26 checks
 (lock, design, size, structure, placement, grid, crossings, equiv,
 macros, lvs, bench, parasitics, electrical, slack, corners, power, ir,
-exceptions, constrained, clocks, sdc, gatesim, rtl and drc; antenna,
-frozen and rebuilt not applicable). Routing, coverage, mutants, goals,
+exceptions, constrained, clocks, sdc, gatesim, rtl, drc, mutants and
+goals, the last with the cell area, power and hold goals of release 1.1;
+antenna, frozen, rebuilt and levels not applicable). Routing, coverage,
 faults and record had no result when the session ended.
 
 The reduced outline's build on R25's final database began at 07:36.

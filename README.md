@@ -216,12 +216,12 @@ The list below gives what is not done, and the weaknesses found so far.
   final database has 41.3 ps of skew among core registers at SS on the
   flow's extraction, 1,233 hold buffers, setup +16.32 ps at SS and hold
   +5.07 ps (`func`) and +4.77 ps (`shift`) at FF in the sign-off run's
-  timing reports. That sign-off run had passed 24 checks, among them
+  timing reports. That sign-off run had passed 26 checks, among them
   timing, clocks, power (the split gives 19.16 mW of standard cells and
   nets, clock network 7.65 mW against R20's 9.17 mW), IR, equivalence,
-  DRC, LVS and gate simulation, and routing, coverage, mutants, goals,
-  faults and record had no result when the session that ran it ended, so
-  it has no verdict (runs/R25). At that rate one `make signoff` of both levels
+  DRC, LVS, gate simulation and the goals (cell area, power, hold), and
+  routing, coverage, faults and record had no result when the session
+  that ran it ended, so it has no verdict (runs/R25). At that rate one `make signoff` of both levels
   takes longer than a working session. The reduced outline's build on
   R25's final database has passed its outline and global route stages
   (setup +45.0 ps, hold +5.0 ps on placement estimates) and was in its
