@@ -39,6 +39,7 @@ R22    e1e57cb    detailed route   +20.2     0          +5.1 (FF)       0       
 R23    a397390    sign-off run     +15.9     0          -25.3 (FF)      0           0      base FAIL, 11,866 um2, 29.16 mW
 R24    abe459f    sign-off run     +16.3     0          +5.1            0           0      base, pending rows only, 11,878 um2
 R25    3687e84    final, sign-off  +16.3     0          +4.8 (FF)       0           0      clean rebuild, no verdict yet
+R26    d1b3eba    sign-off run     +16.3     0          +4.8 (FF)       0           0      base PASS, 11,878 um2, 29.16 mW
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -125,8 +126,12 @@ routing time, and its ECO routed clean in one session (runs/R25). Its
 figures are those of the sign-off run's timing reports; the run had no
 verdict when the session ended.
 
+R26 is one ``make signoff ROUTE_CORES=14`` on a fresh clone of commit
+d1b3eba on a replaced, faster machine. Its base repeats R25 and signed
+off (runs/R26). The row gives the base's figures.
+
 signoff.csv holds the main figures of the last ``signoff run --record`` of
-each level (R20 for both, whose figures are R15's for ``sequencer`` and
-R18's for ``sequencer_reduced``), written
+each level (R26 for ``sequencer``; R20 for ``sequencer_reduced``, whose
+figures are R18's), written
 by the ``signoff`` command itself; later runs compare their
 figures with it in the check ``record``.

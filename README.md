@@ -39,8 +39,9 @@ Main has moved on from release 1.0.1 toward release 1.1, a recovery of
 the clock tree and hold repair for area, power and hold margin (runs/R21
 and after). Its tree, scan order and hold repair differ from those of
 release 1.0.1, so `make signoff` on main does not rebuild the signed-off
-databases; release 1.0.1 is rebuilt from its tag. Nothing built by main's
-flow is signed off yet.
+databases; release 1.0.1 is rebuilt from its tag. Main's base outline
+signed off in R26 and meets the release's targets; its reduced outline
+has no verdict yet (runs/R26).
 
 ## Targets and Results
 
@@ -190,42 +191,22 @@ The list below gives what is not done, and the weaknesses found so far.
 `signoff/pending` holds the open sign-off items with their figures.
 
 - Release 1.1 is not done. In main's flow each clock gate drives its
-  registers directly (R23, commit a397390). Its tree has 1,023 buffers
-  against R15's 2,732, and the skew among core registers on the flow's
-  extraction of the routed database is 41.4 ps at SS against R15's
-  94.1 ps. Its detailed route was clean but took 1 h 26 min against R15's
-  33 min (peak 33.7 GB). The sign-off run of R23's final database ends
-  `SIGNOFF FAIL sequencer: 26 passed; failed: slack, electrical, goals`:
-  hold in `shift` misses by up to 25.3 ps at FF from `ring_in_beat` to the
-  ring node, whose shift clock lands 42 ps late at SS on sign-off's
-  extraction (DR33), and 7 pins of one net miss the 320 ps slew limit by
-  up to 4 ps. Its cell area (11,865.6 um2) and power (29.16 mW at TT) meet
-  the release's goals (runs/R23). R24 (commit abe459f) ran the ECO again
-  on R23's routed database, with the `shift` mode's hold endpoints read in
-  a session of their own and delayed on their data paths, and with that
-  net split. Its sign-off run failed only on the pending rows, under which
-  nothing failed any more, and on the record check against release 1.0.1's
-  figures (setup +16.3 ps, hold +5.07 ps, 11,878 um2, 29.16 mW; runs/R24),
-  so the rows were removed. The machine was then replaced and R24's
-  databases were lost before a run without the rows had ended, so main's
-  base is not signed off. R25 rebuilt it from a clean clone of commit
-  e78bf91 and repeats R23 and R24 exactly, but the new machine routes 2.6
-  times slower (first pass of the detailed route 45 min against 17 min,
-  whole route 3 h 37 min against 1 h 26 min). Its ECO, with the pin list
-  of commit 3687e84, routed clean in one session (2 h 26 min), and its
-  final database has 41.3 ps of skew among core registers at SS on the
-  flow's extraction, 1,233 hold buffers, setup +16.32 ps at SS and hold
-  +5.07 ps (`func`) and +4.77 ps (`shift`) at FF in the sign-off run's
-  timing reports. That sign-off run had passed 26 checks, among them
-  timing, clocks, power (the split gives 19.16 mW of standard cells and
-  nets, clock network 7.65 mW against R20's 9.17 mW), IR, equivalence,
-  DRC, LVS, gate simulation and the goals (cell area, power, hold), and
-  routing, coverage, faults and record had no result when the session
-  that ran it ended, so it has no verdict (runs/R25). At that rate one `make signoff` of both levels
-  takes longer than a working session. The reduced outline's build on
-  R25's final database has passed its outline and global route stages
-  (setup +45.0 ps, hold +5.0 ps on placement estimates) and was in its
-  first detailed route.
+  registers directly (R23, commit a397390), and the ECO delays the
+  `shift` mode's hold endpoints on their data paths (R24) and lists the
+  pins that a kept wire reaches away from every access point before its
+  route (R25). R26 is one `make signoff ROUTE_CORES=14` on a fresh clone
+  of commit d1b3eba, on a replaced machine that routes at about R23's
+  speed. Its base repeats R25 stage for stage and pass for pass (the
+  router's result does not depend on its thread count), took 2 h 58 min
+  to the final database, and signed off: `SIGNOFF PASS sequencer: 28
+  passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+  record`, with every own check passing. The lock check found no locked
+  files beside the clone and passed once they were reachable. The base
+  meets every target of release 1.1: 41.3 ps of skew among core
+  registers at SS, 1,233 hold buffers, 11,878.2 um2 of cell area,
+  29.16 mW at TT and hold +4.78 ps at FF in `shift` (runs/R26). The
+  reduced outline's build on that base was still running at this
+  writing, so release 1.0.1 stays the signed-off release.
 - The reduced outline's ECO runs the base's slew split and `shift` hold
   passes from `flow/scripts/eco_passes.tcl`, with the changes of review
   row DR42 (DR43). The base's ECO keeps its own copy of those passes in
@@ -291,10 +272,22 @@ The list below gives what is not done, and the weaknesses found so far.
   its own session to be the router's (both found 428 unique instances).
   With the list, R25's ECO routed clean in one session, where R23's and
   R24's had taken four. On the reduced outline's global route database of
-  R25 it lists one pin (`u_issue_arbiter.lds_data[7]` D). Each ECO route
-  session still costs 2 h 26 min here, because its first two passes run
-  over the whole die and end on about 1,800 violations, whose cause has
-  not been read (runs/R25).
+  R25 it lists one pin (`u_issue_arbiter.lds_data[7]` D). R26 listed the
+  same 6 and 1 pins, and its base ECO routed clean in one session.
+- The ECO route's first three passes cost about as much as a full route's
+  (40 min of the ECO route's 50 min 18 s in R26 at 14 threads). The router
+  turns its first three passes into incremental ones once the database
+  holds routed nets, routes only the nets without wires there, visits
+  every window of the die in passes 0 and 1 whatever its markers, and
+  may not rip up a kept net before pass 3. The about 1,800 violations of
+  passes 0 to 2 are therefore ones that only a kept net could mend, and
+  pass 3 clears them (1,787 to 31). A study on the platform's small
+  example design found such markers on kept wiring in a fresh session even
+  on an untouched routed database. They were not counted on the
+  sequencer's own routed database. The router's single-step mode could
+  spend pass 1 on one edge row and save about passes 1 and 2, but it is a
+  development aid, and nets without wires are routed in pass 0 alone, so
+  the flow keeps the plain route (runs/R26).
 - The base ECO reads the routed extraction for the nets it keeps, and
   times the nets it creates with no wire at all (EST-0027); its margins
   (10 ps setup, 6 ps hold) cover what R15 lost after its route.
