@@ -4,9 +4,10 @@
 
 FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= 8
-# Detailed routing runs at its own thread count. At 8 threads it peaked at
-# 38 GB, most of it gathered during the first pass (R08).
-ROUTE_CORES ?= 10
+# Detailed routing runs at its own thread count, which does not change its
+# result. R26 routed at 14 threads exactly as R25 did at 10, with a peak of
+# 35.5 GB, so nothing else large may run beside it.
+ROUTE_CORES ?= 14
 FLOW_WORK  ?= $(CURDIR)/build/flow
 SIGNOFF    ?= signoff
 
@@ -189,19 +190,15 @@ export SIGNOFF_RECORD
 
 .PHONY: signoff signoff-base own-checks
 
-# The base's sign-off run and own checks go beside the reduced outline's
-# build, on SIGNOFF_BASE_JOBS, and their output is shown once both have
-# ended. The reduced outline needs only the base's final database.
-SIGNOFF_JOBS      ?= $(NUM_CORES)
-SIGNOFF_BASE_JOBS ?= 4
-SIGNOFF_BASE_LOG   = build/signoff/signoff_base.log
+# The base's sign-off run and own checks come first, then the reduced
+# outline's build. A sign-off run beside a route (about 35 GB) leaves too
+# little of the machine's 47 GB, and one such pair killed R26's reduced route.
+SIGNOFF_JOBS ?= $(NUM_CORES)
 
 signoff: $(STAMPS)/final.done macro-liberty
-	@mkdir -p $(dir $(SIGNOFF_BASE_LOG)); status=0; \
-	$(MAKE) --no-print-directory signoff-base SIGNOFF_JOBS=$(SIGNOFF_BASE_JOBS) > $(SIGNOFF_BASE_LOG) 2>&1 & base=$$!; \
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory -f mk/reduced.mk signoff-reduced REDUCED_START=$(RESULTS)/6_final.odb || status=1; \
-	wait $$base || status=1; \
-	echo "==== signoff-base ($(SIGNOFF_BASE_LOG))"; cat $(SIGNOFF_BASE_LOG); \
 	exit $$status
 
 signoff-base: $(STAMPS)/final.done macro-liberty

@@ -187,9 +187,15 @@ them. ``signoff lock`` in the clone, with the locked files made
 reachable beside it, then passed on all 11 files.
 
 A second base run without ``--record`` (``signoff run
-signoff/sequencer.toml -j 4``, its own output folder), with the locked
-files reachable, was started at 13:15 so that the lock and record checks
-judge the same database.
+signoff/sequencer.toml -j 4``, in an output folder of its own), with the
+locked files reachable, judged the same database from 13:16 and ended::
+
+    SIGNOFF PASS sequencer: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its lock check compared all 11 locked files, and its record check found
+the figures within 2% of those that the first run had recorded. The final
+database's layout picture (``make picture``) is byte for byte
+``runs/final_r24.png``.
 
 Reduced outline
 ---------------
@@ -205,9 +211,27 @@ The pin list named ``u_issue_arbiter.lds_data[7]`` D, as in R25, and the
 first route session ended its passes 0 and 1 on 31,668 and 5,386
 violations (36 min each at 10 threads, beside the base's sign-off run).
 
+At 13:39, in its third pass, the kernel killed that route for want of
+memory. The router held 34.4 GB, and beside it ran the second base
+sign-off run above (one Python process of 7.5 GB and four timing sessions
+of 1.6 to 2.2 GB) and a tree count of the nine stage databases. The
+first base sign-off run had ended beside the same route without harm,
+so the margin had been about 1 GB. ``make signoff`` ran its base sign-off
+beside the reduced build by design, so the run failed on the reduced
+level without a verdict there. The Makefile now runs the base's sign-off
+before the reduced build, at the flow's 8 threads, and routes at 14
+threads by default.
+
+The reduced build was started again at 14:38 from its stamps (outline
+and global route kept), alone on the machine, with the commit of the
+run (d1b3eba).
+
 Status
 ------
 
-The reduced outline had not finished its route when this record was
-first written. Its result and its sign-off run follow below once they
-exist.
+The base of R26 is signed off: one ``make signoff`` from a clean clone
+built it and passed every check of the base, and a second run with the
+locked files reachable passed all 30. The reduced outline's build was
+killed in its route and taken on again from its stamps. Release 1.1 needs
+both levels, so release 1.0.1 stays the signed-off release until the
+reduced level passes.

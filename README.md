@@ -140,15 +140,14 @@ with an empty HOME it took about 30 minutes at 3 flow threads.
 `make signoff` builds every level from a clean checkout: the base
 outline's final database, the whole `signoff run --record` on it and the
 project's own checks (`check-floorplan`, `check-reset-x`, `check-reset-x-final`, `check-scan`,
-`check-vt`, `check-clocks`, `check-shift-exceptions`), and beside those,
-on their own 4 jobs with their output held in `build/signoff/signoff_base.log`
-until the end, the reduced outline `sequencer_reduced` as an ECO on that database
+`check-vt`, `check-clocks`, `check-shift-exceptions`), and after those
+the reduced outline `sequencer_reduced` as an ECO on that database
 (`make -f mk/reduced.mk reduced`), its `signoff run --record`, its pin
 comparison with the base (`check-pins`) and the own checks that apply to it
 (`check-reset-x-final`, `check-scan`, `check-vt`, `check-clocks`,
 `check-shift-exceptions`). Each
 part runs and any failure
-fails the target. It takes about four hours and is not part of CI; the
+fails the target. It takes about seven hours on this machine (R26) and is not part of CI; the
 runs record their figures in `runs/signoff.csv`, which is committed after
 the run (`SIGNOFF_RECORD=` leaves it alone). `make handoff` writes the
 hand-off views of the base's final database into `build/handoff/`, and
@@ -200,13 +199,17 @@ The list below gives what is not done, and the weaknesses found so far.
   router's result does not depend on its thread count), took 2 h 58 min
   to the final database, and signed off: `SIGNOFF PASS sequencer: 28
   passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-  record`, with every own check passing. The lock check found no locked
-  files beside the clone and passed once they were reachable. The base
-  meets every target of release 1.1: 41.3 ps of skew among core
+  record`, with every own check passing. A second run with the locked
+  files reachable passed all 30 checks, lock and record among them. The
+  base meets every target of release 1.1: 41.3 ps of skew among core
   registers at SS, 1,233 hold buffers, 11,878.2 um2 of cell area,
   29.16 mW at TT and hold +4.78 ps at FF in `shift` (runs/R26). The
-  reduced outline's build on that base was still running at this
-  writing, so release 1.0.1 stays the signed-off release.
+  reduced outline's route on that base was killed for want of memory
+  while that second sign-off run went beside it, so `make signoff` failed
+  on the reduced level without a verdict there. The reduced build was
+  taken on from its stamps, and release 1.0.1 stays the signed-off
+  release until both levels pass. `make signoff` now runs the base's
+  sign-off before the reduced build.
 - The reduced outline's ECO runs the base's slew split and `shift` hold
   passes from `flow/scripts/eco_passes.tcl`, with the changes of review
   row DR42 (DR43). The base's ECO keeps its own copy of those passes in
