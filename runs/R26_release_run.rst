@@ -20,28 +20,29 @@ Thread count of the router
 The run gave the router 14 threads (``ROUTE_CORES``, not part of any
 stage hash) against the Makefile's 10, since nothing else runs beside the
 base's routes. The router's result did not change with it. Every pass of
-the detailed route and of the ECO route ended on R23's and R25's counts,
-which were routed at 10 threads.
+the detailed route and of the ECO route that R25 recorded ended on R25's count,
+which were routed at 10 threads. R25's record gives only some of the
+counts (a dash below).
 
-=======================================  ==================  ==================
-Figure                                   R25 (10 threads)    R26 (14 threads)
-=======================================  ==================  ==================
-Ring node after the tree (SS, estimate)  400.4 against 387.9 ps  the same
-Hold buffers after the tree              1,022               1,022
-Hold buffers at global route             13                  13
-Detailed route, passes 0 to 6            20,401 (in pass),   the same
-                                         4,407, 3,262, 92,
-                                         9, 9, 0
-Detailed route, router wall clock        3 h 37 min 23 s     1 h 15 min 6 s
-Detailed route, router CPU time          33 h 14 min         15 h 36 min
-Peak memory of the route stage           35.0 GB             35.5 GB
-ECO shift list, endpoints under 6 ps     66                  66
-Pins listed by the pin reach check       6                   the same 6
-ECO route, passes 0 to 6                 2,083, 1,795,       the same
-                                         1,787, 31, 1, 1, 0
-ECO route, wall clock                    2 h 26 min          50 min 18 s
-ECO route, peak memory                   34.5 GB             35.1 GB
-=======================================  ==================  ==================
+================================================  ========================  ========================
+Figure                                            R25 (10 threads)          R26 (14 threads)
+================================================  ========================  ========================
+Ring node after the tree (SS, estimate)           400.4 against 387.9 ps    400.4 against 387.9 ps
+Hold buffers after the tree                       1,022                     1,022
+Hold buffers at global route                      13                        13
+Detailed route, pass 0 (end of its windows)       20,401                    20,401
+Detailed route, violations after passes 1 to 3    4,407, ---, ---           4,407, 3,262, 92
+Detailed route, violations after passes 4 to 6    ---, ---, 0               9, 9, 0
+Detailed route, router wall clock                 3 h 37 min 23 s           1 h 15 min 6 s
+Detailed route, router CPU time                   33 h 14 min               15 h 36 min
+Peak memory of the route stage                    35.0 GB                   35.5 GB
+ECO shift list, endpoints under 6 ps              66                        66
+Pins listed by the pin reach check                6                         the same 6
+ECO route, violations after passes 0 to 3         2,083, 1,795, 1,787, 31   2,083, 1,795, 1,787, 31
+ECO route, violations after passes 4 to 6         1, 1, 0                   1, 1, 0
+ECO route, wall clock                             2 h 26 min                50 min 18 s
+ECO route, peak memory                            34.5 GB                   35.1 GB
+================================================  ========================  ========================
 
 Stage times
 -----------
