@@ -19,10 +19,10 @@ Thread count of the router
 
 The run gave the router 14 threads (``ROUTE_CORES``, not part of any
 stage hash) against the Makefile's 10, since nothing else runs beside the
-base's routes. The router's result did not change with it. Every pass of
-the detailed route and of the ECO route that R25 recorded ended on R25's count,
-which were routed at 10 threads. R25's record gives only some of the
-counts (a dash below).
+base's routes. The router's result did not change with it. Every pass
+count of the detailed route and of the ECO route that R25 recorded at 10
+threads came out the same (R25's record lacks some counts, marked with a
+dash below), as did every later figure of the base.
 
 ================================================  ========================  ========================
 Figure                                            R25 (10 threads)          R26 (14 threads)
