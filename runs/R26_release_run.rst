@@ -225,7 +225,11 @@ threads by default.
 
 The reduced build was started again at 14:38 from its stamps (outline
 and global route kept), alone on the machine, with the commit of the
-run (d1b3eba).
+run (d1b3eba). Its pin list named the same pin, and its route session
+repeated the killed one's counts, 31,668 after pass 0 (27 min 43 s at 10
+threads) and 5,386 after pass 1, then 4,138 after pass 2. It was in pass
+3 at 16:36, when this record was last written, and ends with the session
+unless it has written its stamp by then.
 
 Status
 ------
