@@ -115,7 +115,8 @@ Clock          ``func``  ``shift``    Registers
 The clocks are asynchronous to each other in ``func``. The block has its own
 clock tree, and its port budgets count from the mean arrival of the clock at
 its own registers, so the partner's clock must be balanced to that arrival.
-Port registers are never behind a clock gate.
+Port registers are not behind a clock gate, except the launch queue
+entries, which take ``launch_data`` directly.
 
 5 Timing Budgets
 ================
@@ -159,7 +160,9 @@ at least three cycles of its clock. The three resets enter on the west edge.
 The list below gives what the block expects of its partners.
 
 * A SIMD returns one credit when it starts a packet, and writes the
-  packet's VGPR results within 8 cycles of that credit.
+  packet's VGPR results in cycle c + 7 at the latest, where c is the cycle
+  of that credit. A memory packet of the same wave can reach its port in
+  cycle c + 8.
 * The vector-memory, LDS and export units return one credit for each packet
   taken, and one completion strobe for each packet completed.
 * The caches return in request order and never withhold a return once the

@@ -323,10 +323,30 @@ A wave is ready for its head instruction's issue type when:
 * a WAIT head's thresholds are met, and the head's counter is below its
   maximum,
 * a VMEM, LDS or EXPORT head has no VALU packet of the same wave that the
-  SIMD has not yet started, and at least the VGPR write latency (section
-  5.3) has passed since the SIMD started the last one,
+  SIMD has not yet started, and the credit of the last one returned in
+  time (section 5.3 and below),
 * the port of its type has a credit, and for SLOAD a scalar-load buffer
   entry is free.
+
+For a select in cycle n, the head's line must have returned by cycle n - 5
+when the buffer macro's read is free, a completion strobe must arrive by
+n - 3, a scalar-load return by n - 7 when no earlier return of the same
+SIMD waits to be written, and the credit of the wave's last VALU packet by
+n - 6.
+
+Each wave holds its head word and the word after it, read from the SIMD's
+two instruction-buffer macros (even and odd words), and asks for a missing
+word from the cycle in which it dispatches or a branch of it resolves. Each
+macro serves one read per cycle. It serves first a head that the dispatch
+or branch resolution of that cycle leaves missing, then the word after a
+head, then any other head, lowest slot first within each group. A wave that
+issues in consecutive slots of its SIMD therefore has each head read in
+time for its next slot, whatever the other waves of the SIMD refill, when
+the head's line returned by cycle n - 5 of the select that needs it. A head
+that a line return, a launch or a branch brings into an idle wave is read
+only in a cycle in which the macro has none of the first two kinds of read
+to serve, so while the SIMD's issuing waves keep the macro busy with them,
+the idle wave is ready later than the n - 5 rule gives.
 
 5.2 Credits
 -----------
@@ -349,13 +369,12 @@ not rise above its reset value.
 5.3 VGPR Write Latency
 ----------------------
 
-A SIMD writes a VALU result into its VGPRs no later than 8 ``core_clk``
-cycles after the cycle in which it returns the credit for that packet. The
-block issues a VMEM, LDS or EXPORT instruction of a wave only after the
-credit of the wave's last VALU packet has been returned and at least 8 more
-cycles have passed, so memory, LDS and export reads see the new value. A
-SIMD that holds a packet before starting it therefore delays the wave's
-memory instructions, not the correctness of their data.
+For a VALU packet whose credit pulse is in cycle c, the SIMD must write
+the result into its VGPRs in cycle c + 7 at the latest. A VMEM, LDS or
+EXPORT packet of the same wave reaches its port in cycle c + 8 at the
+earliest, so memory, LDS and export reads see the new value. A SIMD that
+holds a packet before starting it therefore delays the wave's memory
+instructions, not the correctness of their data.
 
 5.4 Timing at the Ports
 -----------------------
@@ -370,8 +389,13 @@ VALU                cycle n + 6              ---
 VMEM, LDS, EXPORT   cycle n + 2              counter raised from n + 2
 SALU                ---                      SGPR written at the end of n + 5
 SLOAD               request queued at n + 5  ---
-BRANCH              ---                      next instruction in slot n + 4 at
-                                             the earliest (not taken)
+BRANCH              ---                      next instruction in slot n + 4
+                                             when not taken and the next word's
+                                             line returned by cycle n - 2,
+                                             otherwise in slot n + 8 at the
+                                             earliest and no earlier than the
+                                             return of its line allows
+                                             (section 5.1)
 ==================  =======================  ====================================
 
 A scalar result, SCC or exec mask is seen by the same wave's instruction in
@@ -397,11 +421,11 @@ Bits      Field
 ========  =========================================================
 
 The block places the oldest queued wave in the lowest free slot of the SIMD
-after the one that took the last wave, in round-robin order over SIMDs with
-a free slot. It writes SGPR 0 of the new wave with
-``{16'b0, z, y, x}``, sets the exec mask to all ones, SCC to 0 and the
-counters to 0, and starts fetching at the start address. Other SGPRs of the
-wave hold unknown values until written.
+after the one that took the last wave (SIMD 0 for the first wave after a
+core reset), in round-robin order over SIMDs with a free slot. It writes
+SGPR 0 of the new wave with ``{16'b0, z, y, x}``, sets the exec mask to all
+ones, SCC to 0 and the counters to 0, and starts fetching at the start
+address. Other SGPRs of the wave hold unknown values until written.
 
 5.6 Wave End
 ------------
@@ -431,8 +455,8 @@ simdK      159:128      operand 0: SGPR[ssrc0][31:0]
 simdK      191:160      operand 1: SGPR[ssrc1][31:0], or imm32 when imm is set
 vmem, lds  63:0         instruction word, wave id in bits 63:58
 vmem, lds  127:64       exec mask
-vmem, lds  159:128      tag: count of packets sent on this port since reset,
-                        modulo 2^32
+vmem, lds  159:128      tag: count of packets sent on this port since reset
+                        before this one (0 for the first), modulo 2^32
 export     63:0         instruction word, wave id in bits 63:58
 export     127:64       exec mask
 =========  ===========  =========================================================
@@ -491,7 +515,9 @@ request with hops equal to 0 is for this node, which removes it and later
 sends the reply in a cycle in which no other beat leaves the node. Replies
 from other nodes are passed on unchanged. The ring master keeps at most one
 access in flight. A request that reaches this node while it is still serving
-one is answered at once with an error reply and is not executed.
+one is answered at once with an error reply and is not executed. A request
+on ``ring_in`` in the cycle in which the node's previous reply is on
+``ring_out``, or later, is served.
 
 7.2 Registers
 -------------
@@ -504,11 +530,12 @@ Writes to read-only registers are ignored and replied to without error.
 Address  Name          Access  Contents
 =======  ============  ======  ========================================================
 0x00     ID            RO      0x5EC0_0000 + 256 x W + 1
-0x01     CONTROL       RW      bit 0 launch enable (reset 1); bit 1 count enable
-                               (reset 1); bit 2 write 1 to clear the counters
-                               (reads 0)
-0x02     STATUS        RO      bits 5:0 active waves; bit 8 fetch draining; bit 9
-                               scalar-cache draining
+0x01     CONTROL       RW      bit 0 launch enable (reset 1), while 0
+                               ``launch_ready`` is low and waves already queued
+                               are still placed; bit 1 count enable (reset 1);
+                               bit 2 write 1 to clear the counters (reads 0)
+0x02     STATUS        RO      bits 5:0 waves holding a slot, standby included;
+                               bit 8 fetch draining; bit 9 scalar-cache draining
 0x03     SCRATCH       RW      free for software (reset 0)
 0x04     VALU_COUNT    RO      VALU issues
 0x05     SALU_COUNT    RO      SALU issues
@@ -516,13 +543,14 @@ Address  Name          Access  Contents
 0x07     LDS_COUNT     RO      LDS issues
 0x08     EXPORT_COUNT  RO      EXPORT issue type, branches included
 0x09     CYCLE_COUNT   RO      ``core_clk`` cycles
-0x0A     LAUNCH_COUNT  RO      waves launched
+0x0A     LAUNCH_COUNT  RO      waves placed in a slot
 0x0B     END_COUNT     RO      wave ends reported
 0x10-13  SLOTS_K       RO      bit i set while slot i of SIMD K holds a wave
 =======  ============  ======  ========================================================
 
-The counters count while count enable is 1, wrap at 2^32, and are cleared by
-a core reset or by CONTROL bit 2.
+Bits not listed read 0, and writes to them are ignored. The counters count
+while count enable is 1, wrap at 2^32, and are cleared by a core reset or by
+CONTROL bit 2.
 
 7.3 Crossing and Reset
 ----------------------
@@ -531,7 +559,11 @@ A register access crosses to ``core_clk`` by a request and acknowledge
 handshake. The reply leaves the node 6 ``ring_clk`` cycles after the request
 was on ``ring_in``, or in the first later cycle in which no other beat leaves
 the node, and the node passes other beats meanwhile. An error reply caused by
-a core reset leaves at the same time.
+a core reset leaves at the same time. The 6 cycles hold for a ``ring_clk``
+period longer than 4 ``core_clk`` periods, because the core side raises its
+acknowledge on the fourth ``core_clk`` edge after the request rises, and the
+node samples it one ``ring_clk`` period after raising the request. With a
+shorter period the reply leaves later.
 
 If the core reset is asserted, or has been asserted at any time since the
 request arrived, the access ends with a reply that has the error bit set. A

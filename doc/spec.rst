@@ -202,11 +202,18 @@ free for the word after it. After a branch the head waits for the resolution
 at E(n+2).
 
 Each SIMD's two buffer macros hold its even and odd words, and each can
-serve one read per cycle. A refill scheduler for each macro picks, every
-cycle, one wave of its SIMD that needs a word of that parity whose line has
-returned: a wave with no head first, then a wave with no next word. The word
-after an odd head is the first word of the next row, which the even
-scheduler derives from the head row. Because consecutive words have
+serve one read per cycle. A wave asks for a word of either parity that it
+lacks and whose line has returned, judged on the state that the cycle's
+issue or branch resolution leaves, so it also asks in its dispatch and
+resolve cycles. A refill scheduler for each macro picks, every cycle, one
+wave of its SIMD in three groups, lowest slot first within each: a head
+that the cycle's dispatch or resolution leaves missing, then a word after
+the head, then any other head. A wave that issues in the slots n and n + 4
+has its next word read from E(n+1) on and needs it by E(n+5) for the slot
+n + 8, and up to five winners of a slot can need the same macro, so the
+words after the head go ahead of the heads of waves that are not ready.
+The word after an odd head is the first word of the next row, so each wave
+gives each scheduler the row of the word it asks for. Because consecutive words have
 opposite parity, a wave that needs both head and next word gets them in one
 cycle. The read data is written into the register of its parity at the
 following edge.
@@ -348,8 +355,9 @@ wave slot's window, base line, even word, odd word and exec mask, and on the
 entries of the launch queue, the fetch tag queue, the scalar-load request
 queue and the scalar-load return buffers, and on the fetch pick registers.
 Each is enabled only when its group loads, with ``scan_en`` as test enable.
-Port registers are never gated, so their clock arrival stays near the
-tree's mean.
+Port registers are not gated, so their clock arrival stays near the tree's
+mean. The exceptions are the two launch queue entries, which are the first
+registers of ``launch_data``.
 
 The tree of ``core_clk`` is built from the placement, with its targets set
 from the sign-off limits. The sign-off limit on clock pin slew is 60 ps at
@@ -407,13 +415,8 @@ account for. The area target takes 247 um2 from R15's, less than the 872
 um2 that its BUFx16f tree buffers held, and the power target takes 0.8 mW
 from its 30.80 mW, against 8.6 mW in the tree buffers. The hold target
 leaves 3 ps for the difference between the flow's and sign-off's
-extraction at FF.
-
-The skew target is 8% of the period. R08's tree had 105 ps, with gated
-registers arriving before free ones, and its hold repair needed about
-5,600 buffers (7% of the cells), the most that repair could place to any
-effect. The insertion target keeps the 5% derates on the unshared part of
-the tree near 20 ps.
+extraction at FF. The insertion target keeps the 5% derates on the
+unshared part of the tree near 20 ps.
 
 Each clock gate drives its registers' clock pins directly, with no tree
 below it, so that its output is a leaf net. Release 1.0.1 let the builder
@@ -486,7 +489,8 @@ count from the core's mean while the ring node's clock lands later; in
 ``func`` those paths run on ``ring_clk`` with a 4 ns budget in 10 ns.
 
 Hold is repaired after the tree to 8 ps and at global route to 5 ps at
-every corner, with repair bounded at 7% of the cells in buffers and one
+every corner, with repair bounded at 7% of the cells in buffers (about
+5,600, the most that repair could place to any effect in R08) and one
 BUFx2 put before each endpoint it leaves under 5 ps. Hold repair after the
 tree and at global route may use the library's delay cell HB4xp67, which
 the platform keeps from every other repair. The ECOs on the routed

@@ -32,6 +32,7 @@ module branch_unit
   output logic                    cancel,
   output logic [COUNT_BITS-1:0]   offset,
   output logic [ROW_BITS-1:0]     row,
+  output logic [ROW_BITS-1:0]     after_row,
   output logic [LINE_BITS-1:0]    line,
   output logic                    parity
 );
@@ -103,6 +104,7 @@ module branch_unit
   assign offset    = distance[COUNT_BITS-1:0];
   assign row_sum   = (ROW_BITS+1)'(base_row_q) + (ROW_BITS+1)'(offset);
   assign row       = (row_sum >= (ROW_BITS+1)'(LINES)) ? ROW_BITS'(row_sum - (ROW_BITS+1)'(LINES)) : ROW_BITS'(row_sum);
+  assign after_row = (row == ROW_BITS'(LINES - 1)) ? '0 : row + ROW_BITS'(1);
   assign parity    = step_q[0];
   assign taken     = taken_q;
   assign cancel    = resolve & taken_q & ~in_window;

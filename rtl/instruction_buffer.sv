@@ -22,7 +22,9 @@ module instruction_buffer
   input  logic [SIMDS*WAVE_SLOTS-1:0]               need_head_odd,
   input  logic [SIMDS*WAVE_SLOTS-1:0]               need_next_even,
   input  logic [SIMDS*WAVE_SLOTS-1:0]               need_next_odd,
-  input  logic [SIMDS*WAVE_SLOTS-1:0][ROW_BITS-1:0] head_row,
+  input  logic [SIMDS*WAVE_SLOTS-1:0]               head_due,
+  input  logic [SIMDS*WAVE_SLOTS-1:0][ROW_BITS-1:0] even_row,
+  input  logic [SIMDS*WAVE_SLOTS-1:0][ROW_BITS-1:0] odd_row,
 
   // Reads landing this cycle
   output logic [SIMDS*WAVE_SLOTS-1:0]               fill_even,
@@ -38,9 +40,9 @@ module instruction_buffer
   // Refill schedulers, one for each macro
   // ==========================================================================
 
-  // Each scheduler serves a wave with no head first, then a wave with no
-  // next word, lowest slot first within each group. The wave loads the
-  // word into its register of the macro's parity either way.
+  // Each scheduler serves a due head first, then a next word, then any
+  // other head (refill_scheduler.sv). The wave loads the word into its
+  // register of the macro's parity either way.
   logic [SIMDS-1:0]                      read_even;
   logic [SIMDS-1:0]                      read_odd;
   logic [SIMDS-1:0][IBUF_ADDR_BITS-1:0]  read_address_even;
@@ -51,12 +53,12 @@ module instruction_buffer
   for (genvar s = 0; s < SIMDS; s++) begin : g_scheduler
     refill_scheduler #(
       .WAVE_SLOTS (W),
-      .LINES      (LINES),
-      .ODD        (1'b0)
+      .LINES      (LINES)
     ) u_refill_even (
       .need_head    (need_head_even[s*W +: W]),
       .need_next    (need_next_even[s*W +: W]),
-      .head_row     (head_row[s*W +: W]),
+      .head_due     (head_due[s*W +: W]),
+      .word_row     (even_row[s*W +: W]),
       .read         (read_even[s]),
       .read_address (read_address_even[s]),
       .grant        (grant_even[s*W +: W])
@@ -64,12 +66,12 @@ module instruction_buffer
 
     refill_scheduler #(
       .WAVE_SLOTS (W),
-      .LINES      (LINES),
-      .ODD        (1'b1)
+      .LINES      (LINES)
     ) u_refill_odd (
       .need_head    (need_head_odd[s*W +: W]),
       .need_next    (need_next_odd[s*W +: W]),
-      .head_row     (head_row[s*W +: W]),
+      .head_due     (head_due[s*W +: W]),
+      .word_row     (odd_row[s*W +: W]),
       .read         (read_odd[s]),
       .read_address (read_address_odd[s]),
       .grant        (grant_odd[s*W +: W])

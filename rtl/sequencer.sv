@@ -133,7 +133,9 @@ module sequencer
   logic [WAVES-1:0]                        need_head_odd;
   logic [WAVES-1:0]                        need_next_even;
   logic [WAVES-1:0]                        need_next_odd;
-  logic [WAVES-1:0][ROW_BITS-1:0]          head_row;
+  logic [WAVES-1:0]                        head_due;
+  logic [WAVES-1:0][ROW_BITS-1:0]          even_row;
+  logic [WAVES-1:0][ROW_BITS-1:0]          odd_row;
 
   // Launch and end
   logic                               launch;
@@ -182,6 +184,7 @@ module sequencer
   logic                               branch_cancel;
   logic [COUNT_BITS-1:0]              branch_offset;
   logic [ROW_BITS-1:0]                branch_row;
+  logic [ROW_BITS-1:0]                branch_after_row;
   logic [LINE_BITS-1:0]               branch_line;
   logic                               branch_parity;
 
@@ -323,7 +326,9 @@ module sequencer
     .need_head_odd        (need_head_odd),
     .need_next_even       (need_next_even),
     .need_next_odd        (need_next_odd),
-    .head_row             (head_row),
+    .head_due             (head_due),
+    .even_row             (even_row),
+    .odd_row              (odd_row),
     .fill_even            (fill_even),
     .fill_odd             (fill_odd),
     .fill_data_even       (fill_data_even),
@@ -359,6 +364,7 @@ module sequencer
     .branch_within      (branch_within),
     .branch_offset      (branch_offset),
     .branch_row         (branch_row),
+    .branch_after_row   (branch_after_row),
     .branch_line        (branch_line),
     .branch_parity      (branch_parity),
     .fetch_fire         (fetch_fire),
@@ -406,7 +412,9 @@ module sequencer
     .need_head_odd      (need_head_odd),
     .need_next_even     (need_next_even),
     .need_next_odd      (need_next_odd),
-    .head_row           (head_row)
+    .head_due           (head_due),
+    .even_row           (even_row),
+    .odd_row            (odd_row)
   );
 
   // ==========================================================================
@@ -580,6 +588,7 @@ module sequencer
     .cancel                (branch_cancel),
     .offset                (branch_offset),
     .row                   (branch_row),
+    .after_row             (branch_after_row),
     .line                  (branch_line),
     .parity                (branch_parity)
   );

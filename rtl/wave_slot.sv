@@ -28,6 +28,7 @@ module wave_slot
   input  logic                         branch_within,
   input  logic [COUNT_BITS-1:0]        branch_offset,
   input  logic [ROW_BITS-1:0]          branch_row,
+  input  logic [ROW_BITS-1:0]          branch_after_row,
   input  logic [LINE_BITS-1:0]         branch_line,
   input  logic                         branch_parity,
 
@@ -87,7 +88,9 @@ module wave_slot
   output logic                         need_head_odd,
   output logic                         need_next_even,
   output logic                         need_next_odd,
-  output logic [ROW_BITS-1:0]          head_row
+  output logic                         head_due,
+  output logic [ROW_BITS-1:0]          even_row,
+  output logic [ROW_BITS-1:0]          odd_row
 );
 
   localparam logic [COUNT_BITS-1:0] LINE_LIMIT = COUNT_BITS'(LINES);
@@ -174,14 +177,10 @@ module wave_slot
   logic even_valid;
   logic odd_valid;
   logic head_valid;
-  logic head_pending;
-  logic next_pending;
   logic even_clk;
   logic odd_clk;
 
   assign head_valid   = head_parity ? odd_valid : even_valid;
-  assign head_pending = head_parity ? (odd_valid | fill_odd) : (even_valid | fill_even);
-  assign next_pending = head_parity ? (even_valid | fill_even) : (odd_valid | fill_odd);
 
   always_ff @(posedge clk) begin
     if (reset || launch || jump) begin
@@ -220,6 +219,7 @@ module wave_slot
   // ==========================================================================
 
   logic [COUNT_BITS-1:0] returned;
+  logic [ROW_BITS-1:0]   head_row;
   logic                  drop;
   logic                  line_request;
   logic                  line_advance;
@@ -276,7 +276,7 @@ module wave_slot
         head_offset <= head_offset + COUNT_BITS'(line_advance) - COUNT_BITS'(drop);
         head_parity <= head_parity ^ advance;
         if (line_advance) begin
-          head_row <= row_increment(head_row);
+          head_row <= head_after_row;
         end
       end
     end
@@ -293,22 +293,83 @@ module wave_slot
   // Buffer read requests
   // ==========================================================================
 
-  // The word after an odd head lies in the next row, which the even
-  // macro's scheduler derives from the head row.
-  logic head_line_ready;
-  logic next_line_ready;
-  logic head_wanted;
-  logic next_wanted;
+  // A wave asks for the words that it lacks in the state that this cycle's
+  // issue or branch resolution leaves, so it also asks in its dispatch and
+  // resolve cycles. A head that this cycle's advance or jump leaves missing
+  // is due: read now, it is in time for the SIMD's next select. The word
+  // after an odd head is the first word of the next row.
+  logic                request_hold;
+  logic                even_now;
+  logic                odd_now;
+  logic                head_line;
+  logic                after_line;
+  logic                target_line;
+  logic                target_after_line;
+  logic [ROW_BITS-1:0] head_after_row;
 
-  assign head_line_ready = head_offset < returned;
-  assign next_line_ready = ({1'b0, head_offset} + (COUNT_BITS+1)'(head_parity)) < {1'b0, returned};
-  assign head_wanted     = active & ~busy & ~head_pending & head_line_ready;
-  assign next_wanted     = active & ~busy & ~next_pending & next_line_ready;
+  // A branch's dispatch, an END, a launch, an out-of-window branch and a
+  // branch still unresolved leave nothing to ask for.
+  assign request_hold = ~active | launch | issue_branch | issue_end | base_reset
+                      | (branch_pending & ~branch_resolve);
 
-  assign need_head_even = head_wanted & ~head_parity;
-  assign need_head_odd  = head_wanted & head_parity;
-  assign need_next_even = next_wanted & head_parity;
-  assign need_next_odd  = next_wanted & ~head_parity;
+  assign even_now          = even_valid | fill_even;
+  assign odd_now           = odd_valid | fill_odd;
+  assign head_line         = head_offset < returned;
+  assign after_line        = ({1'b0, head_offset} + (COUNT_BITS+1)'(1)) < {1'b0, returned};
+  assign target_line       = branch_offset < returned;
+  assign target_after_line = ({1'b0, branch_offset} + (COUNT_BITS+1)'(1)) < {1'b0, returned};
+
+  // Requests in the three states that the cycle can leave
+  logic [3:0] stay_need;
+  logic [3:0] advance_need;
+  logic [3:0] jump_need;
+  logic [3:0] need;
+
+  // Bits: head even, head odd, next even, next odd
+  assign stay_need = {~head_parity & ~even_now & head_line,
+                      head_parity & ~odd_now & head_line,
+                      head_parity & ~even_now & after_line,
+                      ~head_parity & ~odd_now & head_line};
+
+  // The advance consumes the head, whose register then waits for the word
+  // after the new head.
+  assign advance_need = {head_parity & ~even_now & after_line,
+                         ~head_parity & ~odd_now & head_line,
+                         ~head_parity & after_line,
+                         head_parity & after_line};
+
+  assign jump_need = {~branch_parity & target_line,
+                      branch_parity & target_line,
+                      branch_parity & target_after_line,
+                      ~branch_parity & target_line};
+
+  assign head_after_row = row_increment(head_row);
+
+  always_comb begin
+    if (request_hold) begin
+      need     = 4'b0000;
+      even_row = head_row;
+      odd_row  = head_row;
+    end else if (jump) begin
+      need     = jump_need;
+      even_row = branch_parity ? branch_after_row : branch_row;
+      odd_row  = branch_row;
+    end else if (advance) begin
+      need     = advance_need;
+      even_row = head_after_row;
+      odd_row  = head_parity ? head_after_row : head_row;
+    end else begin
+      need     = stay_need;
+      even_row = head_parity ? head_after_row : head_row;
+      odd_row  = head_row;
+    end
+  end
+
+  assign need_head_even = need[3];
+  assign need_head_odd  = need[2];
+  assign need_next_even = need[1];
+  assign need_next_odd  = need[0];
+  assign head_due       = advance | jump;
 
   // ==========================================================================
   // Exec mask and SCC

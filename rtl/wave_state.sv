@@ -37,6 +37,7 @@ module wave_state
   input  logic                                               branch_within,
   input  logic [COUNT_BITS-1:0]                              branch_offset,
   input  logic [ROW_BITS-1:0]                                branch_row,
+  input  logic [ROW_BITS-1:0]                                branch_after_row,
   input  logic [LINE_BITS-1:0]                               branch_line,
   input  logic                                               branch_parity,
 
@@ -94,7 +95,9 @@ module wave_state
   output logic [SIMDS*WAVE_SLOTS-1:0]                        need_head_odd,
   output logic [SIMDS*WAVE_SLOTS-1:0]                        need_next_even,
   output logic [SIMDS*WAVE_SLOTS-1:0]                        need_next_odd,
-  output logic [SIMDS*WAVE_SLOTS-1:0][ROW_BITS-1:0]          head_row
+  output logic [SIMDS*WAVE_SLOTS-1:0]                        head_due,
+  output logic [SIMDS*WAVE_SLOTS-1:0][ROW_BITS-1:0]          even_row,
+  output logic [SIMDS*WAVE_SLOTS-1:0][ROW_BITS-1:0]          odd_row
 );
 
   localparam int W     = WAVE_SLOTS;
@@ -194,6 +197,7 @@ module wave_state
         .branch_within      (branch_within),
         .branch_offset      (branch_offset),
         .branch_row         (branch_row),
+        .branch_after_row   (branch_after_row),
         .branch_line        (branch_line),
         .branch_parity      (branch_parity),
         .fetch_fire         (fetch_fire[s*W + i]),
@@ -237,7 +241,9 @@ module wave_state
         .need_head_odd      (need_head_odd[s*W + i]),
         .need_next_even     (need_next_even[s*W + i]),
         .need_next_odd      (need_next_odd[s*W + i]),
-        .head_row           (head_row[s*W + i])
+        .head_due           (head_due[s*W + i]),
+        .even_row           (even_row[s*W + i]),
+        .odd_row            (odd_row[s*W + i])
       );
     end
   end
