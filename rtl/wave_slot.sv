@@ -220,6 +220,7 @@ module wave_slot
 
   logic [COUNT_BITS-1:0] returned;
   logic [ROW_BITS-1:0]   head_row;
+  logic [ROW_BITS-1:0]   head_after_row;
   logic                  drop;
   logic                  line_request;
   logic                  line_advance;
@@ -305,7 +306,6 @@ module wave_slot
   logic                after_line;
   logic                target_line;
   logic                target_after_line;
-  logic [ROW_BITS-1:0] head_after_row;
 
   // A branch's dispatch, an END, a launch, an out-of-window branch and a
   // branch still unresolved leave nothing to ask for.
