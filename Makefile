@@ -272,6 +272,9 @@ include mk/checks.mk
 # Hand-off views of the final database
 include mk/handoff.mk
 
+# Testbench at 12 wave slots, outside the sign-off bench
+include mk/bench.mk
+
 # Clock tree and hold endpoint reports, and the power split by class
 include mk/tree.mk
 include mk/power.mk

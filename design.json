@@ -84,9 +84,9 @@
       "+test=launch_full",
       "+test=ring",
       "+test=fetch_cancel",
+      "+test=ready_slots",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

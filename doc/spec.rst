@@ -790,7 +790,15 @@ predicts every packet, request, wave end and register reply, which the
 bench compares per wave at the ports. The bench has 12 runs, listed in
 design.json. The workload run keeps every SIMD supplied with ready waves of
 all five issue types and prints the issue rate of each type over its steady
-window, and its activity gives the power figures.
+window, and its activity gives the power figures. On two SIMDs its waves
+loop over all five types and issue in consecutive slots while a
+straight-line wave of the same SIMD brings lines in. The ready_slots run
+gives the oldest wave of each SIMD a loop of VALUs inside its window while
+the other waves run straight-line memory and export code, and fails when a
+loop instruction is selected later than the earliest slot of interface
+sections 5.1 and 5.4 that its credits allow, or when a younger wave takes
+its type in that slot. ``make bench-slots12`` builds the bench with the
+block and the model at 12 slots and runs ready_slots and the workload.
 
 The project's own scripts cover what the sign-off command does not measure:
 a four-state reset simulation in Icarus on the synthesized netlist and on

@@ -190,6 +190,136 @@ module sequencer_tb;
     .ring_out_valid(ring_out_valid), .ring_out_beat(ring_out_beat));
 
   // ==========================================================================
+  // Earliest slots of the oldest waves
+  // ==========================================================================
+
+  // Selects are read back from the packets (VALU at n + 6, export at
+  // n + 2), and credits are counted as the select sees them: a credit pulse
+  // counts from the next cycle's select on.
+  bit          oldest_watch = 1'b0;
+  stamp_list   valu_selects [SIMD_COUNT];
+  stamp_list   valu_credits [SIMD_COUNT];
+  stamp_list   export_selects;
+  stamp_list   export_credits;
+  int          valu_winner [longint];
+  int          export_winner [longint];
+  longint      oldest_select [SIMD_COUNT];
+  int          oldest_place [SIMD_COUNT];
+  bit          oldest_wrapped [SIMD_COUNT];
+  int          oldest_checked [SIMD_COUNT];
+  int          oldest_late [SIMD_COUNT];
+
+  function automatic void oldest_clear();
+    export_selects = new();
+    export_credits = new();
+    valu_winner.delete();
+    export_winner.delete();
+    for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+      valu_selects[simd] = new();
+      valu_credits[simd] = new();
+      oldest_select[simd]  = 0;
+      oldest_place[simd]   = 0;
+      oldest_wrapped[simd] = 1'b0;
+      oldest_checked[simd] = 0;
+      oldest_late[simd]    = 0;
+    end
+  endfunction
+
+  function automatic int simd_credits_at(int simd, longint cycle);
+    return SIMD_CREDITS - valu_selects[simd].up_to(cycle - 1) + valu_credits[simd].up_to(cycle - 1);
+  endfunction
+
+  function automatic int export_credits_at(longint cycle);
+    return UNIT_CREDITS - export_selects.up_to(cycle - 1) + export_credits.up_to(cycle - 1);
+  endfunction
+
+  // The lookup goes through exists() alone, since a read of a missing key
+  // would add it.
+  function automatic int winner_at(ref int winners [longint], input longint cycle);
+    int id = -1;
+    if (winners.exists(cycle)) id = winners[cycle];
+    return id;
+  endfunction
+
+  function automatic string wave_label(int id);
+    return $sformatf("wave %0d.%0d", id >> 4, id & 15);
+  endfunction
+
+  // Slot 0 of each SIMD holds its oldest wave, which runs the window loop.
+  // Once the loop has wrapped, all its lines have returned, so each VALU is
+  // due in the SIMD's next slot after the one before it. The first VALU of
+  // a pass is due 16 cycles after the last one of the pass before: S_SUB
+  // in the next slot, the branch in the slot after, which sees its SCC, and
+  // the target 8 cycles after the taken branch. Only a missing SIMD credit,
+  // or a missing export credit for the branch, may put a select later.
+  function automatic void oldest_valu(int simd, int place, longint select);
+    int     previous = oldest_place[simd];
+    int     oldest   = 16 * simd;
+    longint earliest;
+    longint branch   = -1;
+    string  detail;
+
+    if (!oldest_wrapped[simd]) begin
+      oldest_wrapped[simd] = place == 1 && previous == WINDOW_LOOP_VALUS;
+      oldest_select[simd]  = select;
+      oldest_place[simd]   = place;
+      return;
+    end
+
+    // Earliest slot
+    if (place == previous + 1) begin
+      earliest = oldest_select[simd] + 4;
+    end else begin
+      branch = oldest_select[simd] + 8;
+      while (export_credits_at(branch) <= 0) branch += 4;
+      earliest = branch + 8;
+    end
+    while (simd_credits_at(simd, earliest) <= 0) earliest += 4;
+    oldest_checked[simd]++;
+
+    // Late select, and the waves that took the types instead
+    if (select > earliest) begin
+      int valu_taker   = winner_at(valu_winner, earliest);
+      int export_taker = branch >= 0 ? winner_at(export_winner, branch) : -1;
+      oldest_late[simd]++;
+      detail = valu_taker >= 0 ? $sformatf("the VALU went to %s", wave_label(valu_taker)) : "no VALU was selected";
+      if (export_taker >= 0 && (export_taker >> 4) == simd) begin
+        detail = {detail, $sformatf(", and in the branch's earliest slot (cycle %0d) the export type went to %s",
+                                    branch, wave_label(export_taker))};
+      end
+      fail($sformatf("%s selected VALU %0d of its loop in cycle %0d, %0d cycles after its earliest slot in cycle %0d (VALU %0d in cycle %0d), where %s",
+                     wave_label(oldest), place, select, select - earliest, earliest, previous, oldest_select[simd], detail));
+      if (branch < 0 && valu_taker >= 0) begin
+        fail($sformatf("SIMD %0d selected the VALU of %s in cycle %0d over the older %s, which was ready for it",
+                       simd, wave_label(valu_taker), earliest, wave_label(oldest)));
+      end
+    end
+    oldest_select[simd] = select;
+    oldest_place[simd]  = place;
+  endfunction
+
+  function automatic void watch_oldest(longint cycle, logic [3:0] simd_valid, logic [191:0] simd_data [SIMD_COUNT],
+                                       logic [3:0] simd_credit);
+    for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+      if (simd_credit[simd]) valu_credits[simd].add(cycle);
+    end
+    if (export_credit) export_credits.add(cycle);
+    if (export_valid === 1'b1) begin
+      export_selects.add(cycle - 2);
+      export_winner[cycle - 2] = int'(export_data[63:58]);
+    end
+    for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+      if (simd_valid[simd] === 1'b1) begin
+        int id    = int'(simd_data[simd][63:58]);
+        int place = int'(simd_data[simd][36:32]);
+        valu_selects[simd].add(cycle - 6);
+        valu_winner[cycle - 6] = id;
+        if (id == 16 * simd && place > 0) oldest_valu(simd, place, cycle - 6);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
   // Core port monitor
   // ==========================================================================
 
@@ -385,6 +515,9 @@ module sequencer_tb;
       end_total++;
     end
     if (launch_valid && launch_ready === 1'b1) board.launch_taken(launch_data, cycle);
+
+    // Selects of the oldest waves
+    if (oldest_watch) watch_oldest(cycle, simd_valid, simd_data, simd_credit);
   endfunction
 
   always @(posedge core_clk) begin
@@ -593,22 +726,64 @@ module sequencer_tb;
   // Sustained workload
   // ==========================================================================
 
-  localparam int WORKLOAD_WINDOW     = 2000;
-  localparam int WORKLOAD_ITERATIONS = 60;
-  localparam int FILLER_LENGTH       = 400;
-  localparam int ANCHOR_POSITION     = 5;
+  localparam int WORKLOAD_WINDOW      = 2000;
+  localparam int WORKLOAD_LOOP_CYCLES = 4000;
+  localparam int FILLER_LENGTH        = 800;
+  localparam int ANCHOR_POSITION      = 5;
 
-  // Every SIMD runs the same eight waves, oldest first, one letter per
-  // instruction (see pattern_letter). Each loop takes 15 slots, its 14
-  // instructions and the slot lost after its branch. The first loop issues
-  // VALU in 11 of them. Each of the next four has a single VALU
-  // instruction, which can only issue in one of the other four slots, so
-  // it holds that wave's phase to the first loop. Together the five loops
-  // issue in every VALU, VMEM and LDS slot and in all SALU and export slots
-  // but the five lost after branches, which the straight-line waves of
-  // never-taken branches and NOPs fill. The eighth wave waits behind them.
-  string workload_waves = {"VVVVcVVVVVNVVB,MMLMLMLMLMLVcB,MLMLMLMMLMVcnB,LMLLVcNnEEEENB,EEENMLLMLNVcNB,",
-                           "=n,=N,=N"};
+  // A wave is given one letter per instruction (see pattern_letter). An
+  // entry that starts with = is straight-line code, and one that starts
+  // with ^ a loop that waits for its first export, whose completion the
+  // bench holds until every wave has sent its first packet. Commas
+  // separate the slots, oldest first, and semicolons separate mixes, which
+  // take the SIMDs in equal shares, SIMD 0 first.
+  //
+  // In the dedicated mix each loop takes 15 slots, its 14 instructions and
+  // the slot lost after its branch. The first loop issues VALU in 11 of
+  // them. Each of the next four has a single VALU instruction, which can
+  // only issue in one of the other four slots, so it holds that wave's
+  // phase to the first loop. Together the five loops issue in every VALU,
+  // VMEM and LDS slot and in all SALU and export slots but the five lost
+  // after branches, which the straight-line waves of never-taken branches
+  // and NOPs fill. The eighth wave waits behind them.
+  localparam string DEDICATED_MIX = {"VVVVcVVVVVNVVB,MMLMLMLMLMLVcB,MLMLMLMMLMVcnB,LMLLVcNnEEEENB,EEENMLLMLNVcNB,",
+                                     "=n,=N,=N"};
+
+  // In the shared mix seven loops of two instructions of each type issue
+  // in consecutive slots from the buffer, while a straight-line wave of the
+  // same instructions takes about half of each type's slots and its lines
+  // return to the SIMD every few cycles.
+  localparam string SHARED_MIX = {"VcMLEVNMLB,VcMLEVNMLB,VcMLEVNMLB,VcMLEVNMLB,VcMLEVNMLB,VcMLEVNMLB,VcMLEVNMLB,",
+                                  "=VcMLEVNMLn"};
+
+  // From 10 slots the window holds loops of 8 instructions. VALU, VMEM and
+  // LDS each get two loops of six instructions of the type, and the younger
+  // one issues in the three slots that the older loses to its S_SUB, its
+  // branch and the slot after it. A NOP loop and an export loop come next,
+  // then straight-line NOP and export waves in the remaining slots. The
+  // loops are gated, since the older VALU loops would take every VALU slot
+  // before the younger waves had sent their first packet.
+  localparam string PAIRED_MIX = "^VVVVVVcB,^VVVVVVcB,^MMMMMMcB,^MMMMMMcB,^LLLLLLcB,^LLLLLLcB,^NNNNNNcB,^EEEEEEcB";
+
+  function automatic string default_waves();
+    string waves = PAIRED_MIX;
+    if (WAVE_SLOTS == 8) return {DEDICATED_MIX, ";", SHARED_MIX};
+    for (int slot = 8; slot < WAVE_SLOTS; slot++) waves = {waves, slot % 2 == 0 ? ",=N" : ",=E"};
+    return waves;
+  endfunction
+
+  // List split at a separator
+  function automatic void split(string text, byte separator, ref string parts [$]);
+    string part = "";
+    for (int position = 0; position <= text.len(); position++) begin
+      if (position == text.len() || text[position] == separator) begin
+        parts.push_back(part);
+        part = "";
+      end else begin
+        part = {part, text.substr(position, position)};
+      end
+    end
+  endfunction
 
   // VALU packet of the first loop from a given place in it
   function automatic bit anchor_packet(int simd);
@@ -620,8 +795,10 @@ module sequencer_tb;
   endfunction
 
   task automatic test_workload();
-    string       entries [$];
-    logic [47:0] starts [$];
+    string       waves = default_waves();
+    string       mixes [$];
+    logic [47:0] starts [SIMD_COUNT][WAVE_SLOTS];
+    logic [15:0] iterations [SIMD_COUNT][WAVE_SLOTS];
     longint      valu_before;
     longint      vmem_before;
     longint      lds_before;
@@ -640,26 +817,39 @@ module sequencer_tb;
     real         export_rate;
     logic [31:0] counts [REG_END_COUNT + 1];
     bit          error;
-    string       entry = "";
     bit          parked [SIMD_COUNT] = '{default: 1'b0};
     int          waited = 0;
+    bit          hold_exports = 1'b0;
 
-    void'($value$plusargs("waves=%s", workload_waves));
-    for (int position = 0; position <= workload_waves.len(); position++) begin
-      if (position == workload_waves.len() || workload_waves[position] == ",") begin
-        entries.push_back(entry);
-        entry = "";
-      end else begin
-        entry = {entry, workload_waves.substr(position, position)};
+    // Programs of each mix, and the SIMDs that run it
+    void'($value$plusargs("waves=%s", waves));
+    split(waves, ";", mixes);
+    foreach (mixes[mix]) begin
+      string       entries [$];
+      logic [47:0] mix_starts [WAVE_SLOTS];
+      logic [15:0] mix_iterations [WAVE_SLOTS];
+      split(mixes[mix], ",", entries);
+      if (entries.size() != WAVE_SLOTS) fail($sformatf("workload: %0d waves for %0d slots", entries.size(), WAVE_SLOTS));
+      for (int slot = 0; slot < WAVE_SLOTS && slot < entries.size(); slot++) begin
+        string entry = entries[slot];
+        if (entry[0] == "=") begin
+          entry = entry.substr(1, entry.len() - 1);
+          mix_starts[slot]     = straight_program(entry, FILLER_LENGTH / entry.len());
+          mix_iterations[slot] = 16'd0;
+        end else begin
+          bit gated = entry[0] == "^";
+          if (gated) entry = entry.substr(1, entry.len() - 1);
+          hold_exports = hold_exports || gated;
+          mix_starts[slot]     = loop_program(entry, gated);
+          mix_iterations[slot] = 16'(WORKLOAD_LOOP_CYCLES / (4 * (entry.len() + 1)));
+          loop_starts.push_back(mix_starts[slot]);
+        end
       end
-    end
-    if (entries.size() != WAVE_SLOTS) fail($sformatf("workload: %0d waves for %0d slots", entries.size(), WAVE_SLOTS));
-    foreach (entries[index]) begin
-      if (entries[index][0] == "=") begin
-        starts.push_back(straight_program(entries[index].substr(1, entries[index].len() - 1), FILLER_LENGTH));
-      end else begin
-        starts.push_back(loop_program(entries[index]));
-        loop_starts.push_back(starts[index]);
+      for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+        if (simd * mixes.size() / SIMD_COUNT == mix) begin
+          starts[simd]     = mix_starts;
+          iterations[simd] = mix_iterations;
+        end
       end
     end
 
@@ -672,14 +862,24 @@ module sequencer_tb;
     fetch_latency_min = 8;
     fetch_latency_max = 8;
 
-    // Round-robin placement gives every SIMD the waves in the same order
-    foreach (starts[index]) begin
-      for (int simd = 0; simd < SIMD_COUNT; simd++) void'(launch(starts[index], 16'(WORKLOAD_ITERATIONS)));
+    // Round-robin placement puts launch n in SIMD n mod 4
+    unit_done_stall[UNIT_EXPORT] = hold_exports;
+    for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
+      for (int simd = 0; simd < SIMD_COUNT; simd++) void'(launch(starts[simd][slot], iterations[simd][slot]));
     end
     wait_until_bound(SIMD_COUNT * WAVE_SLOTS, 2000, "workload launch");
+    unit_done_stall[UNIT_EXPORT] = 1'b0;
+    for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+      for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
+        if (board.slots[16 * simd + slot] == null || board.slots[16 * simd + slot].launch.descriptor[47:0] != starts[simd][slot]) begin
+          fail($sformatf("workload: slot %0d of SIMD %0d does not hold its wave of the mix", slot, simd));
+        end
+      end
+    end
     cycles(300);
 
-    // Phase alignment. Each SIMD holds its credits from the cycle in which
+    // Phase alignment of the dedicated mix, which every SIMD goes through
+    // whatever its mix. Each SIMD holds its credits from the cycle in which
     // the first loop's VALU packet of place 5 arrives, so that this loop
     // parks at place 7, 8 or 9 and every other loop parks at its VALU
     // instruction. Once the credits return, the anchored loops take the
@@ -760,7 +960,49 @@ module sequencer_tb;
     $display("FIGURE export_issues_per_cycle %0.3f", export_rate);
 
     ring_write(REG_CONTROL, 32'h3);
-    wait_idle(8000, "workload drain");
+    wait_idle(20000, "workload drain");
+  endtask
+
+  // ==========================================================================
+  // Oldest waves in their earliest slots
+  // ==========================================================================
+
+  localparam int OLDEST_COUNT   = 120;
+  localparam int STREAM_REPEATS = 167;
+
+  // One window loop per SIMD in slot 0, beside streams of VMEM, LDS and
+  // export instructions in every other slot, so that lines return to each
+  // SIMD in most cycles while the loops issue from the buffer.
+  task automatic test_ready_slots();
+    logic [47:0] loop   = window_loop_program(OLDEST_COUNT);
+    logic [47:0] stream = straight_program("MLE", STREAM_REPEATS);
+    fetch_latency_min = 1;
+    fetch_latency_max = 4;
+    foreach (unit_done_min[unit]) begin
+      unit_done_min[unit] = 1;
+      unit_done_max[unit] = 3;
+    end
+    oldest_clear();
+    oldest_watch = 1'b1;
+
+    for (int simd = 0; simd < SIMD_COUNT; simd++) void'(launch(loop));
+    for (int wave = 0; wave < SIMD_COUNT * (WAVE_SLOTS - 1); wave++) void'(launch(stream));
+    wait_until_bound(SIMD_COUNT * WAVE_SLOTS, 2000, "ready_slots launch");
+    for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+      if (board.slots[16 * simd] == null || board.slots[16 * simd].launch.descriptor[47:0] != loop) begin
+        fail($sformatf("ready_slots: slot 0 of SIMD %0d does not hold the loop", simd));
+      end
+    end
+    wait_idle(30000, "ready_slots");
+    oldest_watch = 1'b0;
+
+    for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+      $display("NOTE: %s: %0d loop VALUs checked, %0d late", wave_label(16 * simd), oldest_checked[simd], oldest_late[simd]);
+      if (oldest_checked[simd] != OLDEST_COUNT * WINDOW_LOOP_VALUS - 1) begin
+        fail($sformatf("ready_slots: %0d loop VALUs of %s checked, expected %0d", oldest_checked[simd],
+                       wave_label(16 * simd), OLDEST_COUNT * WINDOW_LOOP_VALUS - 1));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1642,7 +1884,7 @@ module sequencer_tb;
     random_seed(seed);
     board = new();
     case (test)
-      "workload": watchdog_cycles = 12000;
+      "workload": watchdog_cycles = 30000;
       "ring":     watchdog_cycles = 40000;
       default:    watchdog_cycles = 40000;
     endcase
@@ -1659,6 +1901,7 @@ module sequencer_tb;
       "ring":             test_ring();
       "fetch_cancel":     test_fetch_cancel();
       "random":           test_random(seed);
+      "ready_slots":      test_ready_slots();
       default:            fail($sformatf("unknown test %s", test));
     endcase
     cycles(20);

@@ -10,6 +10,10 @@ package test_programs_pkg;
   import program_builder_pkg::*;
   import sequencer_bench_pkg::*;
 
+  // VALUs of a loop that fills all but one line of the window, beside its
+  // S_SUB and branch
+  localparam int WINDOW_LOOP_VALUS = BUFFER_WORDS - 4;
+
   int          launch_serial = 0;
   logic [47:0] next_program  = 48'h0000_0001_0000;
 
@@ -84,13 +88,18 @@ package test_programs_pkg;
       endcase
     endfunction
 
-    // The loop runs z + 1 times, z from the launch offsets. It starts on a
-    // line, so that 14 instructions fill the 7 lines that stay in the
-    // buffer window.
-    static function automatic logic [47:0] loop_program(string pattern);
+    // The loop runs z + 1 times, z from the launch offsets, and with gated
+    // set only once its first export has completed. It starts on a line, so
+    // that 14 instructions fill the 7 lines that stay in the buffer window
+    // at 8 slots.
+    static function automatic logic [47:0] loop_program(string pattern, bit gated = 1'b0);
       program_builder builder = new(allocate());
       logic [47:0]    loop;
       void'(builder.marker());
+      if (gated) begin
+        void'(builder.export_data());
+        void'(builder.wait_counts(63, 15, 0));
+      end
       void'(builder.salu_imm(OP_LSHR, 2, 0, 32));
       builder.align_line();
       loop = builder.here;
@@ -106,6 +115,23 @@ package test_programs_pkg;
       for (int position = 0; position < pattern.len() * repeats; position++) begin
         pattern_letter(builder, pattern[position % pattern.len()], position, '0);
       end
+      void'(builder.end_program());
+      return builder.start;
+    endfunction
+
+    // S_MOV s2 = count, then a loop of VALUs, S_SUB s2 = s2 - 1 and
+    // S_CBRANCH_SCC0 that runs count + 1 times from the buffer window. Each
+    // VALU carries its place in the loop, from 1, in the reserved bits.
+    static function automatic logic [47:0] window_loop_program(int count);
+      program_builder builder = new(allocate());
+      logic [47:0]    loop;
+      void'(builder.marker());
+      void'(builder.move_imm(2, 32'(count)));
+      builder.align_line();
+      loop = builder.here;
+      for (int place = 1; place <= WINDOW_LOOP_VALUS; place++) void'(builder.valu(place % 16, 2, 0, 1'b0, 32'd0, 5'(place)));
+      void'(builder.salu_imm(OP_SUB, 2, 2, 1));
+      void'(builder.branch(BRANCH_SCC0, loop));
       void'(builder.end_program());
       return builder.start;
     endfunction
@@ -541,12 +567,16 @@ package test_programs_pkg;
     return program_library::short_program(vector_count);
   endfunction
 
-  function automatic logic [47:0] loop_program(string pattern);
-    return program_library::loop_program(pattern);
+  function automatic logic [47:0] loop_program(string pattern, bit gated = 1'b0);
+    return program_library::loop_program(pattern, gated);
   endfunction
 
   function automatic logic [47:0] straight_program(string pattern, int repeats);
     return program_library::straight_program(pattern, repeats);
+  endfunction
+
+  function automatic logic [47:0] window_loop_program(int count);
+    return program_library::window_loop_program(count);
   endfunction
 
   function automatic logic [47:0] random_program(int length, bit branchy = 1'b0);
