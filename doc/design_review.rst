@@ -709,6 +709,29 @@ same form as above.
        main's base
      - open
 
+   * - DR44
+     - high
+     - A wave that issues in consecutive slots loses its third slot, or an
+       older ready wave loses its type to a younger one. At 8 slots, slot 0
+       of each SIMD loops over 12 VALUs within its window while slots 1 to
+       7 run straight-line memory and export code: the next word after the
+       head was asked for only in cycles n + 2 to n + 4 of each slot, and
+       every head refill that a line return brought went first, so the word
+       landed a cycle late and the SIMD selected no VALU in the slot.
+     - A wave asks for the words it lacks on the state that the cycle's
+       issue or branch resolution leaves, in its dispatch and resolve
+       cycles too. Each macro's scheduler serves a head that the cycle's
+       advance or jump leaves missing first, then the word after a head,
+       then other heads (interface 5.1). With one read per macro per cycle,
+       a head that a line return brings into an idle wave then waits while
+       the SIMD's issuing waves keep the macro busy, and 5.1 says so.
+     - bench run ``test=ready_slots`` at 8 slots and ``make
+       bench-slots12``; the workload's five-type loops; the base and
+       reduced runs of the new RTL
+     - open: ``test=ready_slots`` fails before commit 248db2b and passes
+       on it at 8 and 12 slots; the implementation runs are listed in
+       runs/README.rst
+
 4 Checked Without Finding
 =========================
 

@@ -193,40 +193,75 @@ module sequencer_tb;
   // Earliest slots of the oldest waves
   // ==========================================================================
 
-  // Selects are read back from the packets (VALU at n + 6, export at
-  // n + 2), and credits are counted as the select sees them: a credit pulse
-  // counts from the next cycle's select on.
+  // Selects are read back from the packets (VALU at n + 6, VMEM and export
+  // at n + 2), and credits are counted as the select sees them: a credit
+  // pulse counts from the next cycle's select on.
   bit          oldest_watch = 1'b0;
   stamp_list   valu_selects [SIMD_COUNT];
   stamp_list   valu_credits [SIMD_COUNT];
+  stamp_list   vmem_selects;
+  stamp_list   vmem_credits;
   stamp_list   export_selects;
   stamp_list   export_credits;
   int          valu_winner [longint];
+  int          vmem_winner [longint];
   int          export_winner [longint];
   longint      oldest_select [SIMD_COUNT];
   int          oldest_place [SIMD_COUNT];
   bit          oldest_wrapped [SIMD_COUNT];
   int          oldest_checked [SIMD_COUNT];
   int          oldest_late [SIMD_COUNT];
+  longint      oldest_subtract [SIMD_COUNT];
+  longint      oldest_branch [SIMD_COUNT];
+  longint      second_select [SIMD_COUNT];
+  int          second_place [SIMD_COUNT];
+  bit          second_wrapped [SIMD_COUNT];
+  int          second_passes [SIMD_COUNT];
+  int          second_checked [SIMD_COUNT];
+  int          second_late [SIMD_COUNT];
+  logic [47:0] fetch_taken [$];
+  longint      line_return [logic [47:0]];
+  bit          first_watch = 1'b0;
+  longint      first_select [int];
+  logic [47:0] first_start [int];
 
   function automatic void oldest_clear();
+    vmem_selects   = new();
+    vmem_credits   = new();
     export_selects = new();
     export_credits = new();
     valu_winner.delete();
+    vmem_winner.delete();
     export_winner.delete();
+    fetch_taken.delete();
+    line_return.delete();
+    first_select.delete();
+    first_start.delete();
     for (int simd = 0; simd < SIMD_COUNT; simd++) begin
       valu_selects[simd] = new();
       valu_credits[simd] = new();
-      oldest_select[simd]  = 0;
-      oldest_place[simd]   = 0;
-      oldest_wrapped[simd] = 1'b0;
-      oldest_checked[simd] = 0;
-      oldest_late[simd]    = 0;
+      oldest_select[simd]   = 0;
+      oldest_place[simd]    = 0;
+      oldest_wrapped[simd]  = 1'b0;
+      oldest_checked[simd]  = 0;
+      oldest_late[simd]     = 0;
+      oldest_subtract[simd] = -1;
+      oldest_branch[simd]   = -1;
+      second_select[simd]   = 0;
+      second_place[simd]    = 0;
+      second_wrapped[simd]  = 1'b0;
+      second_passes[simd]   = 0;
+      second_checked[simd]  = 0;
+      second_late[simd]     = 0;
     end
   endfunction
 
   function automatic int simd_credits_at(int simd, longint cycle);
     return SIMD_CREDITS - valu_selects[simd].up_to(cycle - 1) + valu_credits[simd].up_to(cycle - 1);
+  endfunction
+
+  function automatic int vmem_credits_at(longint cycle);
+    return UNIT_CREDITS - vmem_selects.up_to(cycle - 1) + vmem_credits.up_to(cycle - 1);
   endfunction
 
   function automatic int export_credits_at(longint cycle);
@@ -259,6 +294,10 @@ module sequencer_tb;
     longint branch   = -1;
     string  detail;
 
+    // The S_SUB follows the last VALU in the next slot, since slot 0 is
+    // the oldest wave and the SALU type has no credit.
+    if (place == WINDOW_LOOP_VALUS) oldest_subtract[simd] = select + 4;
+
     if (!oldest_wrapped[simd]) begin
       oldest_wrapped[simd] = place == 1 && previous == WINDOW_LOOP_VALUS;
       oldest_select[simd]  = select;
@@ -273,6 +312,7 @@ module sequencer_tb;
       branch = oldest_select[simd] + 8;
       while (export_credits_at(branch) <= 0) branch += 4;
       earliest = branch + 8;
+      oldest_branch[simd] = branch;
     end
     while (simd_credits_at(simd, earliest) <= 0) earliest += 4;
     oldest_checked[simd]++;
@@ -298,24 +338,102 @@ module sequencer_tb;
     oldest_place[simd]  = place;
   endfunction
 
+  // Slot 1 of each SIMD runs a VMEM loop one slot shorter than the window
+  // loop, from the odd word of a line. It gains a slot in each pass until
+  // its S_SUB meets the S_SUB of slot 0, which takes the SALU type, and
+  // from then on both waves issue words of the same parity in the same
+  // slots, so their heads fall due on one macro in the same cycles. Each
+  // VMEM is due in the SIMD's next slot after the one before it. The first
+  // VMEM of a pass is due 16 cycles after the last one of the pass before,
+  // or 20 cycles when slot 0 takes the S_SUB's slot. Only a missing VMEM
+  // credit may put a select later, and for the branch a missing export
+  // credit or slot 0's branch in the same slot.
+  function automatic void second_vmem(int simd, int place, longint select);
+    int     previous = second_place[simd];
+    int     second   = 16 * simd + 1;
+    longint earliest;
+    longint subtract;
+    longint branch   = -1;
+    string  detail;
+
+    // Checks start at the first pass that begins after slot 0 has wrapped
+    if (!second_wrapped[simd]) begin
+      if (place == 1 && previous == SECOND_LOOP_VMEMS) second_passes[simd]++;
+      second_wrapped[simd] = place == 1 && previous == SECOND_LOOP_VMEMS && oldest_wrapped[simd];
+      second_select[simd]  = select;
+      second_place[simd]   = place;
+      return;
+    end
+
+    // Earliest slot
+    if (place == previous + 1) begin
+      earliest = second_select[simd] + 4;
+    end else begin
+      subtract = second_select[simd] + 4;
+      if (subtract == oldest_subtract[simd]) subtract += 4;
+      branch = subtract + 4;
+      while (export_credits_at(branch) <= 0 || branch == oldest_branch[simd]) branch += 4;
+      earliest = branch + 8;
+    end
+    while (vmem_credits_at(earliest) <= 0) earliest += 4;
+    second_checked[simd]++;
+
+    // Late select, and the wave that took the type instead
+    if (select > earliest) begin
+      int vmem_taker = winner_at(vmem_winner, earliest);
+      second_late[simd]++;
+      detail = vmem_taker >= 0 ? $sformatf("the VMEM went to %s", wave_label(vmem_taker)) : "no VMEM was selected";
+      fail($sformatf("%s selected VMEM %0d of its loop in cycle %0d, %0d cycles after its earliest slot in cycle %0d (VMEM %0d in cycle %0d), where %s",
+                     wave_label(second), place, select, select - earliest, earliest, previous, second_select[simd], detail));
+      if (branch < 0 && vmem_taker >= 0) begin
+        fail($sformatf("SIMD %0d selected the VMEM of %s in cycle %0d over the older %s, which was ready for it",
+                       simd, wave_label(vmem_taker), earliest, wave_label(second)));
+      end
+    end
+    second_select[simd] = select;
+    second_place[simd]  = place;
+  endfunction
+
   function automatic void watch_oldest(longint cycle, logic [3:0] simd_valid, logic [191:0] simd_data [SIMD_COUNT],
                                        logic [3:0] simd_credit);
     for (int simd = 0; simd < SIMD_COUNT; simd++) begin
       if (simd_credit[simd]) valu_credits[simd].add(cycle);
     end
+    if (vmem_credit) vmem_credits.add(cycle);
     if (export_credit) export_credits.add(cycle);
+    if (vmem_valid === 1'b1) begin
+      vmem_selects.add(cycle - 2);
+      vmem_winner[cycle - 2] = int'(vmem_data[63:58]);
+    end
     if (export_valid === 1'b1) begin
       export_selects.add(cycle - 2);
       export_winner[cycle - 2] = int'(export_data[63:58]);
     end
+
+    // Return cycle of each line, since lines return in request order
+    if (fetch_ret_valid && fetch_ret_ready === 1'b1 && fetch_taken.size() > 0) line_return[fetch_taken.pop_front()] = cycle;
+    if (fetch_req_valid === 1'b1 && fetch_req_ready === 1'b1) fetch_taken.push_back(fetch_req_addr);
     for (int simd = 0; simd < SIMD_COUNT; simd++) begin
       if (simd_valid[simd] === 1'b1) begin
         int id    = int'(simd_data[simd][63:58]);
         int place = int'(simd_data[simd][36:32]);
         valu_selects[simd].add(cycle - 6);
         valu_winner[cycle - 6] = id;
+        if (first_watch && !first_select.exists(id) && board.slots[id] != null) begin
+          first_select[id] = cycle - 6;
+          first_start[id]  = board.slots[id].launch.descriptor[47:0];
+        end
         if (id == 16 * simd && place > 0) oldest_valu(simd, place, cycle - 6);
       end
+    end
+
+    // VMEMs go after the VALUs, since slot 0's branch is known only from
+    // its next VALU, which can arrive in the same cycle as slot 1's first
+    // VMEM of a pass.
+    if (vmem_valid === 1'b1) begin
+      int id    = int'(vmem_data[63:58]);
+      int place = int'(vmem_data[36:32]);
+      if ((id & 15) == 1 && place > 0) second_vmem(id >> 4, place, cycle - 2);
     end
   endfunction
 
@@ -970,11 +1088,13 @@ module sequencer_tb;
   localparam int OLDEST_COUNT   = 120;
   localparam int STREAM_REPEATS = 167;
 
-  // One window loop per SIMD in slot 0, beside streams of VMEM, LDS and
-  // export instructions in every other slot, so that lines return to each
-  // SIMD in most cycles while the loops issue from the buffer.
+  // One window loop per SIMD in slot 0 and a shorter VMEM loop in slot 1,
+  // beside streams of VMEM, LDS and export instructions in every other
+  // slot, so that lines return to each SIMD in most cycles while the loops
+  // issue from the buffer.
   task automatic test_ready_slots();
     logic [47:0] loop   = window_loop_program(OLDEST_COUNT);
+    logic [47:0] second = second_loop_program(OLDEST_COUNT);
     logic [47:0] stream = straight_program("MLE", STREAM_REPEATS);
     fetch_latency_min = 1;
     fetch_latency_max = 4;
@@ -986,23 +1106,93 @@ module sequencer_tb;
     oldest_watch = 1'b1;
 
     for (int simd = 0; simd < SIMD_COUNT; simd++) void'(launch(loop));
-    for (int wave = 0; wave < SIMD_COUNT * (WAVE_SLOTS - 1); wave++) void'(launch(stream));
+    for (int simd = 0; simd < SIMD_COUNT; simd++) void'(launch(second));
+    for (int wave = 0; wave < SIMD_COUNT * (WAVE_SLOTS - 2); wave++) void'(launch(stream));
     wait_until_bound(SIMD_COUNT * WAVE_SLOTS, 2000, "ready_slots launch");
     for (int simd = 0; simd < SIMD_COUNT; simd++) begin
       if (board.slots[16 * simd] == null || board.slots[16 * simd].launch.descriptor[47:0] != loop) begin
         fail($sformatf("ready_slots: slot 0 of SIMD %0d does not hold the loop", simd));
       end
+      if (board.slots[16 * simd + 1] == null || board.slots[16 * simd + 1].launch.descriptor[47:0] != second) begin
+        fail($sformatf("ready_slots: slot 1 of SIMD %0d does not hold the VMEM loop", simd));
+      end
     end
     wait_idle(30000, "ready_slots");
-    oldest_watch = 1'b0;
 
+    // Slot 0 is checked from its second pass and slot 1 from its first pass
+    // after that, each through its last
     for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+      int second_expected = (OLDEST_COUNT + 1 - second_passes[simd]) * SECOND_LOOP_VMEMS - 1;
       $display("NOTE: %s: %0d loop VALUs checked, %0d late", wave_label(16 * simd), oldest_checked[simd], oldest_late[simd]);
+      $display("NOTE: %s: %0d loop VMEMs checked from pass %0d, %0d late", wave_label(16 * simd + 1), second_checked[simd],
+               second_passes[simd] + 1, second_late[simd]);
       if (oldest_checked[simd] != OLDEST_COUNT * WINDOW_LOOP_VALUS - 1) begin
         fail($sformatf("ready_slots: %0d loop VALUs of %s checked, expected %0d", oldest_checked[simd],
                        wave_label(16 * simd), OLDEST_COUNT * WINDOW_LOOP_VALUS - 1));
       end
+      if (second_passes[simd] < 1 || second_checked[simd] != second_expected) begin
+        fail($sformatf("ready_slots: %0d loop VMEMs of %s checked from pass %0d, expected %0d", second_checked[simd],
+                       wave_label(16 * simd + 1), second_passes[simd] + 1, second_expected));
+      end
     end
+
+    idle_heads();
+    oldest_watch = 1'b0;
+  endtask
+
+  // Every slot but the top one holds a wave parked on a wait whose export
+  // completion the bench holds, with both of its words read. The top slot
+  // then takes a wave whose first word is odd, a head that the launch
+  // brings into an idle wave. Its macro has nothing else to read, so the
+  // head must be ready for the first select 5 cycles or more after its
+  // line returned.
+  task automatic idle_heads();
+    logic [47:0] sleeper = sleeper_program();
+    int          waited  = 0;
+
+    unit_done_stall[UNIT_EXPORT] = 1'b1;
+    for (int wave = 0; wave < SIMD_COUNT * (WAVE_SLOTS - 1); wave++) void'(launch(sleeper));
+    wait_until_bound(SIMD_COUNT * (WAVE_SLOTS - 1), 2000, "ready_slots parking");
+    cycles(100);
+
+    // One program for each wave, so that each line has its own return
+    first_watch = 1'b1;
+    for (int simd = 0; simd < SIMD_COUNT; simd++) void'(launch(odd_start_program()));
+    while (first_select.size() < SIMD_COUNT && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    first_watch = 1'b0;
+
+    // Earliest slot from the return of the line
+    for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+      int          id    = 16 * simd + WAVE_SLOTS - 1;
+      longint      phase = valu_selects[simd].last() % 4;
+      logic [47:0] line;
+      longint      earliest;
+      if (!first_select.exists(id)) begin
+        fail($sformatf("%s selected no VALU in %0d cycles after its launch, with every other wave of its SIMD parked",
+                       wave_label(id), waited));
+        continue;
+      end
+      line = first_start[id] & ~48'hF;
+      if (!line_return.exists(line)) begin
+        fail($sformatf("ready_slots: no return seen for line %h of %s", line, wave_label(id)));
+        continue;
+      end
+      earliest = line_return[line] + 5;
+      while ((earliest - phase) % 4 != 0) earliest++;
+      while (simd_credits_at(simd, earliest) <= 0) earliest += 4;
+      $display("NOTE: %s: line returned in cycle %0d, first VALU selected in cycle %0d, earliest slot in cycle %0d",
+               wave_label(id), line_return[line], first_select[id], earliest);
+      if (first_select[id] > earliest) begin
+        fail($sformatf("%s selected its first VALU in cycle %0d, %0d cycles after its earliest slot, with every other wave of its SIMD parked",
+                       wave_label(id), first_select[id], first_select[id] - earliest));
+      end
+    end
+
+    unit_done_stall[UNIT_EXPORT] = 1'b0;
+    wait_idle(2000, "ready_slots idle heads");
   endtask
 
   // ==========================================================================

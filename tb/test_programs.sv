@@ -14,6 +14,9 @@ package test_programs_pkg;
   // S_SUB and branch
   localparam int WINDOW_LOOP_VALUS = BUFFER_WORDS - 4;
 
+  // VMEMs of the loop that runs beside it, one instruction shorter
+  localparam int SECOND_LOOP_VMEMS = WINDOW_LOOP_VALUS - 1;
+
   int          launch_serial = 0;
   logic [47:0] next_program  = 48'h0000_0001_0000;
 
@@ -61,6 +64,15 @@ package test_programs_pkg;
       void'(builder.wait_counts(63, 15, 0));
       void'(builder.end_program());
       return builder.start;
+    endfunction
+
+    // Marker on the odd word of the first line, then END
+    static function automatic logic [47:0] odd_start_program();
+      program_builder builder = new(allocate());
+      void'(builder.nop());
+      void'(builder.marker());
+      void'(builder.end_program());
+      return builder.start + 48'd8;
     endfunction
 
     static function automatic logic [47:0] short_program(int vector_count = 2);
@@ -124,12 +136,46 @@ package test_programs_pkg;
     // VALU carries its place in the loop, from 1, in the reserved bits.
     static function automatic logic [47:0] window_loop_program(int count);
       program_builder builder = new(allocate());
+      logic [47:0]    skip;
+      logic [47:0]    loop;
+      void'(builder.marker());
+      void'(builder.move_imm(2, 32'(count)));
+
+      // Branch from line 2 to the odd word of line 3 while line 4 is not
+      // yet requested. The wait holds the head in line 2 until line 3 is in
+      // the window, and the VALU after the target shows a word read from a
+      // row that its line has not yet filled.
+      void'(builder.export_data());
+      void'(builder.nop());
+      void'(builder.wait_counts(63, 15, 0));
+      skip = builder.branch_forward(BRANCH_ALWAYS);
+      void'(builder.valu(5, 0, 0, 1'b1, 32'h0000_0606));
+      builder.patch(skip, builder.here);
+      void'(builder.nop());
+      void'(builder.valu(6, 0, 0, 1'b1, 32'h0000_0808));
+
+      builder.align_line();
+      loop = builder.here;
+      for (int place = 1; place <= WINDOW_LOOP_VALUS; place++) void'(builder.valu(place % 16, 2, 0, 1'b0, 32'd0, 5'(place)));
+      void'(builder.salu_imm(OP_SUB, 2, 2, 1));
+      void'(builder.branch(BRANCH_SCC0, loop));
+      void'(builder.end_program());
+      return builder.start;
+    endfunction
+
+    // The same loop shape over VMEMs, one VMEM shorter, from the odd word
+    // of a line. Each VMEM carries its place in the loop, from 1.
+    static function automatic logic [47:0] second_loop_program(int count);
+      program_builder builder = new(allocate());
       logic [47:0]    loop;
       void'(builder.marker());
       void'(builder.move_imm(2, 32'(count)));
       builder.align_line();
+      void'(builder.nop());
       loop = builder.here;
-      for (int place = 1; place <= WINDOW_LOOP_VALUS; place++) void'(builder.valu(place % 16, 2, 0, 1'b0, 32'd0, 5'(place)));
+      for (int place = 1; place <= SECOND_LOOP_VMEMS; place++) begin
+        void'(builder.emit(encode(CLASS_VMEM, place % 16, 2, 3, 4, 1'b0, 32'h0000_0100 + 32'(place), 5'(place))));
+      end
       void'(builder.salu_imm(OP_SUB, 2, 2, 1));
       void'(builder.branch(BRANCH_SCC0, loop));
       void'(builder.end_program());
@@ -563,6 +609,10 @@ package test_programs_pkg;
     return program_library::sleeper_program();
   endfunction
 
+  function automatic logic [47:0] odd_start_program();
+    return program_library::odd_start_program();
+  endfunction
+
   function automatic logic [47:0] short_program(int vector_count = 2);
     return program_library::short_program(vector_count);
   endfunction
@@ -577,6 +627,10 @@ package test_programs_pkg;
 
   function automatic logic [47:0] window_loop_program(int count);
     return program_library::window_loop_program(count);
+  endfunction
+
+  function automatic logic [47:0] second_loop_program(int count);
+    return program_library::second_loop_program(count);
   endfunction
 
   function automatic logic [47:0] random_program(int length, bit branchy = 1'b0);

@@ -59,7 +59,7 @@ and R18's (reduced), so each figure also stands for those runs.
 | Hold, shift mode | >= 0 at every corner | +14.5 (SS), +9.2 (TT), +1.5 ps (FF) | +14.6 (SS), +8.1 (TT), +2.7 ps (FF) |
 | Clock-pin slew | at most 60 ps at TT | 53.1 ps, no pin over | 53.1 ps, no pin over |
 | Port registers, `core_clk` | within 62.5 ps of the mean | 52.2 ps | 52.1 ps |
-| Clock skew, `core_clk` | 100 ps (specification) | 94.1 ps at SS, insertion 373 ps | 92.0 ps at SS, insertion 372 ps |
+| Clock skew, `core_clk` | 100 ps (release 1.0.1's own target; the specification's is 50 ps) | 94.1 ps at SS, insertion 373 ps | 92.0 ps at SS, insertion 372 ps |
 | Signal slew, capacitance | 320 ps, Liberty limits | no pin over (worst 287.1 ps) | no pin over |
 | Scan shift | 100 MHz, 8 chains within 1% | 8 chains of 1,951 to 1,952 flops; shift simulation passes | the base's chains, not stitched again; shift simulation passes on the final netlist |
 | Size | about 50,000 cells | 66,449 after synthesis, 76,171 placed | 76,484 placed |
@@ -306,16 +306,35 @@ The list below gives what is not done, and the weaknesses found so far.
   chain data and is not a control output, so the four-state reset check
   lists it among the data outputs it does not judge; on the synthesized
   netlist it is tied low.
-- The sustained workload reaches 1.000 on all five types at 8 slots with
-  waves given programs that are mostly of one or two issue types each. The
-  same block at 8 slots measured 0.956 on a uniform ten-instruction loop,
-  because a taken branch costs its wave a slot and memory instructions wait
-  for the VGPR latency after a VALU of the same wave.
-- One mutant survives the bench (the bar of 26 of 30 and 14 of 20 is met):
-  bit 0 of the class compare for scalar loads in the scalar ALU, stuck at
-  0, which makes class 3 (VMEM) match as well. The arbiter decodes class 3
-  to the VMEM issue type, so such a word never reaches the scalar ALU, and
-  a monitor bound into the ALU saw none in about 44,000 SALU dispatches
-  over the 12 runs. No port shows the change, and the mutant tool's proof
-  did not end in its time, so it stands as a survivor without a sharper
-  test.
+- The sustained workload reaches 1.000 on all five types at 8 and 12
+  slots (commit 6c0284b's bench). Its SIMDs 2 and 3 run seven copies of the
+  loop VALU, S_SUB, VMEM, LDS, EXPORT, VALU, S_NOP, VMEM, LDS,
+  S_CBRANCH_SCC0 beside one straight-line wave of the same instructions;
+  SIMDs 0 and 1 run waves of one or two issue types. The same ten-instruction
+  loop on all 32 waves (`+test=workload +waves=VcMLEVNMLB` repeated eight
+  times) gives 1.000 on all five types on commit 248db2b and 0.961 on the
+  RTL before it.
+- A head that a line return brings into an idle wave is read only when its
+  macro has no due head or next word to read (interface 5.1). With the
+  workload's loops held back until their first export completes, so that
+  their slots line up, the straight-line wave of a SIMD waits up to 6
+  cycles for its head and the five rates fall to 0.987 to 0.988 (37 empty
+  VALU slots in cycles 1,200 to 4,200), where a read in the cycle after the
+  line's return would give 1.000. One read per macro per cycle cannot serve
+  five next words of one parity in the five cycles that consecutive issue
+  leaves them and a line return's head in the same cycles, so the
+  specification gives no fixed latency for that case.
+- Three of the 30 mutants that `signoff` draws on the current RTL survive
+  the bench (27 caught, 90% against a bar of 85%; the control draw catches
+  20 of 20). Two are equivalent or nearly so. In `wave_slot.sv` the term
+  `branch_pending & ~branch_resolve` of `request_hold` stuck at 0 changes
+  nothing, because the branch unit resolves exactly one cycle after
+  dispatch, so that term is always 0 and is redundant logic. With
+  `target_after_line` stuck at 0 the word after an odd branch target is
+  asked for one cycle later, as a next word, which the bench's loops
+  still get in time. The third, `~head_parity` stuck at 1 in `stay_need`,
+  also asks for an idle odd head as a next word, ahead of the order that
+  interface 5.1 gives. It shows only when two due reads meet on one
+  macro, which no bench run builds. The scalar ALU's class-compare mutant
+  that survived on the RTL before is not in this draw, and no test has
+  been sharpened for it.
