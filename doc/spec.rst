@@ -793,16 +793,18 @@ all five issue types and prints the issue rate of each type over its steady
 window, and its activity gives the power figures. On two SIMDs its waves
 loop over all five types and issue in consecutive slots while a
 straight-line wave of the same SIMD brings lines in. The ready_slots run
-gives the oldest wave of each SIMD a loop of VALUs inside its window, and
-the next wave a loop of VMEMs that falls into step with it so that both
-ask for words of one parity in the same cycles, while the other waves run
-straight-line memory and export code. It fails when a loop instruction is
-selected later than the earliest slot of interface sections 5.1 and 5.4
-that its credits allow, or when a younger wave takes its type in that
-slot. The oldest wave starts with a taken branch to an odd word, and at
-the end each SIMD's last slot takes a wave whose first VALU must be
-selected in the first slot at least 5 cycles after its line returned,
-while the SIMD's other waves wait. ``make bench-slots12`` builds the bench with the
+gives the oldest wave of each SIMD a loop of VALUs inside its window while
+the other waves run straight-line memory and export code, and fails when a
+loop instruction is selected later than the earliest slot of interface
+sections 5.1 and 5.4 that its credits allow, or when a younger wave takes
+its type in that slot. It runs three passes. In the first, the oldest wave
+starts with a taken branch to an odd word, and the next wave runs a loop
+of VMEMs that falls into step with it, so that both ask for words of one
+parity in the same cycles, and is checked in the same way. In the second,
+each SIMD's last slot takes a wave whose first VALU must be selected in
+the first slot at least 5 cycles after its line returned, while the
+SIMD's other waves wait. The third has the VALU loop alone beside seven
+straight-line waves. ``make bench-slots12`` builds the bench with the
 block and the model at 12 slots and runs ready_slots and the workload.
 
 The project's own scripts cover what the sign-off command does not measure:

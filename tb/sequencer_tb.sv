@@ -1093,27 +1093,39 @@ module sequencer_tb;
   // slot, so that lines return to each SIMD in most cycles while the loops
   // issue from the buffer.
   task automatic test_ready_slots();
-    logic [47:0] loop   = window_loop_program(OLDEST_COUNT);
-    logic [47:0] second = second_loop_program(OLDEST_COUNT);
-    logic [47:0] stream = straight_program("MLE", STREAM_REPEATS);
     fetch_latency_min = 1;
     fetch_latency_max = 4;
     foreach (unit_done_min[unit]) begin
       unit_done_min[unit] = 1;
       unit_done_max[unit] = 3;
     end
+    ready_slots_pass(1'b1);
+    oldest_watch = 1'b1;
+    idle_heads();
+    oldest_watch = 1'b0;
+    ready_slots_pass(1'b0);
+  endtask
+
+  // Slot 0 of each SIMD runs the VALU loop, and the other slots run the
+  // memory and export stream. With second set, slot 1 runs the VMEM loop
+  // instead of a stream, and slot 0 starts with a branch to an odd word.
+  task automatic ready_slots_pass(bit with_second);
+    logic [47:0] loop    = window_loop_program(OLDEST_COUNT, with_second);
+    logic [47:0] second  = second_loop_program(OLDEST_COUNT);
+    logic [47:0] stream  = straight_program("MLE", STREAM_REPEATS);
+    int          streams = with_second ? WAVE_SLOTS - 2 : WAVE_SLOTS - 1;
     oldest_clear();
     oldest_watch = 1'b1;
 
     for (int simd = 0; simd < SIMD_COUNT; simd++) void'(launch(loop));
-    for (int simd = 0; simd < SIMD_COUNT; simd++) void'(launch(second));
-    for (int wave = 0; wave < SIMD_COUNT * (WAVE_SLOTS - 2); wave++) void'(launch(stream));
+    if (with_second) for (int simd = 0; simd < SIMD_COUNT; simd++) void'(launch(second));
+    for (int wave = 0; wave < SIMD_COUNT * streams; wave++) void'(launch(stream));
     wait_until_bound(SIMD_COUNT * WAVE_SLOTS, 2000, "ready_slots launch");
     for (int simd = 0; simd < SIMD_COUNT; simd++) begin
       if (board.slots[16 * simd] == null || board.slots[16 * simd].launch.descriptor[47:0] != loop) begin
         fail($sformatf("ready_slots: slot 0 of SIMD %0d does not hold the loop", simd));
       end
-      if (board.slots[16 * simd + 1] == null || board.slots[16 * simd + 1].launch.descriptor[47:0] != second) begin
+      if (with_second && (board.slots[16 * simd + 1] == null || board.slots[16 * simd + 1].launch.descriptor[47:0] != second)) begin
         fail($sformatf("ready_slots: slot 1 of SIMD %0d does not hold the VMEM loop", simd));
       end
     end
@@ -1124,19 +1136,20 @@ module sequencer_tb;
     for (int simd = 0; simd < SIMD_COUNT; simd++) begin
       int second_expected = (OLDEST_COUNT + 1 - second_passes[simd]) * SECOND_LOOP_VMEMS - 1;
       $display("NOTE: %s: %0d loop VALUs checked, %0d late", wave_label(16 * simd), oldest_checked[simd], oldest_late[simd]);
-      $display("NOTE: %s: %0d loop VMEMs checked from pass %0d, %0d late", wave_label(16 * simd + 1), second_checked[simd],
-               second_passes[simd] + 1, second_late[simd]);
+      if (with_second) begin
+        $display("NOTE: %s: %0d loop VMEMs checked from pass %0d, %0d late", wave_label(16 * simd + 1), second_checked[simd],
+                 second_passes[simd] + 1, second_late[simd]);
+      end
       if (oldest_checked[simd] != OLDEST_COUNT * WINDOW_LOOP_VALUS - 1) begin
         fail($sformatf("ready_slots: %0d loop VALUs of %s checked, expected %0d", oldest_checked[simd],
                        wave_label(16 * simd), OLDEST_COUNT * WINDOW_LOOP_VALUS - 1));
       end
-      if (second_passes[simd] < 1 || second_checked[simd] != second_expected) begin
+      if (with_second && (second_passes[simd] < 1 || second_checked[simd] != second_expected)) begin
         fail($sformatf("ready_slots: %0d loop VMEMs of %s checked from pass %0d, expected %0d", second_checked[simd],
                        wave_label(16 * simd + 1), second_passes[simd] + 1, second_expected));
       end
     end
 
-    idle_heads();
     oldest_watch = 1'b0;
   endtask
 

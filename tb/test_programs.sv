@@ -134,7 +134,7 @@ package test_programs_pkg;
     // S_MOV s2 = count, then a loop of VALUs, S_SUB s2 = s2 - 1 and
     // S_CBRANCH_SCC0 that runs count + 1 times from the buffer window. Each
     // VALU carries its place in the loop, from 1, in the reserved bits.
-    static function automatic logic [47:0] window_loop_program(int count);
+    static function automatic logic [47:0] window_loop_program(int count, bit odd_branch = 1'b1);
       program_builder builder = new(allocate());
       logic [47:0]    skip;
       logic [47:0]    loop;
@@ -145,14 +145,16 @@ package test_programs_pkg;
       // yet requested. The wait holds the head in line 2 until line 3 is in
       // the window, and the VALU after the target shows a word read from a
       // row that its line has not yet filled.
-      void'(builder.export_data());
-      void'(builder.nop());
-      void'(builder.wait_counts(63, 15, 0));
-      skip = builder.branch_forward(BRANCH_ALWAYS);
-      void'(builder.valu(5, 0, 0, 1'b1, 32'h0000_0606));
-      builder.patch(skip, builder.here);
-      void'(builder.nop());
-      void'(builder.valu(6, 0, 0, 1'b1, 32'h0000_0808));
+      if (odd_branch) begin
+        void'(builder.export_data());
+        void'(builder.nop());
+        void'(builder.wait_counts(63, 15, 0));
+        skip = builder.branch_forward(BRANCH_ALWAYS);
+        void'(builder.valu(5, 0, 0, 1'b1, 32'h0000_0606));
+        builder.patch(skip, builder.here);
+        void'(builder.nop());
+        void'(builder.valu(6, 0, 0, 1'b1, 32'h0000_0808));
+      end
 
       builder.align_line();
       loop = builder.here;
@@ -625,8 +627,8 @@ package test_programs_pkg;
     return program_library::straight_program(pattern, repeats);
   endfunction
 
-  function automatic logic [47:0] window_loop_program(int count);
-    return program_library::window_loop_program(count);
+  function automatic logic [47:0] window_loop_program(int count, bit odd_branch = 1'b1);
+    return program_library::window_loop_program(count, odd_branch);
   endfunction
 
   function automatic logic [47:0] second_loop_program(int count);
