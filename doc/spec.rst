@@ -559,8 +559,9 @@ on the ring node's it cut hold between the clocks (R13), and on
 The table gives the synthesized size at each accepted value of
 ``WAVE_SLOTS``, from a flat mapping of the RTL of the area round onto the
 library's LVT cells (12 macros included, buffers excluded). The flow's own
-synthesis of the delivered block at W = 8 gives 69,318 cells including
-buffers, 15,509 flip-flops and 228 clock gates, in 12,723 um2.
+synthesis of the delivered block at W = 8 (commit 1880f5f, run R27) gives
+69,471 cells including buffers, 15,621 flip-flops and 228 clock gates, in
+12,894 um2 with the macros.
 
 ==========  ========  ===========  ============
 W           Cells     Flip-flops   Clock gates

@@ -19,29 +19,25 @@ the base), the hatched notch, logic cells (blue), clock buffers and clock
 gates (orange) and hold buffers (green); filler is left out. The base
 outline's picture is `runs/route.png`.
 
-**Status.** RTL is frozen. Both levels are signed off in release 1.0.1.
-Run R19 rebuilt both levels from a clean checkout of commit c5718ae with
-one `make signoff` (synthesis to GDS at both levels, 4 h 54 min), and run
-R20 signed them off on those databases with the commit that records it:
-`SIGNOFF PASS sequencer: 29 passed` and `SIGNOFF PASS sequencer_reduced:
-30 passed`, with the pin comparison and every own check passing. The base
-outline's final database is byte for byte that of R15, the base closure
-(commit 564d4a0, tagged `base-closure`), and the reduced outline's routed
-design is R18's. R20 corrects the die goal of the reduced outline to
-36,933.31 um2, the reduced box's area rounded up (it stood at 36,933.3 um2,
-rounded down, which R19's box failed by 0.004 um2), and runs the four-state
-reset check on each level's final netlist as well. Release 1.0.1 is
-commit 665f440, which records R20, tagged `v1.0.1`; a tag can be lost, so
-the commit is named here. Release 1.0 (commit ddba17f, tag `v1.0`)
-signed off the base alone.
+**Status.** The RTL changed after release 1.0.1: commit 248db2b repairs
+the refill of the instruction-buffer word registers, which let a ready wave
+lose its slot (doc/design_review.rst, DR44), and RTL is frozen again at
+commit 1880f5f. Run R27 builds the base outline on that RTL from an empty
+`build/`; its stages up to the ECO route are recorded in runs/R27, and
+the base has no sign-off verdict on this RTL yet. The reduced outline has
+not been built on this RTL, so the current RTL is not signed off at either
+level. The table below still gives release 1.0.1's figures, on the RTL
+before the repair.
 
-Main has moved on from release 1.0.1 toward release 1.1, a recovery of
-the clock tree and hold repair for area, power and hold margin (runs/R21
-and after). Its tree, scan order and hold repair differ from those of
-release 1.0.1, so `make signoff` on main does not rebuild the signed-off
-databases; release 1.0.1 is rebuilt from its tag. Main's base outline
-signed off in R26 and meets the release's targets; its reduced outline
-has no verdict yet (runs/R26).
+Release 1.0.1 (commit 665f440, tag `v1.0.1`; a tag can be lost, so the
+commit is named here) signed off both levels on the RTL before the repair
+(runs/R19 and R20): `SIGNOFF PASS sequencer: 29 passed` and `SIGNOFF PASS
+sequencer_reduced: 30 passed`, with the pin comparison and every own
+check passing. Its base is the base closure R15 (commit 564d4a0, tag
+`base-closure`). Release 1.0 (commit ddba17f, tag `v1.0`) signed off the
+base alone. The work toward release 1.1 after it (a recovery of the clock
+tree and hold repair for area, power and hold margin, runs/R21 to R26)
+is the flow that R27 runs.
 
 ## Targets and Results
 
@@ -95,11 +91,12 @@ banks stand 8.64 um higher by design (doc/spec.rst, 9.6).
 
 ## RTL Freeze
 
-RTL is frozen at commit 2fcd14c with `WAVE_SLOTS` = 8, the accepted value
-nearest the planned 50,000 cells: 52,350 cells in a flat mapping, 66,449
-in the flow's synthesis and about 76,000 placed, where about 4,400 are hold
-buffers (doc/spec.rst 9.1). The design is neither padded nor cut to meet
-the estimate.
+RTL is frozen at commit 1880f5f with `WAVE_SLOTS` = 8, the accepted value
+nearest the planned 50,000 cells: 69,471 cells in the flow's synthesis
+(R27) and about 72,000 placed after the tree (R27's tree stage), where
+1,027 are hold buffers (doc/spec.rst 9.1). The refill repair added 3,010 cells in synthesis to
+the 66,461 of the RTL before it. The design is neither padded nor cut to
+meet the estimate.
 
 ## Repository
 
@@ -189,27 +186,17 @@ bad input and expects the check to fail with its message.
 The list below gives what is not done, and the weaknesses found so far.
 `signoff/pending` holds the open sign-off items with their figures.
 
-- Release 1.1 is not done. In main's flow each clock gate drives its
-  registers directly (R23, commit a397390), and the ECO delays the
-  `shift` mode's hold endpoints on their data paths (R24) and lists the
-  pins that a kept wire reaches away from every access point before its
-  route (R25). R26 is one `make signoff ROUTE_CORES=14` on a fresh clone
-  of commit d1b3eba, on a replaced machine that routes at about R23's
-  speed. Its base repeats R25 stage for stage and pass for pass (the
-  router's result does not depend on its thread count), took 2 h 58 min
-  to the final database, and signed off: `SIGNOFF PASS sequencer: 28
-  passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-  record`, with every own check passing. A second run with the locked
-  files reachable passed all 30 checks, lock and record among them. The
-  base meets every target of release 1.1: 41.3 ps of skew among core
-  registers at SS, 1,233 hold buffers, 11,878.2 um2 of cell area,
-  29.16 mW at TT and hold +4.78 ps at FF in `shift` (runs/R26). The
-  reduced outline's route on that base was killed for want of memory
-  while that second sign-off run went beside it, so `make signoff` failed
-  on the reduced level without a verdict there. The reduced build was
-  taken on from its stamps, and release 1.0.1 stays the signed-off
-  release until both levels pass. `make signoff` now runs the base's
-  sign-off before the reduced build.
+- The reduced outline is not built on the current RTL. R27 builds the
+  base alone within one working session (the detailed route took 1 h
+  45 min at 14 threads). `make signoff` runs the reduced build after the base's
+  sign-off; on this machine that is about three more hours (R26), so the
+  next session builds it from R27's base (`make -f mk/reduced.mk
+  signoff-reduced`) or from a full `make signoff`. Review rows DR43 and
+  DR44 stay open until it passes.
+- Release 1.1 (the clock tree and hold recovery of R21 to R26) was
+  signed off on the base in R26, on the RTL before the refill repair, and
+  its reduced level had no verdict. Its figures are kept in runs/R26; R27
+  runs the same flow on the repaired RTL.
 - The reduced outline's ECO runs the base's slew split and `shift` hold
   passes from `flow/scripts/eco_passes.tcl`, with the changes of review
   row DR42 (DR43). The base's ECO keeps its own copy of those passes in
