@@ -13,8 +13,9 @@ resolution leaves, and each macro's scheduler serves due heads, then next
 words, then other heads. Commit 1880f5f moves one declaration ahead of its
 first use, with no change of logic. R27 is ``make final`` and ``make
 signoff-base`` on main from an empty ``build/`` (the machine was replaced
-again, and R26's databases were lost), at the flow settings of R26. The
-figures below are those recorded while its ECO route was running.
+again, and R26's databases were lost), at the flow settings of R26. The ECO
+routed clean in one session, and ``make signoff-base`` ran on the final
+database (``runs/final_r27.png``).
 
 Bench
 -----
@@ -111,3 +112,36 @@ ECO route, violations after passes 0, 1         2,063, 1,750
 
 The ECO's slew pass left one net, ``wire21651/A``, with 2 load pins over
 its 288 ps threshold (the sign-off limit is 320 ps); sign-off judges it.
+
+The ECO route's passes ended on 2,063, 1,750, 1,751, then 14, 14 and 0
+violations, in one session. The flow's own drop analysis in the final
+stage read 2.00%.
+
+Sign-off
+--------
+
+``make signoff-base`` (``signoff run --record`` at 14 jobs) failed on
+three checks and passed every other (the verdict line and the own checks
+are given below where they ended before this record was written)::
+
+    FAIL  drc          3 of 4 items passed, 820 s
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances [...] : 23nm' at (71.71, 40.13) in sequencer; stock blocks have none
+    FAIL  clocks       11 of 13 items passed, 853 s
+            fail slew/func/TT: 65.76 ps (at most 60), u_wave_state.g_simd[3].g_slot[0].u_wave_slot.even_word[44]$_DFF_P_/CLK; 24 of 15625 pins over
+            fail slew/shift/TT: 65.76 ps (at most 60), [...]; 24 of 15625 pins over
+    FAIL  goals        7 of 9 items passed, 0 s
+            fail power_mw: 30.221 (at most 30)
+            fail hold_slack_ns: 0.002448 (at least 0.003)
+
+Setup and hold in both modes at every corner (``slack``, 42 items),
+electrical, IR drop, LVS, routing, equivalence, gate-level simulation,
+the bench with coverage and mutants (27 of 30 caught) passed. The worst
+slacks in the sign-off reports are +5.5 ps of setup at SS (+189.1 ps TT,
++280.7 ps FF), and hold in ``func`` +19.7 (SS), +12.5 (TT) and +5.7 ps
+(FF), in ``shift`` +21.8, +10.0 and +2.4 ps. R26 on the RTL before had
++16.3 ps of setup at SS, 50.6 ps of clock-pin slew, 29.16 mW and 4.78 ps of hold
+margin. The power figure rests on the new workload, whose SIMDs 2 and 3
+loop over all five types, and on the added refill logic; the two were not
+separated. The slew miss lies on the 24 clock pins behind one slot's
+even-word clock gate; the gate's size, load and placement have not been
+read. The misses stand in ``signoff/pending``.

@@ -40,7 +40,7 @@ R23    a397390    sign-off run     +15.9     0          -25.3 (FF)      0       
 R24    abe459f    sign-off run     +16.3     0          +5.1            0           0      base, pending rows only, 11,878 um2
 R25    3687e84    final, sign-off  +16.3     0          +4.8 (FF)       0           0      clean rebuild, no verdict yet
 R26    d1b3eba    sign-off run     +16.3     0          +4.8 (FF)       0           0      base PASS, 11,878 um2, 29.16 mW
-R27    e7f3ea2    ECO route        +11.1     0          +6.0            0           ---    base on the refill repair
+R27    e7f3ea2    sign-off run     +5.5      0          +2.4 (FF)       0           1      base FAIL (slew, DRC, goals), 30.22 mW
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -139,6 +139,5 @@ figures with it in the check ``record``.
 
 R27 is the base outline on the RTL of commit 1880f5f (the refill repair),
 built with ``make final`` on main from an empty ``build/``; its commit
-column names the bench's commit. Its timing is the ECO's reading after
-repair (routed extraction, changed nets estimated), setup at SS and hold
-at the ECO's corners, taken while its ECO route was running (runs/R27).
+column names the bench's commit. Its figures are those of its sign-off run on the
+final database (runs/R27).

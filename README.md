@@ -22,12 +22,17 @@ outline's picture is `runs/route.png`.
 **Status.** The RTL changed after release 1.0.1: commit 248db2b repairs
 the refill of the instruction-buffer word registers, which let a ready wave
 lose its slot (doc/design_review.rst, DR44), and RTL is frozen again at
-commit 1880f5f. Run R27 builds the base outline on that RTL from an empty
-`build/`; its stages up to the ECO route are recorded in runs/R27, and
-the base has no sign-off verdict on this RTL yet. The reduced outline has
-not been built on this RTL, so the current RTL is not signed off at either
-level. The table below still gives release 1.0.1's figures, on the RTL
-before the repair.
+commit 1880f5f. Run R27 built the base outline on that RTL from an empty
+`build/` and ran its sign-off: `SIGNOFF FAIL sequencer`, on three checks.
+24 clock pins of one wave slot's even-word register reach 65.76 ps of
+slew at TT against 60 ps, one V1 spacing marker (V1.S.2) stands in the
+DRC windows, and the release 1.1 goals of power (30.221 mW against
+30.0 mW, on the new workload) and hold margin (2.448 ps against 3 ps) are
+missed. Setup, hold, every other check and the bench pass. The misses
+stand in `signoff/pending`. The reduced outline has not been built on
+this RTL, so the current RTL is not signed off at either level. The table
+below still gives release 1.0.1's figures, on the RTL before the repair,
+and runs/R27 gives R27's.
 
 Release 1.0.1 (commit 665f440, tag `v1.0.1`; a tag can be lost, so the
 commit is named here) signed off both levels on the RTL before the repair
@@ -186,9 +191,13 @@ bad input and expects the check to fail with its message.
 The list below gives what is not done, and the weaknesses found so far.
 `signoff/pending` holds the open sign-off items with their figures.
 
-- The reduced outline is not built on the current RTL. R27 builds the
-  base alone within one working session (the detailed route took 1 h
-  45 min at 14 threads). `make signoff` runs the reduced build after the base's
+- The reduced outline is not built on the current RTL, and the base fails
+  its sign-off on clock-pin slew, one DRC marker and two goals (R27, see
+  Status). The slew miss sits on the clock pins of one slot's even-word
+  register, behind its clock gate; the cause (the gate's size, load or
+  placement) has not been read yet. R27 built the base alone
+  within one working session (the detailed route took 1 h 45 min at 14
+  threads). `make signoff` runs the reduced build after the base's
   sign-off; on this machine that is about three more hours (R26), so the
   next session builds it from R27's base (`make -f mk/reduced.mk
   signoff-reduced`) or from a full `make signoff`. Review rows DR43 and
