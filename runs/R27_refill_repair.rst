@@ -121,8 +121,13 @@ Sign-off
 --------
 
 ``make signoff-base`` (``signoff run --record`` at 14 jobs) failed on
-three checks and passed every other (the verdict line and the own checks
-are given below where they ended before this record was written)::
+three checks and passed every other::
+
+    SIGNOFF FAIL sequencer (not signed off): 26 passed; failed: drc, clocks, goals; not applicable: frozen, antenna, rebuilt, levels, record
+
+The pending rows were written while the run went, after it had read the
+list, so the verdict is FAIL rather than OPEN. The run wrote its 18
+figures to ``runs/signoff.csv``. The failing items::
 
     FAIL  drc          3 of 4 items passed, 820 s
             fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances [...] : 23nm' at (71.71, 40.13) in sequencer; stock blocks have none

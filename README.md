@@ -23,7 +23,8 @@ outline's picture is `runs/route.png`.
 the refill of the instruction-buffer word registers, which let a ready wave
 lose its slot (doc/design_review.rst, DR44), and RTL is frozen again at
 commit 1880f5f. Run R27 built the base outline on that RTL from an empty
-`build/` and ran its sign-off: `SIGNOFF FAIL sequencer`, on three checks.
+`build/` and ran its sign-off: `SIGNOFF FAIL sequencer (not signed off):
+26 passed; failed: drc, clocks, goals`.
 24 clock pins of one wave slot's even-word register reach 65.76 ps of
 slew at TT against 60 ps, one V1 spacing marker (V1.S.2) stands in the
 DRC windows, and the release 1.1 goals of power (30.221 mW against
