@@ -150,3 +150,10 @@ loop over all five types, and on the added refill logic; the two were not
 separated. The slew miss lies on the 24 clock pins behind one slot's
 even-word clock gate; the gate's size, load and placement have not been
 read. The misses stand in ``signoff/pending``.
+
+The own checks then ran on the final database and all passed (``own
+checks: 0 failed``): the floorplan and scan targets (8 chains of 1,951 to
+1,952 flops), the four-state reset on the synthesized and final netlists
+(14 control outputs known), the scan shift (8 chains, 256 bits each),
+SLVT 0.3%, clocks at both corners, and 40 shift-mode exception pins.
+``make signoff-base`` ended with exit status 2 on the sign-off's FAIL.

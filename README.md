@@ -29,7 +29,8 @@ commit 1880f5f. Run R27 built the base outline on that RTL from an empty
 slew at TT against 60 ps, one V1 spacing marker (V1.S.2) stands in the
 DRC windows, and the release 1.1 goals of power (30.221 mW against
 30.0 mW, on the new workload) and hold margin (2.448 ps against 3 ps) are
-missed. Setup, hold, every other check and the bench pass. The misses
+missed. Setup, hold, every other check, the bench and every own check
+pass. The misses
 stand in `signoff/pending`. The reduced outline has not been built on
 this RTL, so the current RTL is not signed off at either level. The table
 below still gives release 1.0.1's figures, on the RTL before the repair,
