@@ -23,6 +23,7 @@ module instruction_buffer
   input  logic [SIMDS*WAVE_SLOTS-1:0]               need_next_even,
   input  logic [SIMDS*WAVE_SLOTS-1:0]               need_next_odd,
   input  logic [SIMDS*WAVE_SLOTS-1:0]               head_due,
+  input  logic [SIMDS*WAVE_SLOTS-1:0]               next_due,
   input  logic [SIMDS*WAVE_SLOTS-1:0][ROW_BITS-1:0] even_row,
   input  logic [SIMDS*WAVE_SLOTS-1:0][ROW_BITS-1:0] odd_row,
 
@@ -40,9 +41,9 @@ module instruction_buffer
   // Refill schedulers, one for each macro
   // ==========================================================================
 
-  // Each scheduler serves a due head first, then a next word, then any
-  // other head (refill_scheduler.sv). The wave loads the word into its
-  // register of the macro's parity either way.
+  // Each scheduler serves due heads, then due next words, then the other
+  // heads and next words (refill_scheduler.sv). The wave loads the word
+  // into its register of the macro's parity either way.
   logic [SIMDS-1:0]                      read_even;
   logic [SIMDS-1:0]                      read_odd;
   logic [SIMDS-1:0][IBUF_ADDR_BITS-1:0]  read_address_even;
@@ -58,6 +59,7 @@ module instruction_buffer
       .need_head    (need_head_even[s*W +: W]),
       .need_next    (need_next_even[s*W +: W]),
       .head_due     (head_due[s*W +: W]),
+      .next_due     (next_due[s*W +: W]),
       .word_row     (even_row[s*W +: W]),
       .read         (read_even[s]),
       .read_address (read_address_even[s]),
@@ -71,6 +73,7 @@ module instruction_buffer
       .need_head    (need_head_odd[s*W +: W]),
       .need_next    (need_next_odd[s*W +: W]),
       .head_due     (head_due[s*W +: W]),
+      .next_due     (next_due[s*W +: W]),
       .word_row     (odd_row[s*W +: W]),
       .read         (read_odd[s]),
       .read_address (read_address_odd[s]),

@@ -12,6 +12,7 @@ module refill_scheduler
   input  logic [WAVE_SLOTS-1:0]                need_head,
   input  logic [WAVE_SLOTS-1:0]                need_next,
   input  logic [WAVE_SLOTS-1:0]                head_due,
+  input  logic [WAVE_SLOTS-1:0]                next_due,
   input  logic [WAVE_SLOTS-1:0][ROW_BITS-1:0]  word_row,
   output logic                                 read,
   output logic [IBUF_ADDR_BITS-1:0]            read_address,
@@ -30,32 +31,33 @@ module refill_scheduler
     return requests & ~below;
   endfunction
 
-  // Three groups, lowest slot first within each: heads that are due (the
-  // wave dispatched or resolved a branch this cycle and lacks the head for
-  // its SIMD's next select), then next words, then the other heads. A next
-  // word is wanted at the latest by the wave's next dispatch, while the
-  // other heads are of waves that are not ready.
-  logic [W-1:0] need_due;
-  logic [W-1:0] need_other;
-  logic [W-1:0] due_first;
-  logic [W-1:0] next_first;
-  logic [W-1:0] other_first;
-  logic         any_due;
-  logic         any_next;
+  // Four groups, lowest slot first within each: due heads, due next words,
+  // other heads, other next words (wave_slot.sv gives the classes). A due
+  // word is one that a wave issuing in consecutive slots needs by the
+  // SIMD's next dispatch, while the others belong to waves that are not
+  // ready or have skipped a slot.
+  logic [W-1:0] head_now;
+  logic [W-1:0] next_now;
+  logic [W-1:0] head_later;
+  logic [W-1:0] next_later;
+  logic         any_head_now;
+  logic         any_next_now;
+  logic         any_head_later;
 
-  assign need_due   = need_head & head_due;
-  assign need_other = need_head & ~head_due;
+  assign head_now   = need_head & head_due;
+  assign next_now   = need_next & next_due;
+  assign head_later = need_head & ~head_due;
+  assign next_later = need_next & ~next_due;
 
-  assign due_first   = lowest(need_due);
-  assign next_first  = lowest(need_next);
-  assign other_first = lowest(need_other);
+  assign any_head_now   = |head_now;
+  assign any_next_now   = |next_now;
+  assign any_head_later = |head_later;
 
-  assign any_due      = |need_due;
-  assign any_next     = |need_next;
-  assign grant        = due_first
-                      | (next_first & {W{~any_due}})
-                      | (other_first & {W{~any_due & ~any_next}});
-  assign read         = (|need_head) | any_next;
+  assign grant = lowest(head_now)
+               | (lowest(next_now) & {W{~any_head_now}})
+               | (lowest(head_later) & {W{~any_head_now & ~any_next_now}})
+               | (lowest(next_later) & {W{~any_head_now & ~any_next_now & ~any_head_later}});
+  assign read  = (|need_head) | (|need_next);
 
   // Word address of each wave
   logic [W-1:0][IBUF_ADDR_BITS-1:0] wave_address;

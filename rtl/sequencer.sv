@@ -134,6 +134,7 @@ module sequencer
   logic [WAVES-1:0]                        need_next_even;
   logic [WAVES-1:0]                        need_next_odd;
   logic [WAVES-1:0]                        head_due;
+  logic [WAVES-1:0]                        next_due;
   logic [WAVES-1:0][ROW_BITS-1:0]          even_row;
   logic [WAVES-1:0][ROW_BITS-1:0]          odd_row;
 
@@ -327,6 +328,7 @@ module sequencer
     .need_next_even       (need_next_even),
     .need_next_odd        (need_next_odd),
     .head_due             (head_due),
+    .next_due             (next_due),
     .even_row             (even_row),
     .odd_row              (odd_row),
     .fill_even            (fill_even),
@@ -350,6 +352,7 @@ module sequencer
     .launch_slot        (launch_slot),
     .launch_line        (launch_line),
     .launch_parity      (launch_parity),
+    .phase              (phase),
     .issue              (issue),
     .salu_is_sload      (salu_is_sload),
     .salu_is_end        (salu_is_end),
@@ -413,6 +416,7 @@ module sequencer
     .need_next_even     (need_next_even),
     .need_next_odd      (need_next_odd),
     .head_due           (head_due),
+    .next_due           (next_due),
     .even_row           (even_row),
     .odd_row            (odd_row)
   );

@@ -36,6 +36,7 @@ module wave_slot
   input  logic                         fetch_fire,
   input  logic [LINE_BITS-1:0]         fetch_new_base,
   input  logic                         fetch_return,
+  input  logic                         simd_dispatch,
 
   // Buffer reads landing this cycle
   input  logic                         fill_even,
@@ -89,6 +90,7 @@ module wave_slot
   output logic                         need_next_even,
   output logic                         need_next_odd,
   output logic                         head_due,
+  output logic                         next_due,
   output logic [ROW_BITS-1:0]          even_row,
   output logic [ROW_BITS-1:0]          odd_row
 );
@@ -345,23 +347,31 @@ module wave_slot
 
   assign head_after_row = row_increment(head_row);
 
+  // The word after the head is missing after every advance and jump,
+  // whether or not its line has returned.
+  logic next_missing;
+
   always_comb begin
     if (request_hold) begin
-      need     = 4'b0000;
-      even_row = head_row;
-      odd_row  = head_row;
+      need         = 4'b0000;
+      next_missing = 1'b0;
+      even_row     = head_row;
+      odd_row      = head_row;
     end else if (jump) begin
-      need     = jump_need;
-      even_row = branch_parity ? branch_after_row : branch_row;
-      odd_row  = branch_row;
+      need         = jump_need;
+      next_missing = 1'b1;
+      even_row     = branch_parity ? branch_after_row : branch_row;
+      odd_row      = branch_row;
     end else if (advance) begin
-      need     = advance_need;
-      even_row = head_after_row;
-      odd_row  = head_parity ? head_after_row : head_row;
+      need         = advance_need;
+      next_missing = 1'b1;
+      even_row     = head_after_row;
+      odd_row      = head_parity ? head_after_row : head_row;
     end else begin
-      need     = stay_need;
-      even_row = head_parity ? head_after_row : head_row;
-      odd_row  = head_row;
+      need         = stay_need;
+      next_missing = head_parity ? ~even_now : ~odd_now;
+      even_row     = head_parity ? head_after_row : head_row;
+      odd_row      = head_row;
     end
   end
 
@@ -369,7 +379,34 @@ module wave_slot
   assign need_head_odd  = need[2];
   assign need_next_even = need[1];
   assign need_next_odd  = need[0];
-  assign head_due       = advance | jump;
+
+  // Read classes
+  //
+  // A head that an advance or a jump leaves missing with its line present
+  // stays due until it is read. The word after the head is due from the
+  // advance to the SIMD's next dispatch, which is the wave's next use of it
+  // when it issues in consecutive slots, and also while its line is still
+  // on the way. After a taken branch the target's next word is first used
+  // a slot later, so it is due from the SIMD's next dispatch on. A word
+  // still missing when its class runs out waits behind every due read.
+  logic head_owed;
+  logic next_owed;
+  logic next_later;
+
+  assign head_due = advance | jump | head_owed;
+  assign next_due = advance | (next_owed & ~simd_dispatch) | (next_later & simd_dispatch);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_owed  <= 1'b0;
+      next_owed  <= 1'b0;
+      next_later <= 1'b0;
+    end else begin
+      head_owed  <= head_due & (need[3] | need[2]);
+      next_owed  <= next_due & next_missing;
+      next_later <= (jump | (next_later & ~simd_dispatch)) & next_missing;
+    end
+  end
 
   // ==========================================================================
   // Exec mask and SCC

@@ -21,6 +21,7 @@ module wave_state
   input  logic                                               launch_parity,
 
   // Dispatch
+  input  logic [1:0]                                         phase,
   input  logic [SIMDS*WAVE_SLOTS-1:0][TYPES-1:0]             issue,
   input  logic                                               salu_is_sload,
   input  logic                                               salu_is_end,
@@ -96,6 +97,7 @@ module wave_state
   output logic [SIMDS*WAVE_SLOTS-1:0]                        need_next_even,
   output logic [SIMDS*WAVE_SLOTS-1:0]                        need_next_odd,
   output logic [SIMDS*WAVE_SLOTS-1:0]                        head_due,
+  output logic [SIMDS*WAVE_SLOTS-1:0]                        next_due,
   output logic [SIMDS*WAVE_SLOTS-1:0][ROW_BITS-1:0]          even_row,
   output logic [SIMDS*WAVE_SLOTS-1:0][ROW_BITS-1:0]          odd_row
 );
@@ -175,6 +177,14 @@ module wave_state
   // Wave slots
   // ==========================================================================
 
+  // SIMD s dispatches its winners in the cycle after its select, when the
+  // issue arbiter's phase is s + 1.
+  logic [SIMDS-1:0] simd_dispatch;
+
+  for (genvar s = 0; s < SIMDS; s++) begin : g_dispatch
+    assign simd_dispatch[s] = (phase == 2'(s + 1));
+  end
+
   for (genvar s = 0; s < SIMDS; s++) begin : g_simd
     for (genvar i = 0; i < W; i++) begin : g_slot
       localparam logic [5:0] ID = {2'(s), 4'(i)};
@@ -203,6 +213,7 @@ module wave_state
         .fetch_fire         (fetch_fire[s*W + i]),
         .fetch_new_base     (fetch_new_base),
         .fetch_return       (fetch_return[s*W + i]),
+        .simd_dispatch      (simd_dispatch[s]),
         .fill_even          (fill_even[s*W + i]),
         .fill_odd           (fill_odd[s*W + i]),
         .fill_data_even     (fill_data_even[s]),
@@ -242,6 +253,7 @@ module wave_state
         .need_next_even     (need_next_even[s*W + i]),
         .need_next_odd      (need_next_odd[s*W + i]),
         .head_due           (head_due[s*W + i]),
+        .next_due           (next_due[s*W + i]),
         .even_row           (even_row[s*W + i]),
         .odd_row            (odd_row[s*W + i])
       );
