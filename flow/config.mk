@@ -155,9 +155,12 @@ export CTS_GATE_TOLERANCE     = 8
 # Cells that drive register clock pins only, clock gates and the core
 # tree's leaf buffers, take the next size of their list, in up to
 # CTS_BALANCE_ROUNDS rounds, while their registers land more than
-# CTS_BALANCE_TOLERANCE ps off the core registers' mean
+# CTS_BALANCE_TOLERANCE ps off the core registers' mean. The gate list stops
+# at ICGx5: the DC gates load the free-running tree with 6.2 fF of clock
+# input against 2.3 fF, and in R27 594 of 1,198 gates ended at ICGx8DC. A
+# gate still slow at ICGx5 gets a copy for its far registers instead.
 export CTS_GATE_SIZES         = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
-                                ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+                                ICGx5_ASAP7_75t_L
 export CTS_LEAF_SIZES         = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
                                 BUFx16f_ASAP7_75t_L
 export CTS_BALANCE_TOLERANCE  = 5
@@ -203,7 +206,10 @@ export GRT_ADJUST_M3          = 0.5
 export HOLD_GRT_MARGIN        = 5
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_SCRIPTS)/grt_end.tcl
 
-# Clock pin slew on global-route estimates (ps, slow corner)
+# Clock pin slew on global-route estimates (ps, slow corner). Sign-off
+# reads clock pins at TT, about 15% below SS (R27: 65.8 ps at TT, 75.6 ps at
+# SS on one pin), so 55 ps here is about 48 ps against sign-off's 60.
+# Nets over it are repaired before setup repair in this stage.
 export GRT_SINK_SLEW          = 55
 
 # ------------------------------------------------------------------------------
@@ -236,6 +242,12 @@ export SHIFT_SDC              = $(PROJECT_DIR)/flow/constraints/shift.sdc
 # ECO's 6 ps plus that 4.6 ps, rounded up.
 export ECO_SHIFT_HOLD_MARGIN  = 12
 export ECO_SHIFT_BUFFERS      = 6
+
+# Shift-mode endpoints under ECO_SHIFT_LIST_MARGIN on the ECO's reading are
+# listed for the buffers above. Listed at ECO_HOLD_MARGIN (6 ps) in R27,
+# ring_out_beat[32] was not listed and sign-off read +2.4 ps at FF, so an
+# endpoint left off the list can lose about 4.6 ps (R23) and still keep 5 ps.
+export ECO_SHIFT_LIST_MARGIN  = 10
 
 # Slew and capacitance repair keeps this share (%) below the Liberty limits.
 export ECO_SLEW_MARGIN        = 10

@@ -73,14 +73,14 @@ proc report_clock_slews {limit} {
 
 # A net with a slow pin gets the next size up of its driver, a buffer at the
 # port where a clock port drives it, and, on a leaf net, a copy of its
-# driving buffer for the group of sinks about the sink farthest from it.
+# driving buffer or clock gate for the group of sinks about the sink
+# farthest from it.
 # Returns the number of changes.
 proc split_slow_clock_nets {limit prefix} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-    set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-                    ICGx8DC_ASAP7_75t_L}
+    set gate_sizes $::env(CTS_GATE_SIZES)
 
     set slow_nets {}
     foreach iterm [clock_network_pins] {
@@ -123,7 +123,7 @@ proc split_slow_clock_nets {limit prefix} {
             incr resized
             continue
         }
-        if {![scan::is_repeater $source]} {
+        if {$gate_size < 0 && ![scan::is_repeater $source]} {
             puts "Clock slew: [$net getName] is driven by $master, left"
             continue
         }
@@ -200,9 +200,11 @@ proc split_slow_clock_nets {limit prefix} {
         set copy [odb::dbInst_create $block [$source getMaster] $name]
         set copy_net [odb::dbNet_create $block "${name}_net"]
         $copy_net setSigType CLOCK
-        [$copy findITerm A] connect [[lindex [scan::signal_inputs $source] 0] getNet]
+        foreach input [scan::signal_inputs $source] {
+            [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        }
         $copy setLocation $far_x $far_y
-        [$copy findITerm Y] connect $copy_net
+        [scan::signal_output $copy] connect $copy_net
         foreach iterm $far {
             $iterm disconnect
             $iterm connect $copy_net

@@ -5,10 +5,10 @@
 # The ECO session times func alone: an input delay with a reference pin can't
 # be replaced in a session, so the two modes can't be read one after the
 # other. This session reads the shift constraints on the extracted
-# parasitics of both corners and lists each endpoint under ECO_HOLD_MARGIN
-# with its worst slack, in 5_4_shift_hold.txt. eco.tcl then delays each
-# listed pin by its shortfall against ECO_SHIFT_HOLD_MARGIN, measured on its
-# own data arrival.
+# parasitics of both corners and lists each endpoint under
+# ECO_SHIFT_LIST_MARGIN with its worst slack, in 5_4_shift_hold.txt. eco.tcl
+# then delays each listed pin by its shortfall against ECO_SHIFT_HOLD_MARGIN,
+# measured on its own data arrival.
 #
 # In R23 the ECO repaired func alone, and sign-off in shift found 55
 # endpoints under 0 at FF, worst -25.3 ps: ring node D pins fed from the
@@ -30,7 +30,7 @@ set ::clock_tree_built 1
 source $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 
-set margin $::env(ECO_HOLD_MARGIN)
+set margin $::env(ECO_SHIFT_LIST_MARGIN)
 sta::redirect_string_begin
 report_checks -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 -format end
 set report [sta::redirect_string_end]

@@ -41,6 +41,17 @@ proc ::repair_timing_helper {args} {
     # the paths on global-route estimates.
     write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
     report_clock_slews $::env(GRT_SINK_SLEW)
+
+    # Slow clock pins on routed estimates
+    for {set round 1} {$round <= 3} {incr round} {
+        if {![split_slow_clock_nets $::env(GRT_SINK_SLEW) grt_slew_$round]} {
+            break
+        }
+        sta::network_changed_non_sdc
+        estimate_parasitics -global_routing
+    }
+    report_clock_slews $::env(GRT_SINK_SLEW)
+
     ::stock_repair_timing_helper -setup {*}$args
     bounded_hold_repair global_routing -hold_margin $::env(HOLD_GRT_MARGIN) {*}$args
     fix_hold_leftovers $::env(HOLD_LEFTOVER_MARGIN) $::env(HOLD_SETUP_RESERVE) 6 global_routing
