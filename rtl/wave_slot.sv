@@ -387,14 +387,17 @@ module wave_slot
   // advance to the SIMD's next dispatch, which is the wave's next use of it
   // when it issues in consecutive slots, and also while its line is still
   // on the way. After a taken branch the target's next word is first used
-  // a slot later, so it is due from the SIMD's next dispatch on. A word
-  // still missing when its class runs out waits behind every due read.
+  // a slot later, so it stays due from the jump through the SIMD's next
+  // dispatch to the one after. The branch's own dispatch read nothing, so
+  // reading the word early takes no cycle that the slot's other winners
+  // need. A word still missing when its class runs out waits behind every
+  // due read.
   logic head_owed;
   logic next_owed;
   logic next_later;
 
   assign head_due = advance | jump | head_owed;
-  assign next_due = advance | (next_owed & ~simd_dispatch) | (next_later & simd_dispatch);
+  assign next_due = advance | jump | (next_owed & ~simd_dispatch) | (next_later & simd_dispatch);
 
   always_ff @(posedge clk) begin
     if (reset) begin
