@@ -201,10 +201,13 @@ module sequencer_tb;
   stamp_list   valu_credits [SIMD_COUNT];
   stamp_list   vmem_selects;
   stamp_list   vmem_credits;
+  stamp_list   lds_selects;
+  stamp_list   lds_credits;
   stamp_list   export_selects;
   stamp_list   export_credits;
   int          valu_winner [longint];
   int          vmem_winner [longint];
+  int          lds_winner [longint];
   int          export_winner [longint];
   longint      oldest_select [SIMD_COUNT];
   int          oldest_place [SIMD_COUNT];
@@ -228,10 +231,13 @@ module sequencer_tb;
   function automatic void oldest_clear();
     vmem_selects   = new();
     vmem_credits   = new();
+    lds_selects    = new();
+    lds_credits    = new();
     export_selects = new();
     export_credits = new();
     valu_winner.delete();
     vmem_winner.delete();
+    lds_winner.delete();
     export_winner.delete();
     fetch_taken.delete();
     line_return.delete();
@@ -262,6 +268,10 @@ module sequencer_tb;
 
   function automatic int vmem_credits_at(longint cycle);
     return UNIT_CREDITS - vmem_selects.up_to(cycle - 1) + vmem_credits.up_to(cycle - 1);
+  endfunction
+
+  function automatic int lds_credits_at(longint cycle);
+    return UNIT_CREDITS - lds_selects.up_to(cycle - 1) + lds_credits.up_to(cycle - 1);
   endfunction
 
   function automatic int export_credits_at(longint cycle);
@@ -394,16 +404,97 @@ module sequencer_tb;
     second_place[simd]  = place;
   endfunction
 
+  // Memory loops in the young slots, beside straight-line VALU and export
+  // waves in the older ones. A watched wave holds the oldest loop of its
+  // type on its SIMD, so no other wave can take the type from it. From its
+  // second pass on the whole loop is in the buffer, and each memory
+  // instruction after the first of a pass is due in the SIMD's next slot
+  // after the one before it, unless the unit has no credit or the wave's
+  // counter is at its maximum. The first of a pass is not checked, since
+  // the branch before it can lose the export type to an older wave.
+  bit          loop_watch = 1'b0;
+  bit          loop_watched [WAVE_IDS];
+  int          loop_unit [WAVE_IDS];
+  int          loop_expected [WAVE_IDS];
+  longint      loop_select [WAVE_IDS];
+  int          loop_place [WAVE_IDS];
+  int          loop_passes [WAVE_IDS];
+  int          loop_checked [WAVE_IDS];
+  int          loop_late [WAVE_IDS];
+
+  function automatic void loop_clear();
+    oldest_clear();
+    for (int id = 0; id < WAVE_IDS; id++) begin
+      loop_watched[id]  = 1'b0;
+      loop_unit[id]     = UNIT_VMEM;
+      loop_expected[id] = 0;
+      loop_select[id]   = 0;
+      loop_place[id]    = 0;
+      loop_passes[id]   = 0;
+      loop_checked[id]  = 0;
+      loop_late[id]     = 0;
+    end
+  endfunction
+
+  // Credit of the unit, and the wave's count: its issues before the
+  // select less the strobes in time
+  function automatic bit loop_ready_at(int id, int issued, longint cycle);
+    int unit    = loop_unit[id];
+    int credits = unit == UNIT_VMEM ? vmem_credits_at(cycle) : lds_credits_at(cycle);
+    int count   = issued - board.slots[id].strobes_up_to(unit, cycle - 3);
+    int limit   = unit == UNIT_VMEM ? VMEM_LIMIT : LGKM_LIMIT;
+    return credits > 0 && count < limit;
+  endfunction
+
+  function automatic void loop_memory(int id, int place, longint select);
+    int     unit     = loop_unit[id];
+    int     previous = loop_place[id];
+    string  name     = unit == UNIT_VMEM ? "VMEM" : "LDS";
+    int     issued;
+    int     taker;
+    longint earliest;
+    string  detail;
+
+    if (place == 1) loop_passes[id]++;
+    if (loop_passes[id] < 2 || place != previous + 1) begin
+      loop_select[id] = select;
+      loop_place[id]  = place;
+      return;
+    end
+
+    // Earliest slot, with this packet already on the scoreboard
+    issued   = board.slots[id].sent[EVENT_VMEM + unit] - 1;
+    earliest = loop_select[id] + 4;
+    while (!loop_ready_at(id, issued, earliest)) earliest += 4;
+    loop_checked[id]++;
+
+    // Late select, and the wave that took the type instead
+    if (select > earliest) begin
+      taker = unit == UNIT_VMEM ? winner_at(vmem_winner, earliest) : winner_at(lds_winner, earliest);
+      loop_late[id]++;
+      detail = taker >= 0 ? $sformatf("the %s went to %s", name, wave_label(taker)) : $sformatf("no %s was selected", name);
+      fail($sformatf("%s selected %s %0d of its loop in cycle %0d, %0d cycles after its earliest slot in cycle %0d (%s %0d in cycle %0d), where %s",
+                     wave_label(id), name, place, select, select - earliest, earliest, name, previous, loop_select[id], detail));
+    end
+    loop_select[id] = select;
+    loop_place[id]  = place;
+  endfunction
+
   function automatic void watch_oldest(longint cycle, logic [3:0] simd_valid, logic [191:0] simd_data [SIMD_COUNT],
                                        logic [3:0] simd_credit);
     for (int simd = 0; simd < SIMD_COUNT; simd++) begin
       if (simd_credit[simd]) valu_credits[simd].add(cycle);
     end
     if (vmem_credit) vmem_credits.add(cycle);
+    if (lds_credit) lds_credits.add(cycle);
     if (export_credit) export_credits.add(cycle);
     if (vmem_valid === 1'b1) begin
       vmem_selects.add(cycle - 2);
       vmem_winner[cycle - 2] = int'(vmem_data[63:58]);
+    end
+    if (lds_valid === 1'b1) begin
+      lds_selects.add(cycle - 2);
+      lds_winner[cycle - 2] = int'(lds_data[63:58]);
     end
     if (export_valid === 1'b1) begin
       export_selects.add(cycle - 2);
@@ -423,7 +514,7 @@ module sequencer_tb;
           first_select[id] = cycle - 6;
           first_start[id]  = board.slots[id].launch.descriptor[47:0];
         end
-        if (id == 16 * simd && place > 0) oldest_valu(simd, place, cycle - 6);
+        if (oldest_watch && id == 16 * simd && place > 0) oldest_valu(simd, place, cycle - 6);
       end
     end
 
@@ -433,7 +524,13 @@ module sequencer_tb;
     if (vmem_valid === 1'b1) begin
       int id    = int'(vmem_data[63:58]);
       int place = int'(vmem_data[36:32]);
-      if ((id & 15) == 1 && place > 0) second_vmem(id >> 4, place, cycle - 2);
+      if (oldest_watch && (id & 15) == 1 && place > 0) second_vmem(id >> 4, place, cycle - 2);
+      if (loop_watch && loop_watched[id] && loop_unit[id] == UNIT_VMEM && place > 0) loop_memory(id, place, cycle - 2);
+    end
+    if (lds_valid === 1'b1) begin
+      int id    = int'(lds_data[63:58]);
+      int place = int'(lds_data[36:32]);
+      if (loop_watch && loop_watched[id] && loop_unit[id] == UNIT_LDS && place > 0) loop_memory(id, place, cycle - 2);
     end
   endfunction
 
@@ -635,7 +732,7 @@ module sequencer_tb;
     if (launch_valid && launch_ready === 1'b1) board.launch_taken(launch_data, cycle);
 
     // Selects of the oldest waves
-    if (oldest_watch) watch_oldest(cycle, simd_valid, simd_data, simd_credit);
+    if (oldest_watch || loop_watch) watch_oldest(cycle, simd_valid, simd_data, simd_credit);
   endfunction
 
   always @(posedge core_clk) begin
@@ -1104,6 +1201,8 @@ module sequencer_tb;
     idle_heads();
     oldest_watch = 1'b0;
     ready_slots_pass(1'b0);
+    memory_loops_pass();
+    for (int run = 1; run <= RANDOM_LOOP_RUNS; run++) random_loops_pass(RANDOM_LOOP_SEED + run);
   endtask
 
   // Slot 0 of each SIMD runs the VALU loop, and the other slots run the
@@ -1206,6 +1305,148 @@ module sequencer_tb;
 
     unit_done_stall[UNIT_EXPORT] = 1'b0;
     wait_idle(2000, "ready_slots idle heads");
+  endtask
+
+  // ==========================================================================
+  // Memory loops beside straight-line waves
+  // ==========================================================================
+
+  localparam int STRAIGHT_LENGTH    = 900;
+  localparam int MEMORY_LOOP_LENGTH = BUFFER_WORDS - 5 < 10 ? BUFFER_WORDS - 5 : 10;
+  localparam int MEMORY_LOOP_SEED   = 4099;
+  localparam int RANDOM_LOOP_SEED   = 5100;
+  localparam int RANDOM_LOOP_RUNS   = 4;
+
+  // Passes for most of the straight-line run. The straight-line waves take
+  // about 5.6 cycles for each instruction of one SIMD's share, and a pass
+  // beside them about 4 cycles for each instruction and 5 more.
+  function automatic int loop_count(int straight_total, int length);
+    return straight_total * STRAIGHT_LENGTH * 5 / (16 * (length + 5));
+  endfunction
+
+  // Slots 0 to WAVE_SLOTS - 4 run VALUs and exports, three to two, whose
+  // lines return to each SIMD every few cycles. The three young slots run
+  // loops from the odd word of a line: VMEM, LDS, then VMEM again, which
+  // only issues in the slots that the older VMEM loop leaves free. At 12
+  // slots the window holds 10 words, so each loop has 5 instructions of
+  // its type instead of 10.
+  task automatic memory_loops_pass();
+    logic [47:0] starts [SIMD_COUNT][WAVE_SLOTS];
+    int          straight [SIMD_COUNT] = '{default: WAVE_SLOTS - 3};
+    int          count = loop_count(SIMD_COUNT * (WAVE_SLOTS - 3), MEMORY_LOOP_LENGTH);
+
+    random_seed(MEMORY_LOOP_SEED);
+    fetch_latency_min = 21;
+    fetch_latency_max = 48;
+    loop_clear();
+    for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+      int young = straight[simd];
+      for (int slot = 0; slot < young; slot++) starts[simd][slot] = straight_program(valu_export_pattern(STRAIGHT_LENGTH, 60), 1);
+      starts[simd][young]     = memory_loop_program(UNIT_VMEM, MEMORY_LOOP_LENGTH, 1'b1, count);
+      starts[simd][young + 1] = memory_loop_program(UNIT_LDS, MEMORY_LOOP_LENGTH, 1'b1, count);
+      starts[simd][young + 2] = memory_loop_program(UNIT_VMEM, MEMORY_LOOP_LENGTH, 1'b1, count);
+      loop_watch_wave(16 * simd + young, UNIT_VMEM, MEMORY_LOOP_LENGTH, count);
+      loop_watch_wave(16 * simd + young + 1, UNIT_LDS, MEMORY_LOOP_LENGTH, count);
+    end
+    memory_loops_run(starts, straight, "ready_slots memory loops");
+  endtask
+
+  // The same shape from a seed: two or three loops at the young end of
+  // each SIMD, each of VMEMs or LDSs, 6 to 12 long as the window allows,
+  // from an even or odd word, and a random mix in the straight-line waves.
+  // Only the oldest loop of each type on a SIMD is watched.
+  task automatic random_loops_pass(int seed);
+    logic [47:0] starts [SIMD_COUNT][WAVE_SLOTS];
+    int          straight [SIMD_COUNT];
+    int          straight_total = 0;
+    string       shape = "";
+
+    random_seed(seed);
+    fetch_latency_min = 4;
+    fetch_latency_max = 52;
+    loop_clear();
+    for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+      straight[simd] = WAVE_SLOTS - random_range(2, 3);
+      straight_total += straight[simd];
+    end
+    for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+      bit watched [UNIT_COUNT] = '{default: 1'b0};
+      for (int slot = 0; slot < straight[simd]; slot++) begin
+        starts[simd][slot] = straight_program(valu_export_pattern(STRAIGHT_LENGTH, random_range(30, 80)), 1);
+      end
+      shape = {shape, $sformatf(" SIMD %0d", simd)};
+      for (int slot = straight[simd]; slot < WAVE_SLOTS; slot++) begin
+        int unit    = random_range(0, 1) ? UNIT_LDS : UNIT_VMEM;
+        bit odd     = 1'(random_range(0, 1));
+        int longest = BUFFER_WORDS - 4 - int'(odd) < 12 ? BUFFER_WORDS - 4 - int'(odd) : 12;
+        int length  = random_range(longest < 6 ? longest : 6, longest);
+        int count   = loop_count(straight_total, length);
+        starts[simd][slot] = memory_loop_program(unit, length, odd, count);
+        if (!watched[unit]) loop_watch_wave(16 * simd + slot, unit, length, count);
+        watched[unit] = 1'b1;
+        shape = {shape, $sformatf(" %s%0d%s", unit == UNIT_VMEM ? "M" : "L", length, odd ? "o" : "e")};
+      end
+    end
+    $display("NOTE: ready_slots random loops, seed %0d:%s", seed, shape);
+    memory_loops_run(starts, straight, $sformatf("ready_slots random loops %0d", seed));
+  endtask
+
+  function automatic void loop_watch_wave(int id, int unit, int length, int count);
+    loop_watched[id]  = 1'b1;
+    loop_unit[id]     = unit;
+    loop_expected[id] = count * (length - 1);
+  endfunction
+
+  // Launches slot by slot, so that slot order is age order on each SIMD
+  task automatic memory_loops_run(logic [47:0] starts [SIMD_COUNT][WAVE_SLOTS], int straight [SIMD_COUNT], string what);
+    longint start         = core_cycle;
+    longint straight_done = -1;
+    longint loops_done    = -1;
+    int     waited        = 0;
+
+    loop_watch = 1'b1;
+    for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
+      for (int simd = 0; simd < SIMD_COUNT; simd++) void'(launch(starts[simd][slot]));
+    end
+    wait_until_bound(SIMD_COUNT * WAVE_SLOTS, 2000, {what, " launch"});
+    for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+      for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
+        if (board.slots[16 * simd + slot] == null || board.slots[16 * simd + slot].launch.descriptor[47:0] != starts[simd][slot]) begin
+          fail($sformatf("%s: slot %0d of SIMD %0d does not hold its wave", what, slot, simd));
+        end
+      end
+    end
+
+    // End of the straight-line waves and of the watched loops
+    while (!idle() && waited < 150000) begin
+      bit straight_live = 1'b0;
+      bit loops_live    = 1'b0;
+      cycles(1);
+      waited++;
+      for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+        for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
+          if (board.slots[16 * simd + slot] == null) continue;
+          if (slot < straight[simd]) straight_live = 1'b1;
+          if (loop_watched[16 * simd + slot]) loops_live = 1'b1;
+        end
+      end
+      if (!straight_live && straight_done < 0) straight_done = core_cycle;
+      if (!loops_live && loops_done < 0) loops_done = core_cycle;
+    end
+    wait_idle(1, what);
+    loop_watch = 1'b0;
+    $display("NOTE: %s: from cycle %0d the straight-line waves ended by cycle %0d, the watched loops by cycle %0d and the last wave by cycle %0d",
+             what, start, straight_done, loops_done, core_cycle);
+
+    // Each watched wave from its second pass through its last
+    for (int id = 0; id < WAVE_IDS; id++) begin
+      string name = loop_unit[id] == UNIT_VMEM ? "VMEM" : "LDS";
+      if (!loop_watched[id]) continue;
+      $display("NOTE: %s: %0d loop %ss checked from pass 2, %0d late", wave_label(id), loop_checked[id], name, loop_late[id]);
+      if (loop_checked[id] != loop_expected[id]) begin
+        fail($sformatf("%s: %0d loop %ss of %s checked, expected %0d", what, loop_checked[id], name, wave_label(id), loop_expected[id]));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2087,9 +2328,10 @@ module sequencer_tb;
     random_seed(seed);
     board = new();
     case (test)
-      "workload": watchdog_cycles = 30000;
-      "ring":     watchdog_cycles = 40000;
-      default:    watchdog_cycles = 40000;
+      "workload":    watchdog_cycles = 30000;
+      "ready_slots": watchdog_cycles = 1000000;
+      "ring":        watchdog_cycles = 40000;
+      default:       watchdog_cycles = 40000;
     endcase
     power_up();
     check_size();

@@ -184,6 +184,39 @@ package test_programs_pkg;
       return builder.start;
     endfunction
 
+    // The same loop shape over VMEMs or LDSs of a given length, from the
+    // even or odd word of a line. Each carries its place in the loop, from
+    // 1, in the reserved bits.
+    static function automatic logic [47:0] memory_loop_program(int unit, int length, bit odd_start, int count);
+      program_builder builder = new(allocate());
+      logic [47:0]    loop;
+      void'(builder.marker());
+      void'(builder.move_imm(2, 32'(count)));
+      builder.align_line();
+      if (odd_start) void'(builder.nop());
+      loop = builder.here;
+      for (int place = 1; place <= length; place++) begin
+        if (unit == UNIT_VMEM) begin
+          void'(builder.emit(encode(CLASS_VMEM, place % 16, 2, 3, 4, 1'b0, 32'h0000_0100 + 32'(place), 5'(place))));
+        end else begin
+          void'(builder.emit(encode(CLASS_LDS, place % 16, 5, 6, 7, 1'b1, 32'h0000_0200 + 32'(place), 5'(place))));
+        end
+      end
+      void'(builder.salu_imm(OP_SUB, 2, 2, 1));
+      void'(builder.branch(BRANCH_SCC0, loop));
+      void'(builder.end_program());
+      return builder.start;
+    endfunction
+
+    // VALU and export letters in random order, for straight_program
+    static function automatic string valu_export_pattern(int length, int valu_percent);
+      string pattern = "";
+      for (int position = 0; position < length; position++) begin
+        pattern = {pattern, random_range(0, 99) < valu_percent ? "V" : "E"};
+      end
+      return pattern;
+    endfunction
+
     // Random program over every class, with loads settled before their use
     // With branchy set, half of the draws are branches, loops and jumps
     static function automatic logic [47:0] random_program(int length, bit branchy = 1'b0);
@@ -633,6 +666,14 @@ package test_programs_pkg;
 
   function automatic logic [47:0] second_loop_program(int count);
     return program_library::second_loop_program(count);
+  endfunction
+
+  function automatic logic [47:0] memory_loop_program(int unit, int length, bit odd_start, int count);
+    return program_library::memory_loop_program(unit, length, odd_start, count);
+  endfunction
+
+  function automatic string valu_export_pattern(int length, int valu_percent);
+    return program_library::valu_export_pattern(length, valu_percent);
   endfunction
 
   function automatic logic [47:0] random_program(int length, bit branchy = 1'b0);
