@@ -722,15 +722,39 @@ same form as above.
        issue or branch resolution leaves, in its dispatch and resolve
        cycles too. Each macro's scheduler serves a head that the cycle's
        advance or jump leaves missing first, then the word after a head,
-       then other heads (interface 5.1). With one read per macro per cycle,
-       a head that a line return brings into an idle wave then waits while
-       the SIMD's issuing waves keep the macro busy, and 5.1 says so.
+       then other heads (commit 248db2b). DR45 replaces these groups with
+       the four read classes of interface 5.1.
      - bench run ``test=ready_slots`` at 8 slots and ``make
        bench-slots12``; the workload's five-type loops; the base and
        reduced runs of the new RTL
      - open: ``test=ready_slots`` fails before commit 248db2b and passes
        on it at 8 and 12 slots; the implementation runs are listed in
        runs/README.rst
+   * - DR45
+     - high
+     - The repair of DR44 still lets a wave that issues in consecutive
+       slots lose its slot while other waves' lines return. A wave whose
+       head's line has just returned asks for its head and the word after
+       it in one cycle, and that second read joined the words that waves
+       which had just dispatched need, lowest slot first. Idle waves in
+       lower slots then took the macro cycles, and two issuing waves could
+       reach their dispatch both lacking their head on one macro (SIMD 1,
+       slots 5 and 6, cycles 1493 to 1501 at 8 slots).
+     - Four read classes (interface 5.1): heads that an advance or a jump
+       left missing with their line present stay due until read; the word
+       after the head is due only from the wave's advance to the SIMD's
+       next dispatch, and after a taken branch's target from the jump
+       through the dispatch after next; other heads and other next words
+       follow. Each winner then needs at most one due read on each macro.
+       A sixth due read on one macro in a slot can still come from waves
+       that issue before the word after their head was read, and 5.1 says
+       so.
+     - bench run ``test=ready_slots`` (memory loops pass and four seeded
+       passes) at 8 slots and ``make bench-slots12``; the base and reduced
+       runs of the new RTL
+     - open: the new passes fail on commit 1880f5f (24 late selects at 8
+       slots, 31 at 12) and pass on commit ce8952c at both sizes; the
+       implementation runs are listed in runs/README.rst
 
 4 Checked Without Finding
 =========================

@@ -319,7 +319,7 @@ the credits allow it.
 
 A wave is ready for its head instruction's issue type when:
 
-* its head word has arrived from the instruction cache,
+* its head word has been read from its instruction-buffer macro,
 * a WAIT head's thresholds are met, and the head's counter is below its
   maximum,
 * a VMEM, LDS or EXPORT head has no VALU packet of the same wave that the
@@ -329,24 +329,42 @@ A wave is ready for its head instruction's issue type when:
   entry is free.
 
 For a select in cycle n, the head's line must have returned by cycle n - 5
-when the buffer macro's read is free, a completion strobe must arrive by
+and its word been read by n - 3 (below), a completion strobe must arrive by
 n - 3, a scalar-load return by n - 7 when no earlier return of the same
 SIMD waits to be written, and the credit of the wave's last VALU packet by
 n - 6.
 
 Each wave holds its head word and the word after it, read from the SIMD's
-two instruction-buffer macros (even and odd words), and asks for a missing
-word from the cycle in which it dispatches or a branch of it resolves. Each
-macro serves one read per cycle. It serves first a head that the dispatch
-or branch resolution of that cycle leaves missing, then the word after a
-head, then any other head, lowest slot first within each group. A wave that
-issues in consecutive slots of its SIMD therefore has each head read in
-time for its next slot, whatever the other waves of the SIMD refill, when
-the head's line returned by cycle n - 5 of the select that needs it. A head
-that a line return, a launch or a branch brings into an idle wave is read
-only in a cycle in which the macro has none of the first two kinds of read
-to serve, so while the SIMD's issuing waves keep the macro busy with them,
-the idle wave is ready later than the n - 5 rule gives.
+two instruction-buffer macros (even and odd words). A wave asks for a
+missing word whose line has returned from the cycle in which it dispatches
+or a branch of it resolves, and a word read in cycle g is in the wave's
+register for the selects from cycle g + 3. Each macro serves one read per
+cycle, lowest slot first within each of four classes, in this order:
+
+1. a head that an advance (a dispatch, or a branch not taken) or a taken
+   branch left missing while its line was present, until it is read,
+2. the word after the head of a wave that advanced since the SIMD's last
+   dispatch, and the word after a taken branch's target from the jump to
+   the SIMD's second dispatch after it,
+3. any other head,
+4. any other word after a head.
+
+The first two classes are the reads that the winners of a slot need by the
+SIMD's next dispatch, at most one for each winner on each macro. A wave
+that issues in consecutive slots of its SIMD therefore has each head read
+in time for its next slot when the head's line returned by cycle n - 5 and
+its macro has at most five reads of the first two classes, its own among
+them, from its dispatch to the SIMD's next dispatch. More reach one macro
+only when waves that did not issue in the previous slot issue before the
+word after their head was read, and the last of them is read a slot late.
+
+A head of class 3 (after a launch, a line return to a wave that had run
+out of words, or a branch out of the window) is read in the first cycle,
+from the second cycle after its line returns, in which its macro has no
+read of the first two classes and no class 3 head of a lower slot. With
+none of these, the wave is ready for a select five cycles after the return.
+While other waves keep the macro busy with the first two classes, the read
+waits for them, and this specification gives no bound for that wait.
 
 5.2 Credits
 -----------
@@ -392,9 +410,11 @@ SLOAD               request queued at n + 5  ---
 BRANCH              ---                      next instruction in slot n + 4
                                              when not taken and the next word's
                                              line returned by cycle n - 2,
-                                             otherwise in slot n + 8 at the
-                                             earliest and no earlier than the
-                                             return of its line allows
+                                             in slot n + 8 when taken to a word
+                                             whose line returned by cycle
+                                             n + 1, its head then a class 1
+                                             read from cycle n + 2, otherwise
+                                             as the head's read allows
                                              (section 5.1)
 ==================  =======================  ====================================
 

@@ -206,12 +206,18 @@ serve one read per cycle. A wave asks for a word of either parity that it
 lacks and whose line has returned, judged on the state that the cycle's
 issue or branch resolution leaves, so it also asks in its dispatch and
 resolve cycles. A refill scheduler for each macro picks, every cycle, one
-wave of its SIMD in three groups, lowest slot first within each: a head
-that the cycle's dispatch or resolution leaves missing, then a word after
-the head, then any other head. A wave that issues in the slots n and n + 4
-has its next word read from E(n+1) on and needs it by E(n+5) for the slot
-n + 8, and up to five winners of a slot can need the same macro, so the
-words after the head go ahead of the heads of waves that are not ready.
+wave of its SIMD in four classes, lowest slot first within each: a head
+that an advance or a jump left missing while its line was present, a word
+after the head that is due, any other head, any other word after a head.
+A wave that issues in the slots n and n + 4 has its next word read from
+E(n+1) on and needs it by E(n+5) for the slot n + 8, so the word after the
+head is due from the advance to the SIMD's next dispatch. A taken branch's
+dispatch reads nothing, and the word after its target is due from the jump
+through the SIMD's dispatch after next, so that it can take the read that
+the branch left free in its own slot. Each winner of a slot thus needs at
+most one due read on each macro. Each wave keeps three flags for the
+classes: a head still due, a next word due since the last dispatch, and a
+next word after a jump.
 The word after an odd head is the first word of the next row, so each wave
 gives each scheduler the row of the word it asks for. Because consecutive words have
 opposite parity, a wave that needs both head and next word gets them in one
@@ -559,9 +565,9 @@ on the ring node's it cut hold between the clocks (R13), and on
 The table gives the synthesized size at each accepted value of
 ``WAVE_SLOTS``, from a flat mapping of the RTL of the area round onto the
 library's LVT cells (12 macros included, buffers excluded). The flow's own
-synthesis of the delivered block at W = 8 (commit 1880f5f, run R27) gives
-69,471 cells including buffers, 15,621 flip-flops and 228 clock gates, in
-12,894 um2 with the macros.
+synthesis of the delivered block at W = 8 (commit ce8952c, run R28) gives
+70,775 cells including buffers, 15,717 flip-flops and 228 clock gates, in
+13,037 um2 with the macros.
 
 ==========  ========  ===========  ============
 W           Cells     Flip-flops   Clock gates
@@ -798,15 +804,22 @@ gives the oldest wave of each SIMD a loop of VALUs inside its window while
 the other waves run straight-line memory and export code, and fails when a
 loop instruction is selected later than the earliest slot of interface
 sections 5.1 and 5.4 that its credits allow, or when a younger wave takes
-its type in that slot. It runs three passes. In the first, the oldest wave
+its type in that slot. It runs five passes. In the first, the oldest wave
 starts with a taken branch to an odd word, and the next wave runs a loop
 of VMEMs that falls into step with it, so that both ask for words of one
 parity in the same cycles, and is checked in the same way. In the second,
 each SIMD's last slot takes a wave whose first VALU must be selected in
 the first slot at least 5 cycles after its line returned, while the
 SIMD's other waves wait. The third has the VALU loop alone beside seven
-straight-line waves. ``make bench-slots12`` builds the bench with the
-block and the model at 12 slots and runs ready_slots and the workload.
+straight-line waves. The fourth runs straight-line VALU and export waves
+in all but the three youngest slots of each SIMD, whose lines return 21 to
+48 cycles after each request, and loops of VMEMs, LDSs and VMEMs from an
+odd word in those three slots. The oldest loop of each type on each SIMD is
+checked as the VALU loop is. The fifth draws the same shape four times from
+fixed seeds, with two or three VMEM or LDS loops of random length and
+start, and lines returning 4 to 52 cycles after each request. ``make
+bench-slots12`` builds the bench with the block and the model at 12 slots
+and runs ready_slots and the workload.
 
 The project's own scripts cover what the sign-off command does not measure:
 a four-state reset simulation in Icarus on the synthesized netlist and on

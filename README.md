@@ -312,27 +312,35 @@ The list below gives what is not done, and the weaknesses found so far.
   loop on all 32 waves (`+test=workload +waves=VcMLEVNMLB` repeated eight
   times) gives 1.000 on all five types on commit 248db2b and 0.961 on the
   RTL before it.
-- A head that a line return brings into an idle wave is read only when its
-  macro has no due head or next word to read (interface 5.1). With the
-  workload's loops held back until their first export completes, so that
-  their slots line up, the straight-line wave of a SIMD waits up to 6
-  cycles for its head and the five rates fall to 0.987 to 0.988 (37 empty
-  VALU slots in cycles 1,200 to 4,200), where a read in the cycle after the
-  line's return would give 1.000. One read per macro per cycle cannot serve
-  five next words of one parity in the five cycles that consecutive issue
-  leaves them and a line return's head in the same cycles, so the
-  specification gives no fixed latency for that case.
+- Interface 5.1 keeps a wave that issues in consecutive slots in time
+  when its macro has at most five due reads (classes 1 and 2) from its
+  dispatch to the SIMD's next. Each winner of a slot brings at most one,
+  but waves that issue before the word after their head was read can add
+  more, and one macro then reads the last of them a slot late. With one
+  read per macro per cycle no order of reads avoids that in every case,
+  since the scheduler cannot know which waves the next select takes. The
+  bench's ready_slots passes find no late select at 8 or 12 slots on
+  commit ce8952c; the case is found by reasoning, and no bench run builds
+  it.
+- A head that a line return, a launch or a branch out of the window brings
+  into an idle wave (class 3) waits while its macro has due reads, and the
+  specification gives no bound for that wait, which the interface issue
+  asked for. With the shared mix's seven loops held back until their first
+  export completes (`+test=workload` with each `VcMLEVNMLB` of the shared
+  mix written `^VcMLEVNMLB`), the five rates are 0.995 on commit ce8952c
+  and on commit 1880f5f; the lost slots have not been traced.
 - Three of the 30 mutants that `signoff` draws on the current RTL survive
   the bench (27 caught, 90% against a bar of 85%; the control draw catches
-  20 of 20). Two are equivalent or nearly so. In `wave_slot.sv` the term
-  `branch_pending & ~branch_resolve` of `request_hold` stuck at 0 changes
-  nothing, because the branch unit resolves exactly one cycle after
-  dispatch, so that term is always 0 and is redundant logic. With
-  `target_after_line` stuck at 0 the word after an odd branch target is
-  asked for one cycle later, as a next word, which the bench's loops
-  still get in time. The third, `~head_parity` stuck at 1 in `stay_need`,
-  also asks for an idle odd head as a next word, ahead of the order that
-  interface 5.1 gives. It shows only when two due reads meet on one
-  macro, which no bench run builds. The scalar ALU's class-compare mutant
-  that survived on the RTL before is not in this draw, and no test has
-  been sharpened for it.
+  20 of 20; run on commit 81d9899). The three are the draws of R27's run.
+  In `wave_slot.sv` the term `branch_pending & ~branch_resolve` of
+  `request_hold` stuck at 0 changes nothing, because the branch unit
+  resolves exactly one cycle after dispatch, so that term is always 0 and
+  is redundant logic. With `target_after_line` stuck at 0 the word after
+  an odd branch target is asked for one cycle after the jump instead of in
+  it, still in class 2. With `~head_parity` stuck at 1 in `stay_need` an
+  idle odd head is also asked for as the word after the head, which puts
+  it in class 2 where interface 5.1 gives class 3 while the wave's next
+  word is due. Both show only when a sixth due read meets five others on
+  one macro, which no bench run builds, and no test has been sharpened for
+  them. The scalar ALU's class-compare mutant that survived on an earlier
+  RTL is not in this draw.
