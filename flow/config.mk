@@ -206,10 +206,7 @@ export GRT_ADJUST_M3          = 0.5
 export HOLD_GRT_MARGIN        = 5
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_SCRIPTS)/grt_end.tcl
 
-# Clock pin slew on global-route estimates (ps, slow corner). Sign-off
-# reads clock pins at TT, about 15% below SS (R27: 65.8 ps at TT, 75.6 ps at
-# SS on one pin), so 55 ps here is about 48 ps against sign-off's 60.
-# Nets over it are repaired before setup repair in this stage.
+# Clock pin slew on global-route estimates (ps, slow corner), reported only
 export GRT_SINK_SLEW          = 55
 
 # ------------------------------------------------------------------------------

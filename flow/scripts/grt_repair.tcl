@@ -42,20 +42,6 @@ proc ::repair_timing_helper {args} {
     write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
     report_clock_slews $::env(GRT_SINK_SLEW)
 
-    # Slow clock pins on routed estimates. The copies and resized drivers
-    # are placed and their nets routed in an incremental global route, since
-    # the estimator fails on nets without a route (EST-0104).
-    for {set round 1} {$round <= 3} {incr round} {
-        global_route -start_incremental
-        set changes [split_slow_clock_nets $::env(GRT_SINK_SLEW) grt_slew_$round]
-        detailed_placement
-        global_route -end_incremental
-        estimate_parasitics -global_routing
-        if {!$changes} {
-            break
-        }
-    }
-    report_clock_slews $::env(GRT_SINK_SLEW)
 
     ::stock_repair_timing_helper -setup {*}$args
     bounded_hold_repair global_routing -hold_margin $::env(HOLD_GRT_MARGIN) {*}$args
