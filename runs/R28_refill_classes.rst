@@ -99,3 +99,29 @@ over 54 x 54 um, a BUFx16f driver), which the slew pass leaves because it
 also feeds leaf buffers. R27 ended its tree stage with clock pins up to
 113 ps on estimates and passed the clock-pin slew everywhere but behind
 one gate.
+
+ECO and sign-off
+----------------
+
+The ECO read setup -16.21 ps and shift hold -9.78 ps on the routed
+database, and after repair setup +13.51 ps and hold +6.20 ps, with 186
+cells new, resized or moved and 155 buffers ahead of shift-mode hold
+endpoints. Its route listed 5 pins and ended clean in one session (2,624,
+2,194, 2,195, 28 and 0 violations). ``make signoff-base`` then gave::
+
+    SIGNOFF FAIL sequencer (not signed off): 26 passed; failed: drc, goals; open: clocks
+    OPEN  clocks       11 of 13 items passed
+            fail slew/func/TT: 115.26 ps (at most 60), u_fetch_unit.buffer_write_data[87]$_DFF_P_/CLK; 1 of 15721 pins over
+    FAIL  drc          fail pending/*: nothing fails under the pending row sequencer:drc: remove the row
+    FAIL  goals        fail pending/*: nothing fails under the pending row sequencer:goals: remove the row
+
+DRC and the goals pass on R28's database, and only their R27 rows in
+``signoff/pending`` failed them; the rows are removed. The goals read
+12,121.6 um2 of cells, 29.608 mW and 6.1 ps of hold margin (R27: 12,141.3,
+30.221 and 2.4). Setup is +14.1 ps at SS. Slack, electrical, IR drop,
+LVS, equivalence, gate-level simulation, the bench, coverage and mutants
+(27 of 30) pass. The one clock pin over its limit is the register of the
+tree stage's worst estimate, on an upper tree net that the slew pass
+leaves; it is open in ``signoff/pending``. The own checks were not run on
+R28's final database, and the sign-off was not run again with the two
+rows removed. The layout picture is ``runs/final_r28.png``.
