@@ -41,6 +41,7 @@ R24    abe459f    sign-off run     +16.3     0          +5.1            0       
 R25    3687e84    final, sign-off  +16.3     0          +4.8 (FF)       0           0      clean rebuild, no verdict yet
 R26    d1b3eba    sign-off run     +16.3     0          +4.8 (FF)       0           0      base PASS, 11,878 um2, 29.16 mW
 R27    e7f3ea2    sign-off run     +5.5      0          +2.4 (FF)       0           1      base FAIL (slew, DRC, goals), 30.22 mW
+R28    daff1aa    sign-off run     +14.1     0          +6.1            0           0      base FAIL (one clock pin), 29.61 mW
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -141,3 +142,7 @@ R27 is the base outline on the RTL of commit 1880f5f (the refill repair),
 built with ``make final`` on main from an empty ``build/``; its commit
 column names the bench's commit. Its figures are those of its sign-off run on the
 final database (runs/R27).
+
+R28 is the base outline on the RTL of commit ce8952c (the four read
+classes), from R27's ``build/``. Its figures are those of its sign-off run
+on the final database (runs/R28).

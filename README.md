@@ -19,22 +19,19 @@ the base), the hatched notch, logic cells (blue), clock buffers and clock
 gates (orange) and hold buffers (green); filler is left out. The base
 outline's picture is `runs/route.png`.
 
-**Status.** The RTL changed after release 1.0.1: commit 248db2b repairs
-the refill of the instruction-buffer word registers, which let a ready wave
-lose its slot (doc/design_review.rst, DR44), and RTL is frozen again at
-commit 1880f5f. Run R27 built the base outline on that RTL from an empty
-`build/` and ran its sign-off: `SIGNOFF FAIL sequencer (not signed off):
-26 passed; failed: drc, clocks, goals`.
-24 clock pins of one wave slot's even-word register reach 65.76 ps of
-slew at TT against 60 ps, one V1 spacing marker (V1.S.2) stands in the
-DRC windows, and the release 1.1 goals of power (30.221 mW against
-30.0 mW, on the new workload) and hold margin (2.448 ps against 3 ps) are
-missed. Setup, hold, every other check, the bench and every own check
-pass. The misses
-stand in `signoff/pending`. The reduced outline has not been built on
-this RTL, so the current RTL is not signed off at either level. The table
-below still gives release 1.0.1's figures, on the RTL before the repair,
-and runs/R27 gives R27's.
+**Status.** The RTL changed after release 1.0.1: the refill of the
+instruction-buffer word registers let a ready wave lose its slot
+(doc/design_review.rst, DR44 and DR45), and commits 248db2b, 30fc6d6 and
+ce8952c repair it. RTL is frozen at commit ce8952c. Run R28 built the base
+outline on it and ran its sign-off: `SIGNOFF FAIL sequencer (not signed
+off): 26 passed; failed: drc, goals; open: clocks`. DRC and the goals pass
+on R28's database and failed only on R27's rows in `signoff/pending`,
+which are removed since; the sign-off has not been run again without them.
+One clock pin (`u_fetch_unit.buffer_write_data[87]`, 115.26 ps at TT
+against 60 ps) stays open. The reduced outline has not been built on
+this RTL, so the current RTL is not signed off at either level. The
+table below still gives release 1.0.1's figures, on the RTL before the
+repair, and runs/R28 gives R28's.
 
 Release 1.0.1 (commit 665f440, tag `v1.0.1`; a tag can be lost, so the
 commit is named here) signed off both levels on the RTL before the repair
@@ -98,11 +95,10 @@ banks stand 8.64 um higher by design (doc/spec.rst, 9.6).
 
 ## RTL Freeze
 
-RTL is frozen at commit 1880f5f with `WAVE_SLOTS` = 8, the accepted value
-nearest the planned 50,000 cells: 69,471 cells in the flow's synthesis
-(R27) and about 72,000 placed after the tree (R27's tree stage), where
-1,027 are hold buffers (doc/spec.rst 9.1). The refill repair added 3,010 cells in synthesis to
-the 66,461 of the RTL before it. The design is neither padded nor cut to
+RTL is frozen at commit ce8952c with `WAVE_SLOTS` = 8, the accepted value
+nearest the planned 50,000 cells: 70,775 cells in the flow's synthesis
+(R28, doc/spec.rst 9.1), against 66,461 for the RTL before the refill
+repair. The design is neither padded nor cut to
 meet the estimate.
 
 ## Repository
@@ -193,17 +189,14 @@ bad input and expects the check to fail with its message.
 The list below gives what is not done, and the weaknesses found so far.
 `signoff/pending` holds the open sign-off items with their figures.
 
-- The reduced outline is not built on the current RTL, and the base fails
-  its sign-off on clock-pin slew, one DRC marker and two goals (R27, see
-  Status). The slew miss sits on the clock pins of one slot's even-word
-  register, behind its clock gate; the cause (the gate's size, load or
-  placement) has not been read yet. R27 built the base alone
-  within one working session (the detailed route took 1 h 45 min at 14
-  threads). `make signoff` runs the reduced build after the base's
-  sign-off; on this machine that is about three more hours (R26), so the
-  next session builds it from R27's base (`make -f mk/reduced.mk
-  signoff-reduced`) or from a full `make signoff`. Review rows DR43 and
-  DR44 stay open until it passes.
+- The reduced outline is not built on the current RTL, and the base's
+  sign-off has one clock pin over its slew limit (R28, see Status): a
+  register driven directly by an upper tree net with 13 sinks over 54 um,
+  which the tree stage's slew pass leaves because the net also feeds leaf
+  buffers. The next session repairs that net and builds the reduced
+  outline from R28's base (`make -f mk/reduced.mk signoff-reduced`, about
+  three hours). Review rows DR43 to DR45 stay open until both pass. The
+  own checks were not run on R28's final database.
 - Release 1.1 (the clock tree and hold recovery of R21 to R26) was
   signed off on the base in R26, on the RTL before the refill repair, and
   its reduced level had no verdict. Its figures are kept in runs/R26; R27
