@@ -18,12 +18,10 @@ module instruction_buffer
   input  logic [127:0]                              buffer_write_data,
 
   // Refill requests
-  input  logic [SIMDS*WAVE_SLOTS-1:0]               need_head_even,
-  input  logic [SIMDS*WAVE_SLOTS-1:0]               need_head_odd,
-  input  logic [SIMDS*WAVE_SLOTS-1:0]               need_next_even,
-  input  logic [SIMDS*WAVE_SLOTS-1:0]               need_next_odd,
-  input  logic [SIMDS*WAVE_SLOTS-1:0]               head_due,
-  input  logic [SIMDS*WAVE_SLOTS-1:0]               next_due,
+  input  logic [SIMDS*WAVE_SLOTS-1:0]               need_even,
+  input  logic [SIMDS*WAVE_SLOTS-1:0]               need_odd,
+  input  logic [SIMDS*WAVE_SLOTS-1:0][1:0]          rank_even,
+  input  logic [SIMDS*WAVE_SLOTS-1:0][1:0]          rank_odd,
   input  logic [SIMDS*WAVE_SLOTS-1:0][ROW_BITS-1:0] even_row,
   input  logic [SIMDS*WAVE_SLOTS-1:0][ROW_BITS-1:0] odd_row,
 
@@ -41,9 +39,8 @@ module instruction_buffer
   // Refill schedulers, one for each macro
   // ==========================================================================
 
-  // Each scheduler serves due heads, then due next words, then the other
-  // heads and next words (refill_scheduler.sv). The wave loads the word
-  // into its register of the macro's parity either way.
+  // Each wave asks each macro for at most one word, the head or the word
+  // after it, and ranks the request (wave_slot.sv).
   logic [SIMDS-1:0]                      read_even;
   logic [SIMDS-1:0]                      read_odd;
   logic [SIMDS-1:0][IBUF_ADDR_BITS-1:0]  read_address_even;
@@ -56,10 +53,8 @@ module instruction_buffer
       .WAVE_SLOTS (W),
       .LINES      (LINES)
     ) u_refill_even (
-      .need_head    (need_head_even[s*W +: W]),
-      .need_next    (need_next_even[s*W +: W]),
-      .head_due     (head_due[s*W +: W]),
-      .next_due     (next_due[s*W +: W]),
+      .need         (need_even[s*W +: W]),
+      .rank         (rank_even[s*W +: W]),
       .word_row     (even_row[s*W +: W]),
       .read         (read_even[s]),
       .read_address (read_address_even[s]),
@@ -70,10 +65,8 @@ module instruction_buffer
       .WAVE_SLOTS (W),
       .LINES      (LINES)
     ) u_refill_odd (
-      .need_head    (need_head_odd[s*W +: W]),
-      .need_next    (need_next_odd[s*W +: W]),
-      .head_due     (head_due[s*W +: W]),
-      .next_due     (next_due[s*W +: W]),
+      .need         (need_odd[s*W +: W]),
+      .rank         (rank_odd[s*W +: W]),
       .word_row     (odd_row[s*W +: W]),
       .read         (read_odd[s]),
       .read_address (read_address_odd[s]),

@@ -9,10 +9,8 @@ module refill_scheduler
   parameter  int LINES      = 6,
   localparam int ROW_BITS   = $clog2(LINES)
 ) (
-  input  logic [WAVE_SLOTS-1:0]                need_head,
-  input  logic [WAVE_SLOTS-1:0]                need_next,
-  input  logic [WAVE_SLOTS-1:0]                head_due,
-  input  logic [WAVE_SLOTS-1:0]                next_due,
+  input  logic [WAVE_SLOTS-1:0]                need,
+  input  logic [WAVE_SLOTS-1:0][1:0]           rank,
   input  logic [WAVE_SLOTS-1:0][ROW_BITS-1:0]  word_row,
   output logic                                 read,
   output logic [IBUF_ADDR_BITS-1:0]            read_address,
@@ -31,33 +29,22 @@ module refill_scheduler
     return requests & ~below;
   endfunction
 
-  // Four groups, lowest slot first within each: due heads, due next words,
-  // other heads, other next words (wave_slot.sv gives the classes). A due
-  // word is one that a wave issuing in consecutive slots needs by the
-  // SIMD's next dispatch, while the others belong to waves that are not
-  // ready or have skipped a slot.
-  logic [W-1:0] head_now;
-  logic [W-1:0] next_now;
-  logic [W-1:0] head_later;
-  logic [W-1:0] next_later;
-  logic         any_head_now;
-  logic         any_next_now;
-  logic         any_head_later;
+  // Lowest rank first, lowest slot within a rank
+  logic [3:0][W-1:0] by_rank;
+  logic [3:0]        any_request;
 
-  assign head_now   = need_head & head_due;
-  assign next_now   = need_next & next_due;
-  assign head_later = need_head & ~head_due;
-  assign next_later = need_next & ~next_due;
+  for (genvar r = 0; r < 4; r++) begin : g_class
+    for (genvar i = 0; i < W; i++) begin : g_wave
+      assign by_rank[r][i] = need[i] & (rank[i] == 2'(r));
+    end
+    assign any_request[r] = |by_rank[r];
+  end
 
-  assign any_head_now   = |head_now;
-  assign any_next_now   = |next_now;
-  assign any_head_later = |head_later;
-
-  assign grant = lowest(head_now)
-               | (lowest(next_now) & {W{~any_head_now}})
-               | (lowest(head_later) & {W{~any_head_now & ~any_next_now}})
-               | (lowest(next_later) & {W{~any_head_now & ~any_next_now & ~any_head_later}});
-  assign read  = (|need_head) | (|need_next);
+  assign grant = lowest(by_rank[0])
+               | (lowest(by_rank[1]) & {W{~any_request[0]}})
+               | (lowest(by_rank[2]) & {W{~any_request[0] & ~any_request[1]}})
+               | (lowest(by_rank[3]) & {W{~any_request[0] & ~any_request[1] & ~any_request[2]}});
+  assign read  = |need;
 
   // Word address of each wave
   logic [W-1:0][IBUF_ADDR_BITS-1:0] wave_address;

@@ -129,12 +129,10 @@ module sequencer
   logic [WAVES-1:0]                        head_parity;
   logic [WAVES-1:0][COUNT_BITS-1:0]        requested;
   logic [WAVES-1:0]                        fetch_request;
-  logic [WAVES-1:0]                        need_head_even;
-  logic [WAVES-1:0]                        need_head_odd;
-  logic [WAVES-1:0]                        need_next_even;
-  logic [WAVES-1:0]                        need_next_odd;
-  logic [WAVES-1:0]                        head_due;
-  logic [WAVES-1:0]                        next_due;
+  logic [WAVES-1:0]                        need_even;
+  logic [WAVES-1:0]                        need_odd;
+  logic [WAVES-1:0][1:0]                   rank_even;
+  logic [WAVES-1:0][1:0]                   rank_odd;
   logic [WAVES-1:0][ROW_BITS-1:0]          even_row;
   logic [WAVES-1:0][ROW_BITS-1:0]          odd_row;
 
@@ -323,12 +321,10 @@ module sequencer
     .buffer_write_simd    (buffer_write_simd),
     .buffer_write_address (buffer_write_address),
     .buffer_write_data    (buffer_write_data),
-    .need_head_even       (need_head_even),
-    .need_head_odd        (need_head_odd),
-    .need_next_even       (need_next_even),
-    .need_next_odd        (need_next_odd),
-    .head_due             (head_due),
-    .next_due             (next_due),
+    .need_even            (need_even),
+    .need_odd             (need_odd),
+    .rank_even            (rank_even),
+    .rank_odd             (rank_odd),
     .even_row             (even_row),
     .odd_row              (odd_row),
     .fill_even            (fill_even),
@@ -373,6 +369,7 @@ module sequencer
     .fetch_fire         (fetch_fire),
     .fetch_new_base     (fetch_new_base),
     .fetch_return       (fetch_return),
+    .buffer_write_data  (buffer_write_data),
     .fill_even          (fill_even),
     .fill_odd           (fill_odd),
     .fill_data_even     (fill_data_even),
@@ -411,12 +408,10 @@ module sequencer
     .head_parity        (head_parity),
     .requested          (requested),
     .fetch_request      (fetch_request),
-    .need_head_even     (need_head_even),
-    .need_head_odd      (need_head_odd),
-    .need_next_even     (need_next_even),
-    .need_next_odd      (need_next_odd),
-    .head_due           (head_due),
-    .next_due           (next_due),
+    .need_even          (need_even),
+    .need_odd           (need_odd),
+    .rank_even          (rank_even),
+    .rank_odd           (rank_odd),
     .even_row           (even_row),
     .odd_row            (odd_row)
   );

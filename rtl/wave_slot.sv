@@ -44,6 +44,10 @@ module wave_slot
   input  logic [WORD_BITS-1:0]         fill_data_even,
   input  logic [WORD_BITS-1:0]         fill_data_odd,
 
+  // Line written this cycle
+  input  logic [WORD_BITS-1:0]         write_data_even,
+  input  logic [WORD_BITS-1:0]         write_data_odd,
+
   // Scalar results
   input  logic                         write_scc,
   input  logic                         scc_value,
@@ -85,12 +89,10 @@ module wave_slot
   output logic                         fetch_request,
 
   // Buffer read requests
-  output logic                         need_head_even,
-  output logic                         need_head_odd,
-  output logic                         need_next_even,
-  output logic                         need_next_odd,
-  output logic                         head_due,
-  output logic                         next_due,
+  output logic                         need_even,
+  output logic                         need_odd,
+  output logic [1:0]                   rank_even,
+  output logic [1:0]                   rank_odd,
   output logic [ROW_BITS-1:0]          even_row,
   output logic [ROW_BITS-1:0]          odd_row
 );
@@ -174,46 +176,55 @@ module wave_slot
   // ==========================================================================
 
   // The head and the word after it have opposite parity, so each word
-  // register loads only from its own macro, and an advance just flips the
-  // head parity and frees the word that was consumed.
+  // register loads only from its own macro or from the line being written,
+  // and an advance just flips the head parity and frees the word that was
+  // consumed. A read landing in the cycle of a jump belongs to the old
+  // stream and is dropped.
   logic even_valid;
   logic odd_valid;
   logic head_valid;
+  logic next_valid;
+  logic bypass_even;
+  logic bypass_odd;
   logic even_clk;
   logic odd_clk;
 
-  assign head_valid   = head_parity ? odd_valid : even_valid;
+  assign head_valid = head_parity ? odd_valid : even_valid;
+  assign next_valid = head_parity ? even_valid : odd_valid;
 
   always_ff @(posedge clk) begin
-    if (reset || launch || jump) begin
+    if (reset || launch) begin
       even_valid <= 1'b0;
       odd_valid  <= 1'b0;
+    end else if (jump) begin
+      even_valid <= bypass_even;
+      odd_valid  <= bypass_odd;
     end else begin
-      even_valid <= (even_valid & ~(advance & ~head_parity)) | fill_even;
-      odd_valid  <= (odd_valid & ~(advance & head_parity)) | fill_odd;
+      even_valid <= (even_valid & ~(advance & ~head_parity)) | fill_even | bypass_even;
+      odd_valid  <= (odd_valid & ~(advance & head_parity)) | fill_odd | bypass_odd;
     end
   end
 
   clock_gate u_even_gate (
     .clk         (clk),
-    .enable      (fill_even),
+    .enable      (fill_even | bypass_even),
     .test_enable (scan_en),
     .gated_clk   (even_clk)
   );
 
   always_ff @(posedge even_clk) begin
-    even_word <= fill_data_even;
+    even_word <= bypass_even ? write_data_even : fill_data_even;
   end
 
   clock_gate u_odd_gate (
     .clk         (clk),
-    .enable      (fill_odd),
+    .enable      (fill_odd | bypass_odd),
     .test_enable (scan_en),
     .gated_clk   (odd_clk)
   );
 
   always_ff @(posedge odd_clk) begin
-    odd_word <= fill_data_odd;
+    odd_word <= bypass_odd ? write_data_odd : fill_data_odd;
   end
 
   // ==========================================================================
@@ -296,120 +307,138 @@ module wave_slot
   // Buffer read requests
   // ==========================================================================
 
-  // A wave asks for the words that it lacks in the state that this cycle's
-  // issue or branch resolution leaves, so it also asks in its dispatch and
-  // resolve cycles. A head that this cycle's advance or jump leaves missing
-  // is due: read now, it is in time for the SIMD's next select. The word
-  // after an odd head is the first word of the next row.
-  logic                request_hold;
-  logic                even_now;
-  logic                odd_now;
-  logic                head_line;
-  logic                after_line;
-  logic                target_line;
-  logic                target_after_line;
+  // A wave wants, in each word register, the head or the word after it in
+  // the state that this cycle's issue or branch resolution leaves, so it
+  // also asks in its dispatch and resolve cycles. A wanted word whose line
+  // is being written now loads from the write bus and takes no read.
+  localparam int OFFSET_BITS = COUNT_BITS + 1;
 
-  // A branch's dispatch, an END, a launch, an out-of-window branch and a
-  // branch still unresolved leave nothing to ask for.
-  assign request_hold = ~active | launch | issue_branch | issue_end | base_reset
-                      | (branch_pending & ~branch_resolve);
+  logic                   request_hold;
+  logic                   bypass_hold;
+  logic                   even_now;
+  logic                   odd_now;
+  logic                   after_parity;
+  logic                   even_missing;
+  logic                   odd_missing;
+  logic [OFFSET_BITS-1:0] even_line;
+  logic [OFFSET_BITS-1:0] odd_line;
+  logic [OFFSET_BITS-1:0] returned_lines;
 
-  assign even_now          = even_valid | fill_even;
-  assign odd_now           = odd_valid | fill_odd;
-  assign head_line         = head_offset < returned;
-  assign after_line        = ({1'b0, head_offset} + (COUNT_BITS+1)'(1)) < {1'b0, returned};
-  assign target_line       = branch_offset < returned;
-  assign target_after_line = ({1'b0, branch_offset} + (COUNT_BITS+1)'(1)) < {1'b0, returned};
+  // An END, a launch, an out-of-window branch and a branch still
+  // unresolved leave nothing to ask for.
+  assign request_hold = ~active | launch | issue_end | base_reset | (branch_pending & ~branch_resolve);
+  assign bypass_hold  = ~active | launch | issue_end | base_reset;
 
-  // Requests in the three states that the cycle can leave
-  logic [3:0] stay_need;
-  logic [3:0] advance_need;
-  logic [3:0] jump_need;
-  logic [3:0] need;
-
-  // Bits: head even, head odd, next even, next odd
-  assign stay_need = {~head_parity & ~even_now & head_line,
-                      head_parity & ~odd_now & head_line,
-                      head_parity & ~even_now & after_line,
-                      ~head_parity & ~odd_now & head_line};
-
-  // The advance consumes the head, whose register then waits for the word
-  // after the new head.
-  assign advance_need = {head_parity & ~even_now & after_line,
-                         ~head_parity & ~odd_now & head_line,
-                         ~head_parity & after_line,
-                         head_parity & after_line};
-
-  assign jump_need = {~branch_parity & target_line,
-                      branch_parity & target_line,
-                      branch_parity & target_after_line,
-                      ~branch_parity & target_line};
-
+  assign even_now       = even_valid | fill_even;
+  assign odd_now        = odd_valid | fill_odd;
+  assign returned_lines = OFFSET_BITS'(returned);
   assign head_after_row = row_increment(head_row);
 
-  // The word after the head is missing after every advance and jump,
-  // whether or not its line has returned.
-  logic next_missing;
-
+  // Wanted words and their lines. The word after an odd head is the first
+  // word of the next line.
   always_comb begin
-    if (request_hold) begin
-      need         = 4'b0000;
-      next_missing = 1'b0;
-      even_row     = head_row;
-      odd_row      = head_row;
-    end else if (jump) begin
-      need         = jump_need;
-      next_missing = 1'b1;
+    if (jump) begin
+      after_parity = branch_parity;
+      even_missing = 1'b1;
+      odd_missing  = 1'b1;
+      even_line    = OFFSET_BITS'(branch_offset) + OFFSET_BITS'(branch_parity);
+      odd_line     = OFFSET_BITS'(branch_offset);
       even_row     = branch_parity ? branch_after_row : branch_row;
       odd_row      = branch_row;
     end else if (advance) begin
-      need         = advance_need;
-      next_missing = 1'b1;
+      after_parity = ~head_parity;
+      even_missing = ~head_parity | ~even_now;
+      odd_missing  = head_parity | ~odd_now;
+      even_line    = OFFSET_BITS'(head_offset) + OFFSET_BITS'(1);
+      odd_line     = OFFSET_BITS'(head_offset) + OFFSET_BITS'(head_parity);
       even_row     = head_after_row;
       odd_row      = head_parity ? head_after_row : head_row;
     end else begin
-      need         = stay_need;
-      next_missing = head_parity ? ~even_now : ~odd_now;
+      after_parity = head_parity;
+      even_missing = ~even_now;
+      odd_missing  = ~odd_now;
+      even_line    = OFFSET_BITS'(head_offset) + OFFSET_BITS'(head_parity);
+      odd_line     = OFFSET_BITS'(head_offset);
       even_row     = head_parity ? head_after_row : head_row;
       odd_row      = head_row;
     end
   end
 
-  assign need_head_even = need[3];
-  assign need_head_odd  = need[2];
-  assign need_next_even = need[1];
-  assign need_next_odd  = need[0];
+  assign need_even   = ~request_hold & even_missing & (even_line < returned_lines);
+  assign need_odd    = ~request_hold & odd_missing & (odd_line < returned_lines);
+  assign bypass_even = ~bypass_hold & even_missing & fetch_return & (even_line == returned_lines);
+  assign bypass_odd  = ~bypass_hold & odd_missing & fetch_return & (odd_line == returned_lines);
 
   // Read classes
   //
-  // A head that an advance or a jump leaves missing with its line present
-  // stays due until it is read. The word after the head is due from the
-  // advance to the SIMD's next dispatch, which is the wave's next use of it
-  // when it issues in consecutive slots, and also while its line is still
-  // on the way. After a taken branch the target's next word is first used
-  // a slot later, so it stays due from the jump through the SIMD's next
-  // dispatch to the one after. The branch's own dispatch read nothing, so
-  // reading the word early takes no cycle that the slot's other winners
-  // need. A word still missing when its class runs out waits behind every
-  // due read.
-  logic head_owed;
-  logic next_owed;
-  logic next_later;
+  // Rank 0 is a word needed in this cycle: a head that an advance left
+  // missing, kept until it is read, and the word after a branch in the
+  // branch's dispatch, which becomes the head if the branch is not taken.
+  // Rank 1 is the word after the head of a wave that advanced since the
+  // SIMD's last dispatch, needed by its next dispatch if the wave wins the
+  // next slot. Each winner adds at most one rank 0 or 1 read to a macro in
+  // the five cycles from its dispatch to the next, so these reads are never
+  // late. A taken branch's target and the word after it take rank 0 in the
+  // jump cycle, which follows a dispatch and so meets no other rank 0 read,
+  // except on a macro that the branch's own dispatch read, where they would
+  // push a rank 1 read past its dispatch. Rank 2 is a target word still
+  // missing after the jump cycle, and rank 3 any other word.
+  logic       chained;
+  logic       head_owed;
+  logic       jump_owed;
+  logic       branch_read_even;
+  logic       branch_read_odd;
+  logic       head_due;
+  logic       next_due;
+  logic       target_due;
+  logic       target_first;
+  logic       next_first;
+  logic [1:0] head_rank;
+  logic [1:0] next_rank;
 
-  assign head_due = advance | jump | head_owed;
-  assign next_due = advance | jump | (next_owed & ~simd_dispatch) | (next_later & simd_dispatch);
+  assign head_due     = advance | head_owed;
+  assign next_due     = advance | (chained & ~simd_dispatch);
+  assign target_due   = jump | jump_owed;
+  assign target_first = jump & ~(branch_parity ? branch_read_odd : branch_read_even);
+  assign next_first   = jump & ~(branch_parity ? branch_read_even : branch_read_odd);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      head_owed  <= 1'b0;
-      next_owed  <= 1'b0;
-      next_later <= 1'b0;
+    if (reset || launch) begin
+      chained          <= 1'b0;
+      head_owed        <= 1'b0;
+      jump_owed        <= 1'b0;
+      branch_read_even <= 1'b0;
+      branch_read_odd  <= 1'b0;
     end else begin
-      head_owed  <= head_due & (need[3] | need[2]);
-      next_owed  <= next_due & next_missing;
-      next_later <= (jump | (next_later & ~simd_dispatch)) & next_missing;
+      chained          <= next_due;
+      head_owed        <= head_due & (after_parity ? need_odd : need_even);
+      jump_owed        <= target_due & ~issued;
+      branch_read_even <= issue_branch & need_even;
+      branch_read_odd  <= issue_branch & need_odd;
     end
   end
+
+  always_comb begin
+    if (head_due || target_first) begin
+      head_rank = 2'd0;
+    end else if (target_due) begin
+      head_rank = 2'd2;
+    end else begin
+      head_rank = 2'd3;
+    end
+    if (issue_branch || next_first) begin
+      next_rank = 2'd0;
+    end else if (next_due) begin
+      next_rank = 2'd1;
+    end else if (target_due) begin
+      next_rank = 2'd2;
+    end else begin
+      next_rank = 2'd3;
+    end
+  end
+
+  assign rank_even = after_parity ? next_rank : head_rank;
+  assign rank_odd  = after_parity ? head_rank : next_rank;
 
   // ==========================================================================
   // Exec mask and SCC
@@ -499,9 +528,14 @@ module wave_slot
   // ==========================================================================
 
   // The issue arbiter decodes the head and completes the readiness for the
-  // SIMD that will be current.
-  assign head_ready   = active & head_valid;
-  assign hazard_clear = (valu_pending == 2'd0) & (hazard_countdown == 3'd0);
-  assign end_ready    = standby & (vmem_count == '0) & (lds_count == '0) & (export_count == '0) & (valu_pending == 2'd0);
+  // SIMD that will be current. A wave that did not advance since the SIMD's
+  // last dispatch also waits for the word after its head once that word's
+  // line is in the buffer, so that its dispatch never adds a rank 0 read.
+  logic next_in_buffer;
+
+  assign next_in_buffer = (OFFSET_BITS'(head_offset) + OFFSET_BITS'(head_parity)) < returned_lines;
+  assign head_ready     = active & head_valid & (chained | next_valid | ~next_in_buffer);
+  assign hazard_clear   = (valu_pending == 2'd0) & (hazard_countdown == 3'd0);
+  assign end_ready      = standby & (vmem_count == '0) & (lds_count == '0) & (export_count == '0) & (valu_pending == 2'd0);
 
 endmodule

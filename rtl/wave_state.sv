@@ -46,6 +46,7 @@ module wave_state
   input  logic [SIMDS*WAVE_SLOTS-1:0]                        fetch_fire,
   input  logic [LINE_BITS-1:0]                               fetch_new_base,
   input  logic [SIMDS*WAVE_SLOTS-1:0]                        fetch_return,
+  input  logic [127:0]                                       buffer_write_data,
 
   // Buffer reads
   input  logic [SIMDS*WAVE_SLOTS-1:0]                        fill_even,
@@ -92,12 +93,10 @@ module wave_state
   output logic [SIMDS*WAVE_SLOTS-1:0]                        head_parity,
   output logic [SIMDS*WAVE_SLOTS-1:0][COUNT_BITS-1:0]        requested,
   output logic [SIMDS*WAVE_SLOTS-1:0]                        fetch_request,
-  output logic [SIMDS*WAVE_SLOTS-1:0]                        need_head_even,
-  output logic [SIMDS*WAVE_SLOTS-1:0]                        need_head_odd,
-  output logic [SIMDS*WAVE_SLOTS-1:0]                        need_next_even,
-  output logic [SIMDS*WAVE_SLOTS-1:0]                        need_next_odd,
-  output logic [SIMDS*WAVE_SLOTS-1:0]                        head_due,
-  output logic [SIMDS*WAVE_SLOTS-1:0]                        next_due,
+  output logic [SIMDS*WAVE_SLOTS-1:0]                        need_even,
+  output logic [SIMDS*WAVE_SLOTS-1:0]                        need_odd,
+  output logic [SIMDS*WAVE_SLOTS-1:0][1:0]                   rank_even,
+  output logic [SIMDS*WAVE_SLOTS-1:0][1:0]                   rank_odd,
   output logic [SIMDS*WAVE_SLOTS-1:0][ROW_BITS-1:0]          even_row,
   output logic [SIMDS*WAVE_SLOTS-1:0][ROW_BITS-1:0]          odd_row
 );
@@ -218,6 +217,8 @@ module wave_state
         .fill_odd           (fill_odd[s*W + i]),
         .fill_data_even     (fill_data_even[s]),
         .fill_data_odd      (fill_data_odd[s]),
+        .write_data_even    (buffer_write_data[WORD_BITS-1:0]),
+        .write_data_odd     (buffer_write_data[64 +: WORD_BITS]),
         .write_scc          (write_scc && result_wave == ID),
         .scc_value          (scc_value),
         .write_exec         (write_exec && result_wave == ID),
@@ -248,12 +249,10 @@ module wave_state
         .head_parity        (head_parity[s*W + i]),
         .requested          (requested[s*W + i]),
         .fetch_request      (fetch_request[s*W + i]),
-        .need_head_even     (need_head_even[s*W + i]),
-        .need_head_odd      (need_head_odd[s*W + i]),
-        .need_next_even     (need_next_even[s*W + i]),
-        .need_next_odd      (need_next_odd[s*W + i]),
-        .head_due           (head_due[s*W + i]),
-        .next_due           (next_due[s*W + i]),
+        .need_even          (need_even[s*W + i]),
+        .need_odd           (need_odd[s*W + i]),
+        .rank_even          (rank_even[s*W + i]),
+        .rank_odd           (rank_odd[s*W + i]),
         .even_row           (even_row[s*W + i]),
         .odd_row            (odd_row[s*W + i])
       );
