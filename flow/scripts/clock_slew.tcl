@@ -92,6 +92,7 @@ proc split_slow_clock_nets {limit prefix} {
     set resized 0
     set copies 0
     set port_buffers 0
+    set leaf_buffers 0
     foreach net [dict values $slow_nets] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" && [llength [$net getBTerms]] == 1} {
@@ -192,6 +193,41 @@ proc split_slow_clock_nets {limit prefix} {
                 set leaf 0
             }
         }
+        # Registers on a net that also feeds buffers sit one buffer level
+        # above the leaves, so they move behind a leaf buffer of their own,
+        # which also brings their arrival nearer the leaf level's (R28 missed
+        # on such a register).
+        if {!$leaf} {
+            set registers {}
+            foreach iterm $sinks {
+                if {[string match *DFF* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend registers $iterm
+                }
+            }
+            if {[llength $registers]} {
+                set sum_x 0.0
+                set sum_y 0.0
+                foreach iterm $registers {
+                    lassign [scan::centre [$iterm getInst]] x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                }
+                set name "${prefix}_leaf_$leaf_buffers"
+                set buffer [odb::dbInst_create $block [$db findMaster [lindex $sizes 0]] $name]
+                set buffer_net [odb::dbNet_create $block "${name}_net"]
+                $buffer_net setSigType CLOCK
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $buffer_net
+                foreach iterm $registers {
+                    $iterm disconnect
+                    $iterm connect $buffer_net
+                }
+                $buffer setLocation [expr {int($sum_x / [llength $registers])}] [expr {int($sum_y / [llength $registers])}]
+                $buffer setPlacementStatus PLACED
+                incr leaf_buffers
+                continue
+            }
+        }
         if {!$leaf || [llength $far] == [llength $sinks]} {
             puts "Clock slew: [$net getName] feeds buffers or has one group of sinks, left"
             continue
@@ -213,6 +249,6 @@ proc split_slow_clock_nets {limit prefix} {
         incr copies
     }
     puts "Clock slew: [dict size $slow_nets] clock nets with a pin over $limit ps, $resized drivers sized up,\
-          $copies buffer copies, $port_buffers port buffers"
-    return [expr {$resized + $copies + $port_buffers}]
+          $copies buffer copies, $leaf_buffers leaf buffers, $port_buffers port buffers"
+    return [expr {$resized + $copies + $leaf_buffers + $port_buffers}]
 }
