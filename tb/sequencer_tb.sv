@@ -1203,6 +1203,7 @@ module sequencer_tb;
     ready_slots_pass(1'b0);
     memory_loops_pass();
     for (int run = 1; run <= RANDOM_LOOP_RUNS; run++) random_loops_pass(RANDOM_LOOP_SEED + run);
+    even_loops_pass(EVEN_LOOP_SEED);
   endtask
 
   // Slot 0 of each SIMD runs the VALU loop, and the other slots run the
@@ -1316,6 +1317,8 @@ module sequencer_tb;
   localparam int MEMORY_LOOP_SEED   = 4099;
   localparam int RANDOM_LOOP_SEED   = 5100;
   localparam int RANDOM_LOOP_RUNS   = 4;
+  localparam int EVEN_LOOP_LENGTH   = BUFFER_WORDS - 4 < 8 ? BUFFER_WORDS - 4 : 8;
+  localparam int EVEN_LOOP_SEED     = 6549;
 
   // Passes for most of the straight-line run. The straight-line waves take
   // about 5.6 cycles for each instruction of one SIMD's share, and a pass
@@ -1389,6 +1392,36 @@ module sequencer_tb;
     end
     $display("NOTE: ready_slots random loops, seed %0d:%s", seed, shape);
     memory_loops_run(starts, straight, $sformatf("ready_slots random loops %0d", seed));
+  endtask
+
+  // The memory_loops_pass shape with every loop from the even word of a
+  // line, lines back 12 to 15 cycles after their request, and the LDS loop
+  // in the youngest slot. A straight-line wave that skipped a slot can be
+  // selected before the word after its head is read. Its dispatch then asks
+  // for its new head in the same cycle as a loop that issues in consecutive
+  // slots, and the lower slot gets the macro. The youngest slot loses every
+  // such tie, so the watched LDS loop is placed there. At 12 slots each loop
+  // has 6 instructions of its type, as many as the window holds.
+  task automatic even_loops_pass(int seed);
+    logic [47:0] starts [SIMD_COUNT][WAVE_SLOTS];
+    int          straight [SIMD_COUNT] = '{default: WAVE_SLOTS - 3};
+    int          count = loop_count(SIMD_COUNT * (WAVE_SLOTS - 3), EVEN_LOOP_LENGTH);
+
+    random_seed(seed);
+    fetch_latency_min = 12;
+    fetch_latency_max = 15;
+    loop_clear();
+    for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+      int young = straight[simd];
+      for (int slot = 0; slot < young; slot++) starts[simd][slot] = straight_program(valu_export_pattern(STRAIGHT_LENGTH, 60), 1);
+      starts[simd][young]     = memory_loop_program(UNIT_VMEM, EVEN_LOOP_LENGTH, 1'b0, count);
+      starts[simd][young + 1] = memory_loop_program(UNIT_VMEM, EVEN_LOOP_LENGTH, 1'b0, count);
+      starts[simd][young + 2] = memory_loop_program(UNIT_LDS, EVEN_LOOP_LENGTH, 1'b0, count);
+      loop_watch_wave(16 * simd + young, UNIT_VMEM, EVEN_LOOP_LENGTH, count);
+      loop_watch_wave(16 * simd + young + 2, UNIT_LDS, EVEN_LOOP_LENGTH, count);
+    end
+    $display("NOTE: ready_slots even loops, seed %0d", seed);
+    memory_loops_run(starts, straight, $sformatf("ready_slots even loops %0d", seed));
   endtask
 
   function automatic void loop_watch_wave(int id, int unit, int length, int count);
