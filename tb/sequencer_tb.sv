@@ -1254,11 +1254,11 @@ module sequencer_tb;
   endtask
 
   // Every slot but the top one holds a wave parked on a wait whose export
-  // completion the bench holds, with both of its words read. The top slot
-  // then takes a wave whose first word is odd, a head that the launch
-  // brings into an idle wave. Its macro has nothing else to read, so the
-  // head must be ready for the first select 5 cycles or more after its
-  // line returned.
+  // completion the bench holds, with both of its words in place. The top
+  // slot then takes a wave whose first word is odd, so its head and the
+  // word after it come in two lines. Each word loads with its line's write
+  // and takes no buffer read, so the wave must be selected in its first
+  // slot 3 cycles or more after the head's line returned.
   task automatic idle_heads();
     logic [47:0] sleeper = sleeper_program();
     int          waited  = 0;
@@ -1293,7 +1293,7 @@ module sequencer_tb;
         fail($sformatf("ready_slots: no return seen for line %h of %s", line, wave_label(id)));
         continue;
       end
-      earliest = line_return[line] + 5;
+      earliest = line_return[line] + 3;
       while ((earliest - phase) % 4 != 0) earliest++;
       while (simd_credits_at(simd, earliest) <= 0) earliest += 4;
       $display("NOTE: %s: line returned in cycle %0d, first VALU selected in cycle %0d, earliest slot in cycle %0d",
