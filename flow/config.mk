@@ -171,9 +171,11 @@ export CTS_SINK_SLEW          = 50
 
 # Macro clock pins land this much before the core's mean arrival (ps), for
 # the hold of the register-file inputs, and a macro later than that by more
-# than MACRO_CLOCK_SLACK is hung again on an earlier tree net
+# than MACRO_CLOCK_SLACK is hung again on an earlier tree net within
+# MACRO_CLOCK_REACH (um)
 export MACRO_CLOCK_LEAD       = 20
 export MACRO_CLOCK_SLACK      = 15
+export MACRO_CLOCK_REACH      = 50
 
 # The ring node's clock mux: its test input (core_clk) stays off the tree and
 # joins it afterwards, its functional input passes ring_clk

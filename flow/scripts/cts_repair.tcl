@@ -408,7 +408,7 @@ collect_tree_nets $core_root
 # charged for each um away and 30 ps for each hook-up it already took, so
 # that no net ends up driving several far buffers
 set ::hookups {}
-proc nearest_tree_net {x y earliest latest} {
+proc nearest_tree_net {x y earliest latest {reach Inf}} {
     set best ""
     set best_cost Inf
     foreach entry $::tree_nets {
@@ -420,6 +420,9 @@ proc nearest_tree_net {x y earliest latest} {
         foreach point $points {
             lassign $point px py
             set distance [expr {(abs($px - $x) + abs($py - $y)) / double($::dbu)}]
+            if {$distance > $reach} {
+                continue
+            }
             set cost [expr {$distance + 30 * $taken}]
             if {$cost < $best_cost} {
                 set best_cost $cost
@@ -519,8 +522,12 @@ foreach entry $macro_buffers {
 # The window above assumes 30 to 90 ps from the tree net to the pins. A
 # BUFx12 hung 30 to 50 um from its net takes more, and in the trials of
 # R22 two macros landed 56 and 69 ps late. A macro more than
-# MACRO_CLOCK_SLACK ps late takes the nearest net that much earlier.
-set rehung 0
+# MACRO_CLOCK_SLACK ps late takes the nearest net that much earlier within
+# MACRO_CLOCK_REACH um, and goes back to its first net when the move does
+# not bring it nearer its target. With no reach, R29's first tree hung two
+# buffers 130 um from their nets, 67 and 100 ps late, and left a 275 ps
+# slew at the input of one of them.
+set rehung {}
 foreach entry $macro_buffers {
     lassign $entry name iterm net time distance
     set late [expr {[arrival $name/[[$iterm getMTerm] getName]] - $macro_target}]
@@ -529,18 +536,36 @@ foreach entry $macro_buffers {
     }
     set buffer_input [[[$iterm getNet] getFirstOutput] getInst]
     lassign [pin_centre [$buffer_input findITerm A]] x y
-    set feed [nearest_tree_net $x $y [expr {$time - $late - 20}] [expr {$time - $late + 10}]]
+    set feed [nearest_tree_net $x $y [expr {$time - $late - 20}] [expr {$time - $late + 10}] \
+                  $::env(MACRO_CLOCK_REACH)]
     if {$feed eq ""} {
-        puts [format "Clock tree: %s %.1f ps late, no earlier tree net" $name $late]
+        puts [format "Clock tree: %s %.1f ps late, no earlier tree net within %s um" $name $late \
+                  $::env(MACRO_CLOCK_REACH)]
         continue
     }
     lassign $feed new_net new_time new_distance
     [$buffer_input findITerm A] disconnect
     [$buffer_input findITerm A] connect $new_net
-    incr rehung
+    lappend rehung [list $name $iterm $net $late]
 }
-if {$rehung} {
+if {[llength $rehung]} {
     refresh_timer
+    set restored 0
+    foreach entry $rehung {
+        lassign $entry name iterm old_net old_late
+        set late [expr {[arrival $name/[[$iterm getMTerm] getName]] - $macro_target}]
+        if {abs($late) < abs($old_late)} {
+            continue
+        }
+        set buffer_input [[[$iterm getNet] getFirstOutput] getInst]
+        [$buffer_input findITerm A] disconnect
+        [$buffer_input findITerm A] connect $old_net
+        puts [format "Clock tree: %s %.1f ps late on the earlier net, back on %s" $name $late [$old_net getName]]
+        incr restored
+    }
+    if {$restored} {
+        refresh_timer
+    }
     foreach entry $macro_buffers {
         lassign $entry name iterm
         set net [[[[[$iterm getNet] getFirstOutput] getInst] findITerm A] getNet]
