@@ -722,8 +722,8 @@ same form as above.
        issue or branch resolution leaves, in its dispatch and resolve
        cycles too. Each macro's scheduler serves a head that the cycle's
        advance or jump leaves missing first, then the word after a head,
-       then other heads (commit 248db2b). DR45 replaces these groups with
-       the four read classes of interface 5.1.
+       then other heads (commit 248db2b). DR45 and DR46 replace these
+       groups with the read ranks of interface 5.1.
      - bench run ``test=ready_slots`` at 8 slots and ``make
        bench-slots12``; the workload's five-type loops; the base and
        reduced runs of the new RTL
@@ -746,15 +746,39 @@ same form as above.
        next dispatch, and after a taken branch's target from the jump
        through the dispatch after next; other heads and other next words
        follow. Each winner then needs at most one due read on each macro.
-       A sixth due read on one macro in a slot can still come from waves
-       that issue before the word after their head was read, and 5.1 says
-       so.
+       DR46 replaces the classes with ranks.
      - bench run ``test=ready_slots`` (memory loops pass and four seeded
        passes) at 8 slots and ``make bench-slots12``; the base and reduced
        runs of the new RTL
      - open: the new passes fail on commit 1880f5f (24 late selects at 8
        slots, 31 at 12) and pass on commit ce8952c at both sizes; the
        implementation runs are listed in runs/README.rst
+   * - DR46
+     - high
+     - The classes of DR45 still let a wave that issues in consecutive
+       slots lose its slot. A wave that skipped a slot (held by the VGPR
+       rule, or woken by a line return) could be selected with the word
+       after its head unread, and its dispatch made that word a head
+       needed in the same cycle, on a macro that already owed up to five
+       words to the previous slot's winners (SIMD 2 at 8 slots: slot 0 and
+       slot 7's VMEM loop, cycles 5002 to 5010). Reads of the second class
+       were also spent on winners that the next select did not take.
+     - A wave that did not advance since the SIMD's last dispatch is ready
+       only when it holds the word after its head or that word's line has
+       not returned. A word that a wave waits for loads from the line's
+       write into the buffer, with no read. Reads are ranked by the cycle
+       that needs them (interface 5.1), so each winner adds at most one
+       read of ranks 0 and 1 to each macro, and these fit the five cycles
+       from one dispatch to the next (specification 4.2; commit f5b4927).
+     - bench run ``test=ready_slots`` (the even-loops pass and the
+       idle-heads check at r + 3) at 8 slots and ``make bench-slots12``;
+       the base and reduced runs of the new RTL
+     - open: the even-loops pass fails on commit ce8952c (one late LDS at
+       8 slots and at 12) and passes on commit f5b4927 at both sizes. Its
+       shape run from 100 other seeds outside the bench gave late selects
+       in 12 seeds at each size on ce8952c and none in 300 seeds at 8
+       slots and 200 at 12 on f5b4927. The implementation runs are listed
+       in runs/README.rst
 
 4 Checked Without Finding
 =========================

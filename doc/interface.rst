@@ -319,7 +319,10 @@ the credits allow it.
 
 A wave is ready for its head instruction's issue type when:
 
-* its head word has been read from its instruction-buffer macro,
+* its head word is in the wave's register (below),
+* it also holds the word after its head, unless that word's line has not
+  returned or the wave issued in the SIMD's previous slot (a taken branch
+  there does not count),
 * a WAIT head's thresholds are met, and the head's counter is below its
   maximum,
 * a VMEM, LDS or EXPORT head has no VALU packet of the same wave that the
@@ -328,43 +331,46 @@ A wave is ready for its head instruction's issue type when:
 * the port of its type has a credit, and for SLOAD a scalar-load buffer
   entry is free.
 
-For a select in cycle n, the head's line must have returned by cycle n - 5
-and its word been read by n - 3 (below), a completion strobe must arrive by
-n - 3, a scalar-load return by n - 7 when no earlier return of the same
-SIMD waits to be written, and the credit of the wave's last VALU packet by
-n - 6.
+For a select in cycle n, the head's line must have returned by cycle n - 3
+(below), a completion strobe must arrive by n - 3, a scalar-load return by
+n - 7 when no earlier return of the same SIMD waits to be written, and the
+credit of the wave's last VALU packet by n - 6.
 
-Each wave holds its head word and the word after it, read from the SIMD's
-two instruction-buffer macros (even and odd words). A wave asks for a
-missing word whose line has returned from the cycle in which it dispatches
-or a branch of it resolves, and a word read in cycle g is in the wave's
-register for the selects from cycle g + 3. Each macro serves one read per
-cycle, lowest slot first within each of four classes, in this order:
+Each wave holds its head word and the word after it, one in a register for
+each parity, from the SIMD's two instruction-buffer macros (even and odd
+words). The words that a wave wants are judged on the state that the
+cycle's dispatch or branch resolution leaves. A wanted word whose line
+returns in cycle r is loaded with the line's write into the buffer and is
+in the wave's register for the selects from cycle r + 3. A wanted word
+whose line returned earlier is read from its macro, and a word read in
+cycle g is in the register for the selects from g + 3. Each macro serves
+one read per cycle, lowest rank first and lowest slot first within a rank,
+with the ranks of the table below. An advance is a dispatch or a branch
+resolved not taken.
 
-1. a head that an advance (a dispatch, or a branch not taken) or a taken
-   branch left missing while its line was present, until it is read,
-2. the word after the head of a wave that advanced since the SIMD's last
-   dispatch, and the word after a taken branch's target from the jump to
-   the SIMD's second dispatch after it,
-3. any other head,
-4. any other word after a head.
+====  =====================================================================
+Rank  Read
+====  =====================================================================
+0     a head that an advance left missing, until it is read; the word after
+      a branch, in the branch's dispatch; a taken branch's target and the
+      word after it, in the resolution cycle, except on the macro that the
+      branch's dispatch read
+1     the word after the head of a wave that advanced since the SIMD's
+      previous dispatch, until the SIMD's next dispatch
+2     a taken branch's target or the word after it, still missing after
+      the resolution cycle
+3     any other word
+====  =====================================================================
 
-The first two classes are the reads that the winners of a slot need by the
-SIMD's next dispatch, at most one for each winner on each macro. A wave
-that issues in consecutive slots of its SIMD therefore has each head read
-in time for its next slot when the head's line returned by cycle n - 5 and
-its macro has at most five reads of the first two classes, its own among
-them, from its dispatch to the SIMD's next dispatch. More reach one macro
-only when waves that did not issue in the previous slot issue before the
-word after their head was read, and the last of them is read a slot late.
-
-A head of class 3 (after a launch, a line return to a wave that had run
-out of words, or a branch out of the window) is read in the first cycle,
-from the second cycle after its line returns, in which its macro has no
-read of the first two classes and no class 3 head of a lower slot. With
-none of these, the wave is ready for a select five cycles after the return.
-While other waves keep the macro busy with the first two classes, the read
-waits for them, and this specification gives no bound for that wait.
+Each winner of a slot adds at most one read of ranks 0 and 1 to each
+macro, and these reads fit the five cycles from its dispatch to the SIMD's
+next dispatch. A wave that issued in the SIMD's previous slot is therefore
+ready for its head in its next slot, whatever the other waves of its SIMD
+do, when the head's line returned by cycle n - 3 and its waits, counters,
+credits and the VGPR rule allow it. Reads of ranks 2 and 3 wait while their
+macro has reads of ranks 0 and 1, and this specification gives no bound
+for that wait. They serve waves that skipped a slot, and a taken branch
+whose dispatch read its target's macro.
 
 5.2 Credits
 -----------
@@ -409,13 +415,12 @@ SALU                ---                      SGPR written at the end of n + 5
 SLOAD               request queued at n + 5  ---
 BRANCH              ---                      next instruction in slot n + 4
                                              when not taken and the next word's
-                                             line returned by cycle n - 2,
-                                             in slot n + 8 when taken to a word
-                                             whose line returned by cycle
-                                             n + 1, its head then a class 1
-                                             read from cycle n + 2, otherwise
-                                             as the head's read allows
-                                             (section 5.1)
+                                             line returned by cycle n + 1,
+                                             in slot n + 8 when taken, the
+                                             target's line returned by cycle
+                                             n + 5 and the branch's dispatch
+                                             read no word, otherwise as the
+                                             reads of section 5.1 allow
 ==================  =======================  ====================================
 
 A scalar result, SCC or exec mask is seen by the same wave's instruction in

@@ -195,34 +195,46 @@ VALU hazard                   no         unstarted VALU packets, countdown
 A wave issues only its head. The head and the word after it have opposite
 parity, so each wave holds one register for an even word and one for an odd
 word, and the head parity says which of them is the head. Each register
-loads only from its SIMD's macro of the same parity, so a refill needs no
-data select in the wave. When the head issues, the head parity flips at
-E(n+1), the other register becomes the head, and the consumed register is
-free for the word after it. After a branch the head waits for the resolution
-at E(n+2).
+loads from its SIMD's macro of the same parity or from the same half of the
+line being written into the buffer, through one 2:1 select in the wave.
+When the head issues, the head parity flips at E(n+1), the other register
+becomes the head, and the consumed register is free for the word after it.
+After a branch the head waits for the resolution at E(n+2).
 
 Each SIMD's two buffer macros hold its even and odd words, and each can
-serve one read per cycle. A wave asks for a word of either parity that it
-lacks and whose line has returned, judged on the state that the cycle's
-issue or branch resolution leaves, so it also asks in its dispatch and
-resolve cycles. A refill scheduler for each macro picks, every cycle, one
-wave of its SIMD in four classes, lowest slot first within each: a head
-that an advance or a jump left missing while its line was present, a word
-after the head that is due, any other head, any other word after a head.
-A wave that issues in the slots n and n + 4 has its next word read from
-E(n+1) on and needs it by E(n+5) for the slot n + 8, so the word after the
-head is due from the advance to the SIMD's next dispatch. A taken branch's
-dispatch reads nothing, and the word after its target is due from the jump
-through the SIMD's dispatch after next, so that it can take the read that
-the branch left free in its own slot. Each winner of a slot thus needs at
-most one due read on each macro. Each wave keeps three flags for the
-classes: a head still due, a next word due since the last dispatch, and a
-next word after a jump.
-The word after an odd head is the first word of the next row, so each wave
-gives each scheduler the row of the word it asks for. Because consecutive words have
-opposite parity, a wave that needs both head and next word gets them in one
-cycle. The read data is written into the register of its parity at the
-following edge.
+serve one read per cycle. A wave wants the head and the word after it on
+the state that the cycle's issue or branch resolution leaves. A wanted word
+whose line is written in this cycle loads from the write bus and takes no
+read, so launches, line returns and branches out of the window need no
+read at all. A wanted word whose line is already in the buffer is read,
+and a refill scheduler for each macro picks one wave of its SIMD every
+cycle by the ranks of the interface specification (section 5.1). The word
+after an odd head is the first word of the next row, so each wave gives
+each scheduler the row of the word it asks for. The read data is written
+into the register of its parity at the following edge.
+
+Ranks 0 and 1 are never late. Take one macro and a select in cycle n. At
+the dispatch E(n+1) at most one rank 1 read of the previous slot is still
+owed for a wave that the select took again, and it is the only rank 0 read
+of that cycle. That wave's next read falls on the other macro, since
+consecutive words alternate parity. Every other winner adds at most one
+read of rank 0 or 1 to this macro: the word after its new head from
+E(n+1), or for a branch the word after it at E(n+1), the word after the
+fall-through from E(n+2) or one target word at E(n+2). A wave that did not
+advance since the previous dispatch is selected only when it holds the
+word after its head or that word's line is not yet in the buffer, and a
+line written later loads straight into the register, so no dispatch adds a
+read that is needed in its own cycle. At most five reads of ranks 0 and 1
+thus fall in the five cycles E(n+1) to E(n+5), at most one of them
+released at E(n+2), and all are done by E(n+5). A read done at E(n+5) is
+the single owed read of the next slot. A branch whose dispatch read this
+macro gives its target word here rank 2, since that read already took the
+branch's share of the cycles.
+
+Each wave keeps five flags for the ranks: advanced since the SIMD's last
+dispatch, a head still owed, target words still owed, and the macro that a
+branch's dispatch read (one flag for each parity). The same advanced flag
+exempts the wave from the wait for the word after its head.
 
 4.3 Window
 ----------
@@ -804,12 +816,12 @@ gives the oldest wave of each SIMD a loop of VALUs inside its window while
 the other waves run straight-line memory and export code, and fails when a
 loop instruction is selected later than the earliest slot of interface
 sections 5.1 and 5.4 that its credits allow, or when a younger wave takes
-its type in that slot. It runs five passes. In the first, the oldest wave
+its type in that slot. It runs six passes. In the first, the oldest wave
 starts with a taken branch to an odd word, and the next wave runs a loop
 of VMEMs that falls into step with it, so that both ask for words of one
 parity in the same cycles, and is checked in the same way. In the second,
 each SIMD's last slot takes a wave whose first VALU must be selected in
-the first slot at least 5 cycles after its line returned, while the
+the first slot at least 3 cycles after its line returned, while the
 SIMD's other waves wait. The third has the VALU loop alone beside seven
 straight-line waves. The fourth runs straight-line VALU and export waves
 in all but the three youngest slots of each SIMD, whose lines return 21 to
@@ -817,7 +829,12 @@ in all but the three youngest slots of each SIMD, whose lines return 21 to
 odd word in those three slots. The oldest loop of each type on each SIMD is
 checked as the VALU loop is. The fifth draws the same shape four times from
 fixed seeds, with two or three VMEM or LDS loops of random length and
-start, and lines returning 4 to 52 cycles after each request. ``make
+start, and lines returning 4 to 52 cycles after each request. The sixth
+has the fourth pass's shape with loops of VMEMs, VMEMs and LDSs from an
+even word and lines returning 12 to 15 cycles after each request, so that
+straight-line waves that skipped a slot issue beside loops that issue in
+consecutive slots, and the LDS loop is in the youngest slot, which loses
+every tie of a lowest-slot-first order. ``make
 bench-slots12`` builds the bench with the block and the model at 12 slots
 and runs ready_slots and the workload.
 

@@ -298,30 +298,21 @@ The list below gives what is not done, and the weaknesses found so far.
   lists it among the data outputs it does not judge; on the synthesized
   netlist it is tied low.
 - The sustained workload reaches 1.000 on all five types at 8 and 12
-  slots (commit 6c0284b's bench). Its SIMDs 2 and 3 run seven copies of the
+  slots (commit 6c0284b's bench, and on commit f5b4927). Its SIMDs 2 and 3 run seven copies of the
   loop VALU, S_SUB, VMEM, LDS, EXPORT, VALU, S_NOP, VMEM, LDS,
   S_CBRANCH_SCC0 beside one straight-line wave of the same instructions;
   SIMDs 0 and 1 run waves of one or two issue types. The same ten-instruction
   loop on all 32 waves (`+test=workload +waves=VcMLEVNMLB` repeated eight
-  times) gives 1.000 on all five types on commit 248db2b and 0.961 on the
-  RTL before it.
-- Interface 5.1 keeps a wave that issues in consecutive slots in time
-  when its macro has at most five due reads (classes 1 and 2) from its
-  dispatch to the SIMD's next. Each winner of a slot brings at most one,
-  but waves that issue before the word after their head was read can add
-  more, and one macro then reads the last of them a slot late. With one
-  read per macro per cycle no order of reads avoids that in every case,
-  since the scheduler cannot know which waves the next select takes. The
-  bench's ready_slots passes find no late select at 8 or 12 slots on
-  commit ce8952c; the case is found by reasoning, and no bench run builds
-  it.
-- A head that a line return, a launch or a branch out of the window brings
-  into an idle wave (class 3) waits while its macro has due reads, and the
-  specification gives no bound for that wait, which the interface issue
-  asked for. With the shared mix's seven loops held back until their first
-  export completes (`+test=workload` with each `VcMLEVNMLB` of the shared
-  mix written `^VcMLEVNMLB`), the five rates are 0.995 on commit ce8952c
-  and on commit 1880f5f; the lost slots have not been traced.
+  times) gives 1.000 on all five types on commits 248db2b and f5b4927 and
+  0.961 on the RTL before commit 248db2b.
+- Reads of ranks 2 and 3 (interface 5.1) wait while their macro has reads
+  of ranks 0 and 1, and the specification gives no bound for that wait.
+  They serve waves that skipped a slot and a taken branch whose dispatch
+  read its target's macro. With the shared mix's seven loops held back
+  until their first export completes (`+test=workload` with each
+  `VcMLEVNMLB` of the shared mix written `^VcMLEVNMLB`), the five rates
+  are 1.000 on commit f5b4927, against 0.995 on commit ce8952c, so no slot
+  is lost there.
 - Three of the 30 mutants that `signoff` draws on the current RTL survive
   the bench (27 caught, 90% against a bar of 85%; the control draw catches
   20 of 20; run on commit 81d9899). The three are the draws of R27's run.
