@@ -577,9 +577,11 @@ on the ring node's it cut hold between the clocks (R13), and on
 The table gives the synthesized size at each accepted value of
 ``WAVE_SLOTS``, from a flat mapping of the RTL of the area round onto the
 library's LVT cells (12 macros included, buffers excluded). The flow's own
-synthesis of the delivered block at W = 8 (commit ce8952c, run R28) gives
-70,775 cells including buffers, 15,717 flip-flops and 228 clock gates, in
-13,037 um2 with the macros.
+synthesis of the delivered block at W = 8 (commit f5b4927, run R29) gives
+80,513 cells including buffers, 15,781 flip-flops and 228 clock gates, in
+13,898 um2 with the macros. The 2:1 selects that load each wave's word
+registers from the line write (section 4.2) take most of the 9,738 cells
+added since commit ce8952c.
 
 ==========  ========  ===========  ============
 W           Cells     Flip-flops   Clock gates

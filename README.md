@@ -313,18 +313,15 @@ The list below gives what is not done, and the weaknesses found so far.
   `VcMLEVNMLB` of the shared mix written `^VcMLEVNMLB`), the five rates
   are 1.000 on commit f5b4927, against 0.995 on commit ce8952c, so no slot
   is lost there.
-- Three of the 30 mutants that `signoff` draws on the current RTL survive
-  the bench (27 caught, 90% against a bar of 85%; the control draw catches
-  20 of 20; run on commit 81d9899). The three are the draws of R27's run.
-  In `wave_slot.sv` the term `branch_pending & ~branch_resolve` of
-  `request_hold` stuck at 0 changes nothing, because the branch unit
-  resolves exactly one cycle after dispatch, so that term is always 0 and
-  is redundant logic. With `target_after_line` stuck at 0 the word after
-  an odd branch target is asked for one cycle after the jump instead of in
-  it, still in class 2. With `~head_parity` stuck at 1 in `stay_need` an
-  idle odd head is also asked for as the word after the head, which puts
-  it in class 2 where interface 5.1 gives class 3 while the wave's next
-  word is due. Both show only when a sixth due read meets five others on
-  one macro, which no bench run builds, and no test has been sharpened for
-  them. The scalar ALU's class-compare mutant that survived on an earlier
-  RTL is not in this draw.
+- Two of the 30 mutants that `signoff` draws on the current RTL survive
+  the bench (28 caught, 2 judged equivalent; the control draw catches 18
+  of 20; run on commit a0f88d9). In `refill_scheduler.sv` the rank compare
+  inverted in SIMD 2's odd scheduler reorders reads that the ranks leave
+  room for, and no bench run watches the waves it delays. The scalar ALU's
+  SLOAD class compare with one bit stuck at 0 survived on earlier RTL too.
+  The two control survivors stop the line-write load of one wave: with
+  `bypass_even` stuck at 0 in wave 0.2 that wave reads its even words
+  from the macro a few cycles later, and with `bypass_hold` stuck at 0 in
+  wave 0.0 a line written in the resolution cycle of its branch out of
+  the window would load at the target. No test has been sharpened for
+  them yet.
