@@ -822,10 +822,11 @@ its type in that slot. It runs six passes. In the first, the oldest wave
 starts with a taken branch to an odd word, and the next wave runs a loop
 of VMEMs that falls into step with it, so that both ask for words of one
 parity in the same cycles, and is checked in the same way. In the second,
-each SIMD's last slot takes a wave whose first VALU must be selected in
-the first slot at least 3 cycles after its line returned, while the
-SIMD's other waves wait. The third has the VALU loop alone beside seven
-straight-line waves. The fourth runs straight-line VALU and export waves
+each slot in turn is left free beside parked waves and takes waves whose
+first VALU is on an odd or an even word, with lines returning 1 to 4
+cycles after each request, and each first VALU must be selected in the
+first slot at least 3 cycles after its line returned. The third has the
+VALU loop alone beside seven straight-line waves. The fourth runs straight-line VALU and export waves
 in all but the three youngest slots of each SIMD, whose lines return 21 to
 48 cycles after each request, and loops of VMEMs, LDSs and VMEMs from an
 odd word in those three slots. The oldest loop of each type on each SIMD is
@@ -838,7 +839,10 @@ straight-line waves that skipped a slot issue beside loops that issue in
 consecutive slots, and the LDS loop is in the youngest slot, which loses
 every tie of a lowest-slot-first order. ``make
 bench-slots12`` builds the bench with the block and the model at 12 slots
-and runs ready_slots and the workload.
+and runs ready_slots and the workload. The fetch_cancel run also takes, in each
+slot in turn, a wave whose taken branch out of its window resolves in the
+cycle in which a line of its old window is written, over a range of fixed
+line latencies, and the model fails any word of that line that issues.
 
 The project's own scripts cover what the sign-off command does not measure:
 a four-state reset simulation in Icarus on the synthesized netlist and on

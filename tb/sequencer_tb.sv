@@ -227,6 +227,7 @@ module sequencer_tb;
   bit          first_watch = 1'b0;
   longint      first_select [int];
   logic [47:0] first_start [int];
+  stamp_list   wave_valus [int];
 
   function automatic void oldest_clear();
     vmem_selects   = new();
@@ -243,6 +244,7 @@ module sequencer_tb;
     line_return.delete();
     first_select.delete();
     first_start.delete();
+    wave_valus.delete();
     for (int simd = 0; simd < SIMD_COUNT; simd++) begin
       valu_selects[simd] = new();
       valu_credits[simd] = new();
@@ -513,7 +515,9 @@ module sequencer_tb;
         if (first_watch && !first_select.exists(id) && board.slots[id] != null) begin
           first_select[id] = cycle - 6;
           first_start[id]  = board.slots[id].launch.descriptor[47:0];
+          wave_valus[id]   = new();
         end
+        if (first_watch && wave_valus.exists(id)) wave_valus[id].add(cycle - 6);
         if (oldest_watch && id == 16 * simd && place > 0) oldest_valu(simd, place, cycle - 6);
       end
     end
@@ -731,8 +735,8 @@ module sequencer_tb;
     end
     if (launch_valid && launch_ready === 1'b1) board.launch_taken(launch_data, cycle);
 
-    // Selects of the oldest waves
-    if (oldest_watch || loop_watch) watch_oldest(cycle, simd_valid, simd_data, simd_credit);
+    // Selects of the watched waves
+    if (oldest_watch || loop_watch || first_watch) watch_oldest(cycle, simd_valid, simd_data, simd_credit);
   endfunction
 
   always @(posedge core_clk) begin
@@ -799,6 +803,68 @@ module sequencer_tb;
       waited++;
     end
     if (board.live_waves() < count) fail($sformatf("%s: only %0d of %0d waves started", what, board.live_waves(), count));
+  endtask
+
+  task automatic wait_until_ended(int count, int limit, string what);
+    int waited = 0;
+    while (board.live_waves() > count && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (board.live_waves() > count) fail($sformatf("%s: %0d waves still bound, %0d expected", what, board.live_waves(), count));
+  endtask
+
+  // Lines are matched to their returns in request order, so the watch of
+  // selects and returns starts with no fetch in flight.
+  task automatic watch_from_quiet(string what);
+    int waited = 0;
+    while (board.fetch_in_flight > 0 && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (board.fetch_in_flight > 0) fail($sformatf("%s: %0d fetches still in flight", what, board.fetch_in_flight));
+    oldest_clear();
+    first_watch = 1'b1;
+  endtask
+
+  function automatic void first_clear();
+    first_select.delete();
+    first_start.delete();
+    wave_valus.delete();
+  endfunction
+
+  // Every slot but one of each SIMD holds a sleeper, parked on an export
+  // whose completion the bench holds back. A wave is placed in the lowest
+  // free slot, so the open slot first takes a wave parked on an LDS, which
+  // is let go once every slot is bound.
+  task automatic park_around(int open_slot, string what);
+    logic [47:0] sleeper = sleeper_program();
+    logic [47:0] keeper  = sleeper_program(UNIT_LDS);
+
+    unit_done_stall[UNIT_EXPORT] = 1'b1;
+    unit_done_stall[UNIT_LDS]    = 1'b1;
+    for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
+      for (int simd = 0; simd < SIMD_COUNT; simd++) void'(launch(slot == open_slot ? keeper : sleeper));
+    end
+    wait_until_bound(SIMD_COUNT * WAVE_SLOTS, 2000, what);
+    unit_done_stall[UNIT_LDS] = 1'b0;
+    wait_until_ended(SIMD_COUNT * (WAVE_SLOTS - 1), 2000, what);
+
+    for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+      for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
+        if (slot == open_slot && board.slots[16 * simd + slot] != null) begin
+          fail($sformatf("%s: slot %0d of SIMD %0d is not free", what, slot, simd));
+        end
+        if (slot != open_slot && board.slots[16 * simd + slot] == null) begin
+          fail($sformatf("%s: slot %0d of SIMD %0d holds no parked wave", what, slot, simd));
+        end
+      end
+    end
+  endtask
+
+  task automatic unpark(string what);
+    unit_done_stall[UNIT_EXPORT] = 1'b0;
+    wait_idle(2000, what);
   endtask
 
   task automatic wait_running();
@@ -1197,9 +1263,9 @@ module sequencer_tb;
       unit_done_max[unit] = 3;
     end
     ready_slots_pass(1'b1);
-    oldest_watch = 1'b1;
     idle_heads();
-    oldest_watch = 1'b0;
+    fetch_latency_min = 1;
+    fetch_latency_max = 4;
     ready_slots_pass(1'b0);
     memory_loops_pass();
     for (int run = 1; run <= RANDOM_LOOP_RUNS; run++) random_loops_pass(RANDOM_LOOP_SEED + run);
@@ -1253,34 +1319,52 @@ module sequencer_tb;
     oldest_watch = 1'b0;
   endtask
 
-  // Every slot but the top one holds a wave parked on a wait whose export
-  // completion the bench holds, with both of its words in place. The top
-  // slot then takes a wave whose first word is odd, so its head and the
-  // word after it come in two lines. Each word loads with its line's write
-  // and takes no buffer read, so the wave must be selected in its first
-  // slot 3 cycles or more after the head's line returned.
+  // Each slot in turn is left open beside parked waves and takes new waves
+  // whose marker is on the odd or the even word of a line. An odd marker's
+  // word after it comes in the next line. Each wanted word loads with its
+  // line's write and takes no buffer read, so the marker must be selected in
+  // the first slot of its SIMD 3 cycles or more after its line returned.
+  // Four fixed line latencies put the return in each cycle of a slot.
   task automatic idle_heads();
-    logic [47:0] sleeper = sleeper_program();
-    int          waited  = 0;
+    watch_from_quiet("ready_slots idle heads");
+    for (int open_slot = 0; open_slot < WAVE_SLOTS; open_slot++) begin
+      int checked  = 0;
+      int late     = 0;
+      int earliest = 1000;
+      int latest   = 0;
 
-    unit_done_stall[UNIT_EXPORT] = 1'b1;
-    for (int wave = 0; wave < SIMD_COUNT * (WAVE_SLOTS - 1); wave++) void'(launch(sleeper));
-    wait_until_bound(SIMD_COUNT * (WAVE_SLOTS - 1), 2000, "ready_slots parking");
-    cycles(100);
+      park_around(open_slot, "ready_slots parking");
+      for (int odd = 1; odd >= 0; odd--) begin
+        for (int latency = 1; latency <= 4; latency++) begin
+          fetch_latency_min = latency;
+          fetch_latency_max = latency;
+          first_heads(open_slot, 1'(odd), checked, late, earliest, latest);
+        end
+      end
+      unpark("ready_slots idle heads");
+      $display("NOTE: ready_slots idle heads in slot %0d: %0d first VALUs checked, selected %0d to %0d cycles after their line returned, %0d late",
+               open_slot, checked, earliest, latest, late);
+    end
+    first_watch = 1'b0;
+  endtask
+
+  task automatic first_heads(int open_slot, bit odd_start, ref int checked, ref int late, ref int earliest_wait, ref int latest_wait);
+    int    waited = 0;
+    string parity = "even";
+
+    if (odd_start) parity = "odd";
 
     // One program for each wave, so that each line has its own return
-    first_watch = 1'b1;
-    for (int simd = 0; simd < SIMD_COUNT; simd++) void'(launch(odd_start_program()));
+    first_clear();
+    for (int simd = 0; simd < SIMD_COUNT; simd++) void'(launch(marker_program(odd_start)));
     while (first_select.size() < SIMD_COUNT && waited < 300) begin
       cycles(1);
       waited++;
     end
-    first_watch = 1'b0;
 
     // Earliest slot from the return of the line
     for (int simd = 0; simd < SIMD_COUNT; simd++) begin
-      int          id    = 16 * simd + WAVE_SLOTS - 1;
-      longint      phase = valu_selects[simd].last() % 4;
+      int          id = 16 * simd + open_slot;
       logic [47:0] line;
       longint      earliest;
       if (!first_select.exists(id)) begin
@@ -1294,18 +1378,19 @@ module sequencer_tb;
         continue;
       end
       earliest = line_return[line] + 3;
-      while ((earliest - phase) % 4 != 0) earliest++;
+      while ((earliest - first_select[id]) % 4 != 0) earliest++;
       while (simd_credits_at(simd, earliest) <= 0) earliest += 4;
-      $display("NOTE: %s: line returned in cycle %0d, first VALU selected in cycle %0d, earliest slot in cycle %0d",
-               wave_label(id), line_return[line], first_select[id], earliest);
+      checked++;
+      if (first_select[id] - line_return[line] < earliest_wait) earliest_wait = int'(first_select[id] - line_return[line]);
+      if (first_select[id] - line_return[line] > latest_wait) latest_wait = int'(first_select[id] - line_return[line]);
       if (first_select[id] > earliest) begin
-        fail($sformatf("%s selected its first VALU in cycle %0d, %0d cycles after its earliest slot, with every other wave of its SIMD parked",
-                       wave_label(id), first_select[id], first_select[id] - earliest));
+        late++;
+        fail($sformatf("%s selected its first VALU (%s word) in cycle %0d, %0d cycles after its earliest slot in cycle %0d, its line returned in cycle %0d, with every other wave of its SIMD parked",
+                       wave_label(id), parity, first_select[id], first_select[id] - earliest, earliest,
+                       line_return[line]));
       end
     end
-
-    unit_done_stall[UNIT_EXPORT] = 1'b0;
-    wait_idle(2000, "ready_slots idle heads");
+    wait_until_ended(SIMD_COUNT * (WAVE_SLOTS - 1), 300, "ready_slots idle heads");
   endtask
 
   // ==========================================================================
@@ -2260,6 +2345,66 @@ module sequencer_tb;
   // Cancelled fetches
   // ==========================================================================
 
+  localparam int RESOLVE_LATENCY_LOW  = 2;
+  localparam int RESOLVE_LATENCY_HIGH = 8;
+
+  // A taken branch out of the window restarts the window on its target line
+  // in its resolve cycle, 2 cycles after its select. A line of the old
+  // window written in that cycle must not reach the new head. Each slot in
+  // turn is left open beside parked waves and runs far branch waves at fixed
+  // line latencies over a range, so that their third line returns in every
+  // cycle around the resolution. With the rest of its SIMD parked
+  // and every credit back, the branch is selected in the slot after the
+  // VALU before it, and a return in the cycle after the branch's select is
+  // written in its resolve cycle.
+  task automatic resolve_returns();
+    bit hit [int];
+
+    watch_from_quiet("fetch_cancel far branches");
+    for (int open_slot = 0; open_slot < WAVE_SLOTS; open_slot++) begin
+      string found = "";
+
+      park_around(open_slot, "fetch_cancel parking");
+      for (int latency = RESOLVE_LATENCY_LOW; latency <= RESOLVE_LATENCY_HIGH; latency++) begin
+        fetch_latency_min = latency;
+        fetch_latency_max = latency;
+        first_clear();
+        for (int simd = 0; simd < SIMD_COUNT; simd++) void'(launch(far_branch_program()));
+        wait_until_bound(SIMD_COUNT * WAVE_SLOTS, 500, "fetch_cancel far branches");
+        wait_until_ended(SIMD_COUNT * (WAVE_SLOTS - 1), 500, "fetch_cancel far branches");
+
+        for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+          int          id = 16 * simd + open_slot;
+          logic [47:0] line;
+          longint      branch;
+          if (!wave_valus.exists(id) || wave_valus[id].count() < 3) begin
+            fail($sformatf("fetch_cancel: %s selected fewer than 3 VALUs before its far branch", wave_label(id)));
+            continue;
+          end
+          line   = first_start[id] + 48'h20;
+          branch = wave_valus[id].stamps[2] + 4;
+          if (line_return.exists(line) && line_return[line] == branch + 1) begin
+            hit[id] = 1'b1;
+            if (found != "") found = {found, ","};
+            found = {found, $sformatf(" %s at latency %0d", wave_label(id), latency)};
+          end
+        end
+      end
+      unpark("fetch_cancel far branches");
+      $display("NOTE: fetch_cancel far branches in slot %0d, third line written in the resolve cycle:%s", open_slot, found);
+    end
+    first_watch = 1'b0;
+
+    for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+      for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
+        if (!hit.exists(16 * simd + slot)) begin
+          fail($sformatf("fetch_cancel: the third line of %s was never written in the resolve cycle of its far branch at latencies %0d to %0d",
+                         wave_label(16 * simd + slot), RESOLVE_LATENCY_LOW, RESOLVE_LATENCY_HIGH));
+        end
+      end
+    end
+  endtask
+
   task automatic test_fetch_cancel();
     logic [47:0] holder = holder_program(120);
     logic [47:0] other  = short_program(4);
@@ -2292,6 +2437,7 @@ module sequencer_tb;
       void'(launch(branch_away_program(30 + 7 * index, 1'b0, condition)));
     end
     wait_idle(4000, "branches out of the window");
+    resolve_returns();
 
     // Random fetch latencies, so that returns meet taken branches
     fetch_latency_min = 2;

@@ -57,22 +57,49 @@ package test_programs_pkg;
       void'(builder.valu(9, 0, 0, 1'b1, 32'h5CC0_0001));
     endfunction
 
-    static function automatic logic [47:0] sleeper_program();
+    // One export or LDS, then a wait for its completion
+    static function automatic logic [47:0] sleeper_program(int unit = UNIT_EXPORT);
       program_builder builder = new(allocate());
       void'(builder.marker());
-      void'(builder.export_data());
-      void'(builder.wait_counts(63, 15, 0));
+      if (unit == UNIT_LDS) begin
+        void'(builder.lds());
+        void'(builder.wait_counts(63, 0, 7));
+      end else begin
+        void'(builder.export_data());
+        void'(builder.wait_counts(63, 15, 0));
+      end
       void'(builder.end_program());
       return builder.start;
     endfunction
 
-    // Marker on the odd word of the first line, then END
-    static function automatic logic [47:0] odd_start_program();
+    // Marker on the first or second word of a line, then END
+    static function automatic logic [47:0] marker_program(bit odd_start);
       program_builder builder = new(allocate());
-      void'(builder.nop());
+      if (odd_start) void'(builder.nop());
       void'(builder.marker());
       void'(builder.end_program());
-      return builder.start + 48'd8;
+      return builder.start + (odd_start ? 48'd8 : 48'd0);
+    endfunction
+
+    // Three VALUs and a taken branch fill two lines. The third line, which
+    // is requested once the head reaches the second, holds VALUs that must
+    // never issue. The target lies 16 lines past the third line, so the low
+    // bits of its line distance from the base line, which are all that a
+    // wave keeps of it, equal the third line's place in the window at any
+    // slot count from 8 to 12.
+    static function automatic logic [47:0] far_branch_program();
+      program_builder builder = new(allocate());
+      logic [47:0]    target  = builder.start + 48'h120;
+      void'(builder.marker());
+      void'(builder.valu(9, 0, 0, 1'b1, 32'h600D_0011));
+      void'(builder.valu(9, 0, 0, 1'b1, 32'h600D_0012));
+      void'(builder.branch(BRANCH_ALWAYS, target));
+      void'(builder.valu(9, 0, 0, 1'b1, 32'hBAD3_0000));
+      void'(builder.valu(9, 0, 0, 1'b1, 32'hBAD3_0001));
+      builder.move_to(target);
+      void'(builder.valu(9, 0, 0, 1'b1, 32'h600D_0013));
+      void'(builder.end_program());
+      return builder.start;
     endfunction
 
     static function automatic logic [47:0] short_program(int vector_count = 2);
@@ -640,12 +667,16 @@ package test_programs_pkg;
     return program_library::launch(start, z);
   endfunction
 
-  function automatic logic [47:0] sleeper_program();
-    return program_library::sleeper_program();
+  function automatic logic [47:0] sleeper_program(int unit = UNIT_EXPORT);
+    return program_library::sleeper_program(unit);
   endfunction
 
-  function automatic logic [47:0] odd_start_program();
-    return program_library::odd_start_program();
+  function automatic logic [47:0] marker_program(bit odd_start);
+    return program_library::marker_program(odd_start);
+  endfunction
+
+  function automatic logic [47:0] far_branch_program();
+    return program_library::far_branch_program();
   endfunction
 
   function automatic logic [47:0] short_program(int vector_count = 2);
