@@ -1,0 +1,107 @@
+.. ==========================================================================
+.. R29_read_ranks.rst : base outline on the read ranks
+.. ==========================================================================
+
+==========================================
+R29 Base Outline on the Read Ranks
+==========================================
+
+The four read classes of R28 (commit ce8952c) still let a wave that issues
+in consecutive slots lose its slot when a wave that skipped a slot was
+selected with the word after its head unread (review row DR46). Commit
+f5b4927 holds such a wave until it has that word, loads a word that a
+wave waits for from the line's write into the buffer, and ranks the reads
+by the cycle that needs them (interface 5.1, specification 4.2). R29 is
+``make final`` and ``make signoff-base`` on main from R28's ``build/``,
+with two changes to the tree stage (below).
+
+Bench
+-----
+
+``test=ready_slots`` gains the even-loops pass (commit b66356d), and its
+idle-heads check now holds a launched wave to its first slot 3 cycles
+after its line returned (commit a0f88d9). On commit ce8952c both fail::
+
+    ERROR [...] wave 2.7 selected LDS 3 of its loop in cycle 215318, 4 cycles after its earliest slot in cycle 215314 (LDS 2 in cycle 215310), where no LDS was selected
+    ERROR [...] wave 3.7 selected its first VALU in cycle 11327, 4 cycles after its earliest slot, with every other wave of its SIMD parked
+
+On commit f5b4927 all 12 bench runs pass at 8 slots, and ``make
+bench-slots12`` passes. The even-loops shape was also run outside the
+bench from other seeds, with the loop watcher of ready_slots:
+
+==================================  ===================  ===================
+Seeds of the even-loops shape       ce8952c              f5b4927
+==================================  ===================  ===================
+8 slots                             12 of 100 late       0 of 300 late
+12 slots                            12 of 100 late       0 of 200 late
+==================================  ===================  ===================
+
+The random-loops shape of the fifth pass gave no late select in 150 seeds
+at 8 slots and 120 at 12 on commit f5b4927 (and none in 30 seeds on
+ce8952c). At 12 slots about half of these seeds also miss the bench's
+2,000-cycle wait for every wave to start, on both commits, because the
+straight-line waves keep the loops from their first VALU.
+
+The workload's five rates are 1.000 at 8 and 12 slots, the ten-instruction
+loop on all 32 waves gives 1.000, and the shared mix with its loops held
+back gives 1.000 (0.995 on commit ce8952c). A first version that ranked a
+taken branch's target words below the words after the winners' heads lost
+7 of 2,000 slots in the workload, because the target read waited past the
+SIMD's next dispatch. ``signoff run --only
+lock,design,bench,coverage,mutants`` on commit a0f88d9 passed: 28 of 30
+mutants caught (2 equivalent), the control draw 18 of 20.
+
+Size
+----
+
+=========================================  ==========  ==============
+RTL                                        Cells       Area, um2
+=========================================  ==========  ==============
+Commit ce8952c (R28)                       70,775      13,037.4
+Commit f5b4927 (R29)                       80,513      13,897.6
+=========================================  ==========  ==============
+
+The 2:1 selects that load each wave's two word registers from the line
+write (58 bits each, 32 waves) take most of the rise. The areas include
+the 12 macros.
+
+Tree stage
+----------
+
+The first start of the tree stage hung the clock buffers of two
+instruction-buffer macros on tree nets 130 um away, when it moved late
+macros to earlier nets, and left them 67 and 100 ps late with a 275.2 ps
+slew at one buffer's input::
+
+    Clock tree: u_instruction_buffer.u_ibuf_simd0_odd.u_macro now on clknet_5_18_0_core_clk, clock pin at 466.4 ps against 365.9 ps
+    Clock slew: 68 of 18042 clock pins over 50 ps, worst 275.2 ps at clkbuf_macro_1/A
+
+The flow was stopped in global route. Commit 238a373 limits that move to
+nets within ``MACRO_CLOCK_REACH`` (50 um) and takes it back when it does
+not bring the macro nearer its target. In the second start the four late
+macros found no earlier net within reach and stayed on their first nets
+(15.5 to 59.1 ps late). Commit 16c0544 gives registers on a clock net that
+also feeds buffers a leaf buffer of their own; no such net was slow in
+R29's tree stage, so it made no change.
+
+Stages
+------
+
+The stage logs give these figures.
+
+==============================================  =======================================================
+Figure                                          R29
+==============================================  =======================================================
+Setup after the tree, SS (start / end)          -235.0 / +20.3 ps (20 ps margin)
+Hold buffers after the tree                     942 (R28: 368)
+Clock pins over 50 ps after the tree            110 of 18,381 on placement estimates, worst 112.3 ps
+Global route overflow                           0, after 18 extra iterations
+Setup at global route, SS (start / end)         -142.7 / +7.3 ps (20 ps margin, 2 endpoints under it)
+Hold buffers at global route                    81, hold +5.08 ps
+Clock pins over 55 ps at global route           337 of 18,381 on estimates, worst 139.2 ps
+==============================================  =======================================================
+
+The worst setup paths at global route end on the read addresses of the
+instruction-buffer macros, from the wave's read requests through the rank
+select. During its repair one move took ``u_ibuf_simd3_even`` to -274.7 ps
+for about 650 iterations before the repair recovered it.

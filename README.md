@@ -95,11 +95,12 @@ banks stand 8.64 um higher by design (doc/spec.rst, 9.6).
 
 ## RTL Freeze
 
-RTL is frozen at commit ce8952c with `WAVE_SLOTS` = 8, the accepted value
-nearest the planned 50,000 cells: 70,775 cells in the flow's synthesis
-(R28, doc/spec.rst 9.1), against 66,461 for the RTL before the refill
-repair. The design is neither padded nor cut to
-meet the estimate.
+RTL is frozen at commit f5b4927 with `WAVE_SLOTS` = 8, the accepted value
+nearest the planned 50,000 cells: 80,513 cells in the flow's synthesis
+(R29, doc/spec.rst 9.1), against 70,775 at commit ce8952c and 66,461 for
+the RTL before the refill repair. Most of the rise since ce8952c is the
+2:1 select that loads each wave's word registers from the line write. The
+design is neither padded nor cut to meet the estimate.
 
 ## Repository
 
