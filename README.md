@@ -315,14 +315,12 @@ The list below gives what is not done, and the weaknesses found so far.
   are 1.000 on commit f5b4927, against 0.995 on commit ce8952c, so no slot
   is lost there.
 - Two of the 30 mutants that `signoff` draws on the current RTL survive
-  the bench (28 caught, 2 judged equivalent; the control draw catches 18
-  of 20; run on commit a0f88d9). In `refill_scheduler.sv` the rank compare
+  the bench (28 caught, 2 judged equivalent; the control draw catches 20
+  of 20; run on commit ff39b87). In `refill_scheduler.sv` the rank compare
   inverted in SIMD 2's odd scheduler reorders reads that the ranks leave
   room for, and no bench run watches the waves it delays. The scalar ALU's
   SLOAD class compare with one bit stuck at 0 survived on earlier RTL too.
-  The two control survivors stop the line-write load of one wave: with
-  `bypass_even` stuck at 0 in wave 0.2 that wave reads its even words
-  from the macro a few cycles later, and with `bypass_hold` stuck at 0 in
-  wave 0.0 a line written in the resolution cycle of its branch out of
-  the window would load at the target. No test has been sharpened for
-  them yet.
+  Two control mutants that stopped the line-write load of one wave
+  survived on commit a0f88d9 and are caught since commit ff39b87, by the
+  idle-heads check in every slot and the far-branch sweep of
+  `fetch_cancel`.
