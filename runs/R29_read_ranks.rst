@@ -99,9 +99,21 @@ Global route overflow                           0, after 18 extra iterations
 Setup at global route, SS (start / end)         -142.7 / +7.3 ps (20 ps margin, 2 endpoints under it)
 Hold buffers at global route                    81, hold +5.08 ps
 Clock pins over 55 ps at global route           337 of 18,381 on estimates, worst 139.2 ps
+Detailed route, violations after passes 0 to 3  38,323, 5,388, 4,072, 88
+Detailed route, violations after passes 4 to 7  17, 16, 16, 0
+Detailed route, router wall clock               1 h 40 min 48 s at 14 threads
+Detailed route, peak memory                     36.5 GB
 ==============================================  =======================================================
 
 The worst setup paths at global route end on the read addresses of the
 instruction-buffer macros, from the wave's read requests through the rank
 select. During its repair one move took ``u_ibuf_simd3_even`` to -274.7 ps
 for about 650 iterations before the repair recovered it.
+
+ECO and sign-off
+----------------
+
+The ECO read setup -75.10 ps on the routed database (49 endpoints under
+its 10 ps margin) and hold +0.05 ps, and after repair setup +10.92 ps and
+hold +6.03 ps, with 292 cells new, resized or moved (205 new) and 83
+buffers ahead of shift-mode hold endpoints.

@@ -21,17 +21,16 @@ outline's picture is `runs/route.png`.
 
 **Status.** The RTL changed after release 1.0.1: the refill of the
 instruction-buffer word registers let a ready wave lose its slot
-(doc/design_review.rst, DR44 and DR45), and commits 248db2b, 30fc6d6 and
-ce8952c repair it. RTL is frozen at commit ce8952c. Run R28 built the base
-outline on it and ran its sign-off: `SIGNOFF FAIL sequencer (not signed
-off): 26 passed; failed: drc, goals; open: clocks`. DRC and the goals pass
-on R28's database and failed only on R27's rows in `signoff/pending`,
-which are removed since; the sign-off has not been run again without them.
-One clock pin (`u_fetch_unit.buffer_write_data[87]`, 115.26 ps at TT
-against 60 ps) stays open. The reduced outline has not been built on
-this RTL, so the current RTL is not signed off at either level. The
-table below still gives release 1.0.1's figures, on the RTL before the
-repair, and runs/R28 gives R28's.
+(doc/design_review.rst, DR44 to DR46), and commits 248db2b, 30fc6d6,
+ce8952c and f5b4927 repair it. RTL is frozen at commit f5b4927. Run R29
+builds the base outline on it (runs/R29): global route without overflow,
+detailed route without violation, and the ECO's repair to setup
++10.92 ps and hold +6.03 ps on the extracted routed database. Its ECO
+route, final stage and `make signoff-base` were still running when this
+landed, so R29 has no verdict yet and no layout picture. The reduced
+outline has not been built on this RTL, so the current RTL is not signed
+off at either level. The table below still gives release 1.0.1's figures,
+on the RTL before the repair, and runs/R28 and R29 give the later runs'.
 
 Release 1.0.1 (commit 665f440, tag `v1.0.1`; a tag can be lost, so the
 commit is named here) signed off both levels on the RTL before the repair
@@ -190,14 +189,14 @@ bad input and expects the check to fail with its message.
 The list below gives what is not done, and the weaknesses found so far.
 `signoff/pending` holds the open sign-off items with their figures.
 
-- The reduced outline is not built on the current RTL, and the base's
-  sign-off has one clock pin over its slew limit (R28, see Status): a
-  register driven directly by an upper tree net with 13 sinks over 54 um,
-  which the tree stage's slew pass leaves because the net also feeds leaf
-  buffers. The next session repairs that net and builds the reduced
-  outline from R28's base (`make -f mk/reduced.mk signoff-reduced`, about
-  three hours). Review rows DR43 to DR45 stay open until both pass. The
-  own checks were not run on R28's final database.
+- The base sign-off of R29 and the reduced outline on the current RTL
+  are not done (see Status). The next session finishes R29 from its
+  stamps (`make signoff-base`), runs the own checks on its final database
+  and builds the reduced outline from it (`make -f mk/reduced.mk
+  signoff-reduced`, about three hours). R28 missed the clock-pin slew on a
+  register that hung directly on an upper tree net; the tree stage now
+  gives such registers a leaf buffer, and no such net was slow in R29's
+  tree stage. Review rows DR43 to DR46 stay open until both levels pass.
 - Release 1.1 (the clock tree and hold recovery of R21 to R26) was
   signed off on the base in R26, on the RTL before the refill repair, and
   its reduced level had no verdict. Its figures are kept in runs/R26; R27
