@@ -118,8 +118,8 @@ its 10 ps margin) and hold +0.05 ps, and after repair setup +10.92 ps and
 hold +6.03 ps, with 292 cells new, resized or moved (205 new) and 83
 buffers ahead of shift-mode hold endpoints.
 Its route listed 7 pins without an access point, cleared their nets and
-routed 628 nets in its first session, with 6,408, 2,420 and 2,350
-violations after passes 0 to 2. It was still routing when this record was
-written, so the final stage, the layout picture and the sign-off of R29
+routed 628 nets in its first session, with 6,408, 2,420, 2,350, 17, 7
+and 7 violations after passes 0 to 5. It was still routing, at 7
+violations, when this record was written, so the final stage, the layout picture and the sign-off of R29
 are not done, and the own checks were not run. The next session resumes
 from the stage stamps.
