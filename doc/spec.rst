@@ -818,7 +818,7 @@ gives the oldest wave of each SIMD a loop of VALUs inside its window while
 the other waves run straight-line memory and export code, and fails when a
 loop instruction is selected later than the earliest slot of interface
 sections 5.1 and 5.4 that its credits allow, or when a younger wave takes
-its type in that slot. It runs six passes. In the first, the oldest wave
+its type in that slot. It runs seven passes. In the first, the oldest wave
 starts with a taken branch to an odd word, and the next wave runs a loop
 of VMEMs that falls into step with it, so that both ask for words of one
 parity in the same cycles, and is checked in the same way. In the second,
@@ -837,7 +837,12 @@ has the fourth pass's shape with loops of VMEMs, VMEMs and LDSs from an
 even word and lines returning 12 to 15 cycles after each request, so that
 straight-line waves that skipped a slot issue beside loops that issue in
 consecutive slots, and the LDS loop is in the youngest slot, which loses
-every tie of a lowest-slot-first order. ``make
+every tie of a lowest-slot-first order. The seventh runs five loops on
+each SIMD that fall into step on one word parity, in sets that make the
+youngest loops branch or skip a slot while a read is still owed, and
+checks that every VALU, VMEM and LDS that follows one of the same wave
+in the previous slot is selected 4 cycles later unless an older wave,
+a credit, a counter or the VGPR rule holds it. ``make
 bench-slots12`` builds the bench with the block and the model at 12 slots
 and runs ready_slots and the workload. The fetch_cancel run also takes, in each
 slot in turn, a wave whose taken branch out of its window resolves in the

@@ -118,8 +118,22 @@ its 10 ps margin) and hold +0.05 ps, and after repair setup +10.92 ps and
 hold +6.03 ps, with 292 cells new, resized or moved (205 new) and 83
 buffers ahead of shift-mode hold endpoints.
 Its route listed 7 pins without an access point, cleared their nets and
-routed 628 nets in its first session, with 6,408, 2,420, 2,350, 17, 7
-and 7 violations after passes 0 to 5. It was still routing, at 7
-violations, when this record was written, so the final stage, the layout picture and the sign-off of R29
-are not done, and the own checks were not run. The next session resumes
-from the stage stamps.
+ended clean in its first session (6,408, 2,420, 2,350, 17 and 7
+violations after passes 0 to 4, then 0). ``make signoff-base`` gave::
+
+    SIGNOFF FAIL sequencer (not signed off): 25 passed; failed: slack, clocks, goals, faults
+    FAIL  slack        fail setup/func/SS: -0.004833 ns (at least 0), u_issue_arbiter.g_view[2].dispatch_onehot[3]$_SDFF_PN1_/QN to u_branch_unit.line[37]$_DFF_P_/D; 3 of 33821 endpoints miss
+    FAIL  clocks       fail slew/func/TT: 64.803 ps (at most 60), u_wave_state.g_simd[0].g_slot[3].u_wave_slot.even_word[50]$_DFF_P_/CLK; 4 of 15785 pins over
+    FAIL  goals        fail cell_area_um2: 13137 (at most 12250); fail power_mw: 31.413 (at most 30)
+    ERROR faults       floorplan_turned_buffer_macro: the command fails without the fault
+
+The faults check erred because the floorplan check fails on the clean
+database: utilization is 45.0% at the floorplan against 42% +- 2, since
+the cells grew by the line-write selects on the same die. LVS, DRC,
+equivalence, gate-level simulation, IR drop, electrical, the bench,
+coverage and mutants pass. Each miss stands in ``signoff/pending``. The
+own checks other than the floorplan check were not run. The layout
+picture is ``runs/final_r29.png``. The cell area, power and utilization
+misses follow from the RTL's size, so the next step is a cheaper load
+path into the word registers or a recovery of area elsewhere, not flow
+settings alone.

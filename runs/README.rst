@@ -42,7 +42,7 @@ R25    3687e84    final, sign-off  +16.3     0          +4.8 (FF)       0       
 R26    d1b3eba    sign-off run     +16.3     0          +4.8 (FF)       0           0      base PASS, 11,878 um2, 29.16 mW
 R27    e7f3ea2    sign-off run     +5.5      0          +2.4 (FF)       0           1      base FAIL (slew, DRC, goals), 30.22 mW
 R28    daff1aa    sign-off run     +14.1     0          +6.1            0           0      base FAIL (one clock pin), 29.61 mW
-R29    f5b4927    ECO repair       +10.9     0          +6.0            0           0      base, 80,513 cells synth, no verdict yet
+R29    f5b4927    sign-off run     -4.8      -8.9       +6.0            0           0      base FAIL (slack, clocks, goals), 31.41 mW
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -149,7 +149,5 @@ classes), from R27's ``build/``. Its figures are those of its sign-off run
 on the final database (runs/R28).
 
 R29 is the base outline on the RTL of commit f5b4927 (the read ranks),
-from R28's ``build/``. Its figures are the ECO's repaired estimate on the
-extracted routed database, and its overflow and DRC those of global and
-detailed route (runs/R29); its ECO route and sign-off had not ended when
-the row was written.
+from R28's ``build/``. Its setup figures are those of its sign-off run,
+its hold the ECO's repaired figure (runs/R29).

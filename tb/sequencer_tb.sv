@@ -482,6 +482,90 @@ module sequencer_tb;
     loop_place[id]  = place;
   endfunction
 
+  // Watched loops. A wave that issued in the SIMD's previous slot is ready
+  // for its head in its next slot, so a VALU, VMEM or LDS packet that
+  // directly follows a packet of the same wave is due 4 cycles after it.
+  // Only an older wave taking the type, a missing credit, the wave's
+  // counter at its maximum or the VGPR rule may put it later. The place of
+  // each instruction in its loop comes from its word. Exports are not
+  // judged, since a branch takes the export type without a packet. Checks
+  // start in the second pass of each loop, once all its lines are in.
+  localparam logic [31:0] MARKER_IMMEDIATE = 32'h4D41_524B;
+
+  bit     chain_watch = 1'b0;
+  bit     chain_watched [WAVE_IDS];
+  int     chain_place [WAVE_IDS];
+  longint chain_select [WAVE_IDS];
+  int     chain_passes [WAVE_IDS];
+  int     chain_launch [WAVE_IDS];
+  int     chain_checked;
+  int     chain_late;
+
+  function automatic void chain_clear();
+    oldest_clear();
+    chain_checked = 0;
+    chain_late    = 0;
+    for (int id = 0; id < WAVE_IDS; id++) begin
+      chain_watched[id] = 1'b0;
+      chain_place[id]   = -1;
+      chain_select[id]  = -1;
+      chain_passes[id]  = 0;
+      chain_launch[id]  = -1;
+    end
+  endfunction
+
+  function automatic int older_winner(ref int winners [longint], input longint cycle, input int id);
+    int taker = winner_at(winners, cycle);
+    if (taker >= 0 && chain_launch[taker] < chain_launch[id]) return taker;
+    return -1;
+  endfunction
+
+  function automatic void chain_step(int id, int kind, int place, longint select);
+    wave_tracker wave  = board.slots[id];
+    int          simd  = id >> 4;
+    int          unit  = kind - EVENT_VMEM;
+    longint      due   = chain_select[id] + 4;
+    int          taker = -1;
+    bit          held  = 1'b0;
+    string       name;
+    string       detail;
+
+    if (wave == null) return;
+    chain_launch[id] = wave.launch.number;
+    if (place >= 0 && place <= chain_place[id]) chain_passes[id]++;
+    if (!chain_watched[id] || place < 0 || place != chain_place[id] + 1 || chain_passes[id] < 1 || kind == EVENT_EXPORT) begin
+      chain_place[id]  = place;
+      chain_select[id] = select;
+      return;
+    end
+    chain_checked++;
+
+    // Reasons for a later slot
+    if (kind == EVENT_VALU) begin
+      name  = "VALU";
+      taker = older_winner(valu_winner, due, id);
+      held  = simd_credits_at(simd, due) <= 0;
+    end else begin
+      port_event valu  = wave.valu_events.size() > 0 ? wave.valu_events[wave.valu_events.size() - 1] : null;
+      int        count = wave.sent[kind] - 1 - wave.strobes_up_to(unit, due - 3);
+      name  = unit == UNIT_VMEM ? "VMEM" : "LDS";
+      taker = unit == UNIT_VMEM ? older_winner(vmem_winner, due, id) : older_winner(lds_winner, due, id);
+      held  = (unit == UNIT_VMEM ? vmem_credits_at(due) : lds_credits_at(due)) <= 0
+           || count >= (unit == UNIT_VMEM ? VMEM_LIMIT : LGKM_LIMIT)
+           || (valu != null && (valu.credit_cycle < 0 || valu.credit_cycle > due - 6));
+    end
+
+    if (select > due && taker < 0 && !held) begin
+      int other = kind == EVENT_VALU ? winner_at(valu_winner, due) : unit == UNIT_VMEM ? winner_at(vmem_winner, due) : winner_at(lds_winner, due);
+      chain_late++;
+      detail = other >= 0 ? $sformatf("the %s went to the younger %s", name, wave_label(other)) : $sformatf("no %s was selected", name);
+      fail($sformatf("%s selected the %s at place %0d of its loop in cycle %0d, %0d cycles after its slot in cycle %0d, having issued place %0d in the slot before, where %s",
+                     wave_label(id), name, place, select, select - due, due, chain_place[id], detail));
+    end
+    chain_place[id]  = place;
+    chain_select[id] = select;
+  endfunction
+
   function automatic void watch_oldest(longint cycle, logic [3:0] simd_valid, logic [191:0] simd_data [SIMD_COUNT],
                                        logic [3:0] simd_credit);
     for (int simd = 0; simd < SIMD_COUNT; simd++) begin
@@ -535,6 +619,19 @@ module sequencer_tb;
       int id    = int'(lds_data[63:58]);
       int place = int'(lds_data[36:32]);
       if (loop_watch && loop_watched[id] && loop_unit[id] == UNIT_LDS && place > 0) loop_memory(id, place, cycle - 2);
+    end
+
+    // Places of watched loops, once every winner of the cycle is known
+    if (chain_watch) begin
+      for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+        if (simd_valid[simd] === 1'b1) begin
+          int place = simd_data[simd][31:0] == MARKER_IMMEDIATE ? -1 : int'(simd_data[simd][36:32]);
+          chain_step(int'(simd_data[simd][63:58]), EVENT_VALU, place, cycle - 6);
+        end
+      end
+      if (vmem_valid === 1'b1) chain_step(int'(vmem_data[63:58]), EVENT_VMEM, int'(vmem_data[31:0]) - 'h100, cycle - 2);
+      if (lds_valid === 1'b1) chain_step(int'(lds_data[63:58]), EVENT_LDS, int'(lds_data[31:0]) - 'h200, cycle - 2);
+      if (export_valid === 1'b1) chain_step(int'(export_data[63:58]), EVENT_EXPORT, int'(export_data[31:0]) - 'h300, cycle - 2);
     end
   endfunction
 
@@ -736,7 +833,7 @@ module sequencer_tb;
     if (launch_valid && launch_ready === 1'b1) board.launch_taken(launch_data, cycle);
 
     // Selects of the watched waves
-    if (oldest_watch || loop_watch || first_watch) watch_oldest(cycle, simd_valid, simd_data, simd_credit);
+    if (oldest_watch || loop_watch || first_watch || chain_watch) watch_oldest(cycle, simd_valid, simd_data, simd_credit);
   endfunction
 
   always @(posedge core_clk) begin
@@ -1270,6 +1367,7 @@ module sequencer_tb;
     memory_loops_pass();
     for (int run = 1; run <= RANDOM_LOOP_RUNS; run++) random_loops_pass(RANDOM_LOOP_SEED + run);
     even_loops_pass(EVEN_LOOP_SEED);
+    for (int run = 0; run < STEP_RUNS; run++) step_loops_pass(run);
   endtask
 
   // Slot 0 of each SIMD runs the VALU loop, and the other slots run the
@@ -1507,6 +1605,154 @@ module sequencer_tb;
     end
     $display("NOTE: ready_slots even loops, seed %0d", seed);
     memory_loops_run(starts, straight, $sformatf("ready_slots even loops %0d", seed));
+  endtask
+
+  // ==========================================================================
+  // Loops in step
+  // ==========================================================================
+
+  localparam int STEP_LENGTH = BUFFER_WORDS - 3;
+  localparam int STEP_PASSES = 30;
+  localparam int STEP_RUNS   = 19;
+  localparam int STEP_HOLD   = 2400;
+
+  // Five loops on each SIMD, oldest first, each STEP_LENGTH words long from
+  // the even (e) or odd (o) word of a line, so that a pass with the slot
+  // lost after its branch takes an even number of slots. Each loop fits
+  // beside the older ones at exactly one offset without sharing a type in
+  // any slot, and a loop that starts elsewhere slips a slot at each type
+  // it loses until it reaches that offset. The five then issue words of
+  // one parity in the same slots, and in some slots all five ask one macro
+  // for their next words, so that the youngest loop's word is read in the
+  // SIMD's next dispatch. In set X that loop then branches, and in set Z
+  // it loses its next type to an older loop and skips a slot. Sets Y and U
+  // do the same for the second youngest loop while the youngest branches.
+  // In set W a straight-line wave below the loops issues in the slots that
+  // they leave free just before and after such a slot.
+  function automatic string step_set(byte name);
+    string sets [5];
+    case (STEP_LENGTH)
+      13: sets = '{"EMELENVVVcNNBe,MLLMEELLcLELBo,LLEMMcNMNLLMBo,MMNEMLcMNENNBe,cMVVVVVVVVVVBe",
+                   "EMELENVVVcNNBe,MLLMEELLcLELBo,LLEMMcNMNLLMBo,MMNEMLcMNENNBe,cMVVVVVVNVVVBe",
+                   "NNMcMMMNNMLEBe,MNcLNLEMNLNLBe,LLEEELEEEEcMBo,VVVVVVVVVcVVBe,MLNcMLLMMLMLBo",
+                   "LMMLELNcNLLMBe,MELNMLMEEEVcBo,MVNVVNNcLMMEBe,cEVNVVVVNVVVBo,EMLLMMLcLMELBo",
+                   "EcLMEMENLLVNBe,NMMLLMMMENcMBo,MEMcLMNLLNNLBo,VVVVVVVVVNVcBo,NEcEELMLLLMVBe"};
+      11: sets = '{"MMNcVVNNNMBe,EMEcENLELLBo,MMLcMEMMELBe,McLLMLNLLEBo,VVVVVcVVVVBe",
+                   "MMNcVVNNNMBe,EMEcENLELLBo,MMLcMEMMELBe,McLLMLNLLEBo,VVVVVcVVNVBe",
+                   "MENLLMcNEMBe,LMLMEcEEMEBo,NLcNLLMMVVBo,NLMLLcMNVNBe,MVVVVVVVVcBo",
+                   "LNMMcLEELMBe,MLENMcMMLNBe,NMELMcLEVVBo,LNMLMcLNEEBo,NcVVVVVVVNBo",
+                   "MEEMLcNEEEBe,MMLELEcLMMBo,MLLcNLLNLLBo,VVNVVVVVcNBe,MMLVVVNcNMBo"};
+      9:  sets = '{"NLNEEMcLBe,EMLMLVNcBo,LMNLMcNLBo,EcLEMMMMBe,VcVVVVVVBe",
+                   "NLNEEMcLBe,EMLMLVNcBo,LMNLMcNLBo,EcLEMMMMBe,VcVVVVNVBe",
+                   "LMMcLEMEBe,NEcMEEVVBo,NLLcMLLMBe,NLVVVVVcBe,LMMLMNLcBo",
+                   "cLENELMMBe,MMLLVVcNBo,LEcNELMLBe,VNVVcVVVBo,cLENMMMNBo",
+                   "EcNNNMLLBe,cELLELEEBe,NMMLMcVVBo,cMMMMLLVBo,VVVcVVVVBo"};
+      default: sets = '{"cNEMMVBe,LcMNLEBo,cMLVVVBo,LLMVVcBo,MELMLcBe",
+                        "cNEMMVBe,LcMNLEBo,cMLVVVBo,LLMVVcBo,MELMEcBe",
+                        "LLMLcNBe,MEMcMLBo,cMMLLMBo,VcNNEVBe,VcVVVVBo",
+                        "LLLcEMBe,NMLcELBo,NVVVcVBe,MELMMcBo,cVNVVVBo",
+                        "LcLNMLBe,cLNLEEBe,MEMcLNBo,MLMLcMBo,VVVVcVBo"};
+    endcase
+    case (name)
+      "X":     return sets[0];
+      "Z":     return sets[1];
+      "Y":     return sets[2];
+      "U":     return sets[3];
+      default: return sets[4];
+    endcase
+  endfunction
+
+  // Letters of the straight-line wave of set W. They take the types that
+  // the loops leave free around that slot and one more, so that the wave
+  // issues an odd number of words in each pass and meets the slot on both
+  // word parities.
+  function automatic string step_filler();
+    case (STEP_LENGTH)
+      13, 11:  return "VVM";
+      9:       return "LLM";
+      default: return "V";
+    endcase
+  endfunction
+
+  // Runs: the set, then the slots from 0 (L a loop, W the straight-line
+  // wave, H a wave that waits for a scalar load through the run, - a slot
+  // left free)
+  localparam string STEP_LAYOUTS [STEP_RUNS] = '{"X LLLLL", "X -LLLLL", "X --LLLLL", "X ---LLLLL",
+                                                 "Z LLLLL", "Z -LLLLL", "Z --LLLLL", "Z ---LLLLL",
+                                                 "Y LLLLL", "U LLLLL",
+                                                 "W WLLLLL", "W LWLLLL", "W LLWLLL", "W LLLWLL", "W LLLLWL",
+                                                 "W LLLLHWL", "W LLLLHHWL", "W LLLHWLL", "W LLLHHWLL"};
+
+  // Every other slot first takes a wave parked on an export whose
+  // completion the bench holds, so that the loops land in their slots.
+  // The parked waves end once every loop is bound, and the straight-line
+  // waves then fill the W slots, below which the H waves stay bound.
+  task automatic step_loops_pass(int run);
+    string       layout           = STEP_LAYOUTS[run].substr(2, STEP_LAYOUTS[run].len() - 1);
+    string       entries [$];
+    logic [47:0] loops [$];
+    logic [47:0] sleeper          = sleeper_program();
+    logic [47:0] holder           = load_sleeper_program();
+    logic [47:0] filler           = straight_program(step_filler(), STEP_PASSES);
+    int          load_latency_min = scache_latency_min;
+    int          load_latency_max = scache_latency_max;
+    int          placed           = 0;
+    int          parked           = 0;
+    string       what             = $sformatf("ready_slots loops in step, set %s in slots %s", STEP_LAYOUTS[run].substr(0, 0), layout);
+
+    split(step_set(STEP_LAYOUTS[run][0]), ",", entries);
+    foreach (entries[index]) begin
+      string entry = entries[index];
+      if (entry.len() != STEP_LENGTH + 1) fail($sformatf("bench: loop %s in step set is not %0d long", entry, STEP_LENGTH));
+      loops.push_back(loop_program(entry.substr(0, entry.len() - 2), 1'b0, entry[entry.len() - 1] == "o"));
+    end
+    fetch_latency_min  = 1;
+    fetch_latency_max  = 4;
+    scache_latency_min = STEP_HOLD;
+    scache_latency_max = STEP_HOLD;
+    chain_clear();
+
+    // Loops in their slots
+    unit_done_stall[UNIT_EXPORT] = 1'b1;
+    for (int slot = 0; slot < layout.len(); slot++) begin
+      for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+        if (layout[slot] == "L") void'(launch(loops[placed], 16'(STEP_PASSES - 1)));
+        else if (layout[slot] == "H") void'(launch(holder));
+        else void'(launch(sleeper));
+      end
+      if (layout[slot] == "L") placed++;
+      if (layout[slot] == "-" || layout[slot] == "W") parked++;
+    end
+    if (placed != entries.size()) fail($sformatf("bench: layout %s of step set %s has %0d loops", layout, STEP_LAYOUTS[run], placed));
+    wait_until_bound(SIMD_COUNT * layout.len(), 2000, {what, " launch"});
+    placed = 0;
+    for (int slot = 0; slot < layout.len(); slot++) begin
+      if (layout[slot] != "L") continue;
+      for (int simd = 0; simd < SIMD_COUNT; simd++) begin
+        int id = 16 * simd + slot;
+        chain_watched[id] = 1'b1;
+        if (board.slots[id] == null || board.slots[id].launch.descriptor[47:0] != loops[placed]) begin
+          fail($sformatf("%s: slot %0d of SIMD %0d does not hold its loop", what, slot, simd));
+        end
+      end
+      placed++;
+    end
+    chain_watch = 1'b1;
+    unit_done_stall[UNIT_EXPORT] = 1'b0;
+
+    // Straight-line waves in the W slots
+    wait_until_ended(SIMD_COUNT * (layout.len() - parked), 2000, what);
+    for (int slot = 0; slot < layout.len(); slot++) begin
+      if (layout[slot] != "W") continue;
+      for (int simd = 0; simd < SIMD_COUNT; simd++) void'(launch(filler));
+    end
+
+    wait_idle(30000, what);
+    chain_watch        = 1'b0;
+    scache_latency_min = load_latency_min;
+    scache_latency_max = load_latency_max;
+    $display("NOTE: %s: %0d selects after a packet of the same wave in the slot before checked, %0d late", what, chain_checked, chain_late);
+    if (chain_checked == 0) fail($sformatf("%s: no select checked", what));
   endtask
 
   function automatic void loop_watch_wave(int id, int unit, int length, int count);

@@ -72,6 +72,17 @@ package test_programs_pkg;
       return builder.start;
     endfunction
 
+    // One scalar load, then a wait for its return
+    static function automatic logic [47:0] load_sleeper_program();
+      program_builder builder = new(allocate());
+      void'(builder.marker());
+      void'(builder.salu_imm(OP_LSHL, 3, 0, 12));
+      void'(builder.sload(1'b0, 4, 3, 32'd0));
+      void'(builder.wait_counts(63, 0, 7));
+      void'(builder.end_program());
+      return builder.start;
+    endfunction
+
     // Marker on the first or second word of a line, then END
     static function automatic logic [47:0] marker_program(bit odd_start);
       program_builder builder = new(allocate());
@@ -130,8 +141,8 @@ package test_programs_pkg;
     // The loop runs z + 1 times, z from the launch offsets, and with gated
     // set only once its first export has completed. It starts on a line, so
     // that 14 instructions fill the 7 lines that stay in the buffer window
-    // at 8 slots.
-    static function automatic logic [47:0] loop_program(string pattern, bit gated = 1'b0);
+    // at 8 slots, or with odd_start set on the second word of a line.
+    static function automatic logic [47:0] loop_program(string pattern, bit gated = 1'b0, bit odd_start = 1'b0);
       program_builder builder = new(allocate());
       logic [47:0]    loop;
       void'(builder.marker());
@@ -141,6 +152,7 @@ package test_programs_pkg;
       end
       void'(builder.salu_imm(OP_LSHR, 2, 0, 32));
       builder.align_line();
+      if (odd_start) void'(builder.nop());
       loop = builder.here;
       for (int position = 0; position < pattern.len(); position++) pattern_letter(builder, pattern[position], position, loop);
       void'(builder.end_program());
@@ -671,6 +683,10 @@ package test_programs_pkg;
     return program_library::sleeper_program(unit);
   endfunction
 
+  function automatic logic [47:0] load_sleeper_program();
+    return program_library::load_sleeper_program();
+  endfunction
+
   function automatic logic [47:0] marker_program(bit odd_start);
     return program_library::marker_program(odd_start);
   endfunction
@@ -683,8 +699,8 @@ package test_programs_pkg;
     return program_library::short_program(vector_count);
   endfunction
 
-  function automatic logic [47:0] loop_program(string pattern, bit gated = 1'b0);
-    return program_library::loop_program(pattern, gated);
+  function automatic logic [47:0] loop_program(string pattern, bit gated = 1'b0, bit odd_start = 1'b0);
+    return program_library::loop_program(pattern, gated, odd_start);
   endfunction
 
   function automatic logic [47:0] straight_program(string pattern, int repeats);

@@ -23,14 +23,17 @@ outline's picture is `runs/route.png`.
 instruction-buffer word registers let a ready wave lose its slot
 (doc/design_review.rst, DR44 to DR46), and commits 248db2b, 30fc6d6,
 ce8952c and f5b4927 repair it. RTL is frozen at commit f5b4927. Run R29
-builds the base outline on it (runs/R29): global route without overflow,
-detailed route without violation, and the ECO's repair to setup
-+10.92 ps and hold +6.03 ps on the extracted routed database. Its ECO
-route, final stage and `make signoff-base` were still running when this
-landed, so R29 has no verdict yet and no layout picture. The reduced
-outline has not been built on this RTL, so the current RTL is not signed
-off at either level. The table below still gives release 1.0.1's figures,
-on the RTL before the repair, and runs/R28 and R29 give the later runs'.
+built the base outline on it and ran its sign-off (runs/R29): `SIGNOFF
+FAIL sequencer (not signed off): 25 passed; failed: slack, clocks, goals,
+faults`. Setup misses by 4.8 ps at SS on 3 endpoints, 4 clock pins reach
+64.8 ps at TT against 60 ps, the cell area is 13,137 um2 against 12,250
+and the power 31.413 mW against 30, and the floorplan check fails on
+utilization (45.0% against 42% +- 2), which also makes the faults check
+err. The larger cell area comes from the selects that load the word
+registers from the line write. The reduced outline has not been built on
+this RTL, so the current RTL is not signed off at either level. The table
+below still gives release 1.0.1's figures, on the RTL before the repair,
+and runs/R28 and R29 give the later runs'.
 
 Release 1.0.1 (commit 665f440, tag `v1.0.1`; a tag can be lost, so the
 commit is named here) signed off both levels on the RTL before the repair
@@ -189,14 +192,13 @@ bad input and expects the check to fail with its message.
 The list below gives what is not done, and the weaknesses found so far.
 `signoff/pending` holds the open sign-off items with their figures.
 
-- The base sign-off of R29 and the reduced outline on the current RTL
-  are not done (see Status). The next session finishes R29 from its
-  stamps (`make signoff-base`), runs the own checks on its final database
-  and builds the reduced outline from it (`make -f mk/reduced.mk
-  signoff-reduced`, about three hours). R28 missed the clock-pin slew on a
-  register that hung directly on an upper tree net; the tree stage now
-  gives such registers a leaf buffer, and no such net was slow in R29's
-  tree stage. Review rows DR43 to DR46 stay open until both levels pass.
+- R29's misses (see Status and `signoff/pending`) and the reduced
+  outline on the current RTL are open. The area, power and utilization
+  misses follow from the RTL's size, so the next step is a cheaper path
+  from the line write into the word registers or area recovered
+  elsewhere. The own checks other than the floorplan check were not run
+  on R29's final database. Review rows DR43 to DR46 stay open until both
+  levels pass.
 - Release 1.1 (the clock tree and hold recovery of R21 to R26) was
   signed off on the base in R26, on the RTL before the refill repair, and
   its reduced level had no verdict. Its figures are kept in runs/R26; R27
@@ -317,7 +319,11 @@ The list below gives what is not done, and the weaknesses found so far.
   the bench (28 caught, 2 judged equivalent; the control draw catches 20
   of 20; run on commit ff39b87). In `refill_scheduler.sv` the rank compare
   inverted in SIMD 2's odd scheduler reorders reads that the ranks leave
-  room for, and no bench run watches the waves it delays. The scalar ALU's
+  room for. The loops-in-step pass of ready_slots (added after that run)
+  kills 33 of the 43 variants of that compare tried on RTL copies; 8 of
+  the rest change nothing the interface specification bounds, and 2
+  (slot 2, ranks 2 and 3) need a case no pass builds. The draw has not
+  been run again. The scalar ALU's
   SLOAD class compare with one bit stuck at 0 survived on earlier RTL too.
   Two control mutants that stopped the line-write load of one wave
   survived on commit a0f88d9 and are caught since commit ff39b87, by the
