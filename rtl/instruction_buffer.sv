@@ -28,6 +28,8 @@ module instruction_buffer
   // Reads landing this cycle
   output logic [SIMDS*WAVE_SLOTS-1:0]               fill_even,
   output logic [SIMDS*WAVE_SLOTS-1:0]               fill_odd,
+  output logic [SIMDS-1:0]                          landing_even,
+  output logic [SIMDS-1:0]                          landing_odd,
   output logic [SIMDS-1:0][WORD_BITS-1:0]           fill_data_even,
   output logic [SIMDS-1:0][WORD_BITS-1:0]           fill_data_odd
 );
@@ -76,11 +78,15 @@ module instruction_buffer
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fill_even <= '0;
-      fill_odd  <= '0;
+      fill_even    <= '0;
+      fill_odd     <= '0;
+      landing_even <= '0;
+      landing_odd  <= '0;
     end else begin
-      fill_even <= grant_even;
-      fill_odd  <= grant_odd;
+      fill_even    <= grant_even;
+      fill_odd     <= grant_odd;
+      landing_even <= read_even;
+      landing_odd  <= read_odd;
     end
   end
 
@@ -92,10 +98,12 @@ module instruction_buffer
   logic [SIMDS-1:0][63:0]  data_even;
   logic [SIMDS-1:0][63:0]  data_odd;
 
+  // A fill bus with no read landing carries the line being written, which
+  // the line's own wave may load instead of reading it later.
   for (genvar s = 0; s < SIMDS; s++) begin : g_write
     assign write_simd[s]     = buffer_write & (buffer_write_simd == 2'(s));
-    assign fill_data_even[s] = data_even[s][WORD_BITS-1:0];
-    assign fill_data_odd[s]  = data_odd[s][WORD_BITS-1:0];
+    assign fill_data_even[s] = landing_even[s] ? data_even[s][WORD_BITS-1:0] : buffer_write_data[WORD_BITS-1:0];
+    assign fill_data_odd[s]  = landing_odd[s] ? data_odd[s][WORD_BITS-1:0] : buffer_write_data[64 +: WORD_BITS];
   end
 
   ib_ram u_ibuf_simd0_even (

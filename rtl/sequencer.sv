@@ -197,6 +197,8 @@ module sequencer
   logic [127:0]                       buffer_write_data;
   logic [WAVES-1:0]                   fill_even;
   logic [WAVES-1:0]                   fill_odd;
+  logic [SIMDS-1:0]                   landing_even;
+  logic [SIMDS-1:0]                   landing_odd;
   logic [SIMDS-1:0][WORD_BITS-1:0]    fill_data_even;
   logic [SIMDS-1:0][WORD_BITS-1:0]    fill_data_odd;
   logic                               fetch_draining;
@@ -329,6 +331,8 @@ module sequencer
     .odd_row              (odd_row),
     .fill_even            (fill_even),
     .fill_odd             (fill_odd),
+    .landing_even         (landing_even),
+    .landing_odd          (landing_odd),
     .fill_data_even       (fill_data_even),
     .fill_data_odd        (fill_data_odd)
   );
@@ -369,9 +373,10 @@ module sequencer
     .fetch_fire         (fetch_fire),
     .fetch_new_base     (fetch_new_base),
     .fetch_return       (fetch_return),
-    .buffer_write_data  (buffer_write_data),
     .fill_even          (fill_even),
     .fill_odd           (fill_odd),
+    .landing_even       (landing_even),
+    .landing_odd        (landing_odd),
     .fill_data_even     (fill_data_even),
     .fill_data_odd      (fill_data_odd),
     .result_wave        (result_wave),

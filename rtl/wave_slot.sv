@@ -38,15 +38,13 @@ module wave_slot
   input  logic                         fetch_return,
   input  logic                         simd_dispatch,
 
-  // Buffer reads landing this cycle
+  // Buffer reads landing this cycle, for this wave or any wave of the SIMD
   input  logic                         fill_even,
   input  logic                         fill_odd,
+  input  logic                         landing_even,
+  input  logic                         landing_odd,
   input  logic [WORD_BITS-1:0]         fill_data_even,
   input  logic [WORD_BITS-1:0]         fill_data_odd,
-
-  // Line written this cycle
-  input  logic [WORD_BITS-1:0]         write_data_even,
-  input  logic [WORD_BITS-1:0]         write_data_odd,
 
   // Scalar results
   input  logic                         write_scc,
@@ -176,16 +174,15 @@ module wave_slot
   // ==========================================================================
 
   // The head and the word after it have opposite parity, so each word
-  // register loads only from its own macro or from the line being written,
-  // and an advance just flips the head parity and frees the word that was
-  // consumed. A read landing in the cycle of a jump belongs to the old
-  // stream and is dropped.
+  // register loads only from its own macro's fill bus, and an advance just
+  // flips the head parity and frees the word that was consumed. A read
+  // landing in the cycle of a jump belongs to the old stream and is dropped.
   logic even_valid;
   logic odd_valid;
   logic head_valid;
   logic next_valid;
-  logic bypass_even;
-  logic bypass_odd;
+  logic load_even;
+  logic load_odd;
   logic even_clk;
   logic odd_clk;
 
@@ -197,34 +194,34 @@ module wave_slot
       even_valid <= 1'b0;
       odd_valid  <= 1'b0;
     end else if (jump) begin
-      even_valid <= bypass_even;
-      odd_valid  <= bypass_odd;
+      even_valid <= load_even;
+      odd_valid  <= load_odd;
     end else begin
-      even_valid <= (even_valid & ~(advance & ~head_parity)) | fill_even | bypass_even;
-      odd_valid  <= (odd_valid & ~(advance & head_parity)) | fill_odd | bypass_odd;
+      even_valid <= (even_valid & ~(advance & ~head_parity)) | fill_even | load_even;
+      odd_valid  <= (odd_valid & ~(advance & head_parity)) | fill_odd | load_odd;
     end
   end
 
   clock_gate u_even_gate (
     .clk         (clk),
-    .enable      (fill_even | bypass_even),
+    .enable      (fill_even | load_even),
     .test_enable (scan_en),
     .gated_clk   (even_clk)
   );
 
   always_ff @(posedge even_clk) begin
-    even_word <= bypass_even ? write_data_even : fill_data_even;
+    even_word <= fill_data_even;
   end
 
   clock_gate u_odd_gate (
     .clk         (clk),
-    .enable      (fill_odd | bypass_odd),
+    .enable      (fill_odd | load_odd),
     .test_enable (scan_en),
     .gated_clk   (odd_clk)
   );
 
   always_ff @(posedge odd_clk) begin
-    odd_word <= bypass_odd ? write_data_odd : fill_data_odd;
+    odd_word <= fill_data_odd;
   end
 
   // ==========================================================================
@@ -310,11 +307,12 @@ module wave_slot
   // A wave wants, in each word register, the head or the word after it in
   // the state that this cycle's issue or branch resolution leaves, so it
   // also asks in its dispatch and resolve cycles. A wanted word whose line
-  // is being written now loads from the write bus and takes no read.
+  // is being written now loads from the fill bus when no read of its macro
+  // lands in this cycle, and is otherwise read once the line is in.
   localparam int OFFSET_BITS = COUNT_BITS + 1;
 
   logic                   request_hold;
-  logic                   bypass_hold;
+  logic                   load_hold;
   logic                   even_now;
   logic                   odd_now;
   logic                   after_parity;
@@ -327,7 +325,7 @@ module wave_slot
   // An END, a launch, an out-of-window branch and a branch still
   // unresolved leave nothing to ask for.
   assign request_hold = ~active | launch | issue_end | base_reset | (branch_pending & ~branch_resolve);
-  assign bypass_hold  = ~active | launch | issue_end | base_reset;
+  assign load_hold    = ~active | launch | issue_end | base_reset;
 
   assign even_now       = even_valid | fill_even;
   assign odd_now        = odd_valid | fill_odd;
@@ -364,14 +362,14 @@ module wave_slot
     end
   end
 
-  assign need_even   = ~request_hold & even_missing & (even_line < returned_lines);
-  assign need_odd    = ~request_hold & odd_missing & (odd_line < returned_lines);
-  assign bypass_even = ~bypass_hold & even_missing & fetch_return & (even_line == returned_lines);
-  assign bypass_odd  = ~bypass_hold & odd_missing & fetch_return & (odd_line == returned_lines);
+  assign need_even = ~request_hold & even_missing & (even_line < returned_lines);
+  assign need_odd  = ~request_hold & odd_missing & (odd_line < returned_lines);
+  assign load_even = ~load_hold & ~landing_even & even_missing & fetch_return & (even_line == returned_lines);
+  assign load_odd  = ~load_hold & ~landing_odd & odd_missing & fetch_return & (odd_line == returned_lines);
 
   // Read classes
   //
-  // Rank 0 is a word needed in this cycle: a head that an advance left
+  // Rank 0 is a word needed in this cycle: the head that a dispatch leaves
   // missing, kept until it is read, and the word after a branch in the
   // branch's dispatch, which becomes the head if the branch is not taken.
   // Rank 1 is the word after the head of a wave that advanced since the
@@ -382,7 +380,11 @@ module wave_slot
   // jump cycle, which follows a dispatch and so meets no other rank 0 read,
   // except on a macro that the branch's own dispatch read, where they would
   // push a rank 1 read past its dispatch. Rank 2 is a target word still
-  // missing after the jump cycle, and rank 3 any other word.
+  // missing after the jump cycle, and rank 3 any other word. A head still
+  // missing after a branch resolved not taken had its line written too late
+  // for that slot. It takes rank 3, since a rank 0 read in the resolution
+  // cycle would be one more read than the SIMD's next dispatch leaves room
+  // for.
   logic       chained;
   logic       head_owed;
   logic       jump_owed;
@@ -396,7 +398,7 @@ module wave_slot
   logic [1:0] head_rank;
   logic [1:0] next_rank;
 
-  assign head_due     = advance | head_owed;
+  assign head_due     = (issued & ~issue_branch) | head_owed;
   assign next_due     = advance | (chained & ~simd_dispatch);
   assign target_due   = jump | jump_owed;
   assign target_first = jump & ~(branch_parity ? branch_read_odd : branch_read_even);
@@ -530,11 +532,15 @@ module wave_slot
   // The issue arbiter decodes the head and completes the readiness for the
   // SIMD that will be current. A wave that did not advance since the SIMD's
   // last dispatch also waits for the word after its head once that word's
-  // line is in the buffer, so that its dispatch never adds a rank 0 read.
+  // line is in the buffer or being written, unless the word loads from the
+  // write now, so that its dispatch never adds a rank 0 read.
   logic next_in_buffer;
+  logic next_load;
 
-  assign next_in_buffer = (OFFSET_BITS'(head_offset) + OFFSET_BITS'(head_parity)) < returned_lines;
-  assign head_ready     = active & head_valid & (chained | next_valid | ~next_in_buffer);
+  assign next_in_buffer = (OFFSET_BITS'(head_offset) + OFFSET_BITS'(head_parity))
+                        < (returned_lines + OFFSET_BITS'(fetch_return));
+  assign next_load      = head_parity ? load_even : load_odd;
+  assign head_ready     = active & head_valid & (chained | next_valid | next_load | ~next_in_buffer);
   assign hazard_clear   = (valu_pending == 2'd0) & (hazard_countdown == 3'd0);
   assign end_ready      = standby & (vmem_count == '0) & (lds_count == '0) & (export_count == '0) & (valu_pending == 2'd0);
 

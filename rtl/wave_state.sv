@@ -46,11 +46,12 @@ module wave_state
   input  logic [SIMDS*WAVE_SLOTS-1:0]                        fetch_fire,
   input  logic [LINE_BITS-1:0]                               fetch_new_base,
   input  logic [SIMDS*WAVE_SLOTS-1:0]                        fetch_return,
-  input  logic [127:0]                                       buffer_write_data,
 
   // Buffer reads
   input  logic [SIMDS*WAVE_SLOTS-1:0]                        fill_even,
   input  logic [SIMDS*WAVE_SLOTS-1:0]                        fill_odd,
+  input  logic [SIMDS-1:0]                                   landing_even,
+  input  logic [SIMDS-1:0]                                   landing_odd,
   input  logic [SIMDS-1:0][WORD_BITS-1:0]                    fill_data_even,
   input  logic [SIMDS-1:0][WORD_BITS-1:0]                    fill_data_odd,
 
@@ -215,10 +216,10 @@ module wave_state
         .simd_dispatch      (simd_dispatch[s]),
         .fill_even          (fill_even[s*W + i]),
         .fill_odd           (fill_odd[s*W + i]),
+        .landing_even       (landing_even[s]),
+        .landing_odd        (landing_odd[s]),
         .fill_data_even     (fill_data_even[s]),
         .fill_data_odd      (fill_data_odd[s]),
-        .write_data_even    (buffer_write_data[WORD_BITS-1:0]),
-        .write_data_odd     (buffer_write_data[64 +: WORD_BITS]),
         .write_scc          (write_scc && result_wave == ID),
         .scc_value          (scc_value),
         .write_exec         (write_exec && result_wave == ID),
