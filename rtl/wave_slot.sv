@@ -378,23 +378,28 @@ module wave_slot
   // the five cycles from its dispatch to the next, so these reads are never
   // late. A taken branch's target and the word after it take rank 0 in the
   // jump cycle, which follows a dispatch and so meets no other rank 0 read,
-  // except on a macro that the branch's own dispatch read, where they would
-  // push a rank 1 read past its dispatch. Rank 2 is a target word still
-  // missing after the jump cycle, and rank 3 any other word. A head still
-  // missing after a branch resolved not taken had its line written too late
-  // for that slot. It takes rank 3, since a rank 0 read in the resolution
-  // cycle would be one more read than the SIMD's next dispatch leaves room
-  // for.
+  // then rank 1, and rank 0 again in the SIMD's next dispatch, since the
+  // target's slot needs both by then. On a macro that the branch's own
+  // dispatch read they would push a rank 1 read past its dispatch, and take
+  // rank 2 instead. Rank 3 is any other word. A head still missing after a
+  // branch resolved not taken had its line written too late for that slot.
+  // It takes rank 3, since a rank 0 read in the resolution cycle would be
+  // one more read than the SIMD's next dispatch leaves room for.
   logic       chained;
   logic       head_owed;
   logic       jump_owed;
   logic       branch_read_even;
   logic       branch_read_odd;
+  logic       target_window;
   logic       head_due;
   logic       next_due;
   logic       target_due;
   logic       target_first;
   logic       next_first;
+  logic       target_near;
+  logic       head_kept;
+  logic       next_kept;
+  logic [1:0] near_rank;
   logic [1:0] head_rank;
   logic [1:0] next_rank;
 
@@ -403,6 +408,10 @@ module wave_slot
   assign target_due   = jump | jump_owed;
   assign target_first = jump & ~(branch_parity ? branch_read_odd : branch_read_even);
   assign next_first   = jump & ~(branch_parity ? branch_read_even : branch_read_odd);
+  assign target_near  = target_due & target_window;
+  assign head_kept    = after_parity ? branch_read_odd : branch_read_even;
+  assign next_kept    = after_parity ? branch_read_even : branch_read_odd;
+  assign near_rank    = simd_dispatch ? 2'd0 : 2'd1;
 
   always_ff @(posedge clk) begin
     if (reset || launch) begin
@@ -411,18 +420,24 @@ module wave_slot
       jump_owed        <= 1'b0;
       branch_read_even <= 1'b0;
       branch_read_odd  <= 1'b0;
+      target_window    <= 1'b0;
     end else begin
       chained          <= next_due;
       head_owed        <= head_due & (after_parity ? need_odd : need_even);
       jump_owed        <= target_due & ~issued;
-      branch_read_even <= issue_branch & need_even;
-      branch_read_odd  <= issue_branch & need_odd;
+      target_window    <= jump | (target_window & ~simd_dispatch);
+      if (issue_branch) begin
+        branch_read_even <= need_even;
+        branch_read_odd  <= need_odd;
+      end
     end
   end
 
   always_comb begin
     if (head_due || target_first) begin
       head_rank = 2'd0;
+    end else if (target_near && !head_kept) begin
+      head_rank = near_rank;
     end else if (target_due) begin
       head_rank = 2'd2;
     end else begin
@@ -432,6 +447,8 @@ module wave_slot
       next_rank = 2'd0;
     end else if (next_due) begin
       next_rank = 2'd1;
+    end else if (target_near && !next_kept) begin
+      next_rank = near_rank;
     end else if (target_due) begin
       next_rank = 2'd2;
     end else begin
