@@ -30,6 +30,7 @@ module fetch_unit
   output logic [SIMDS*WAVE_SLOTS-1:0]                  fetch_fire,
   output logic [LINE_BITS-1:0]                         fetch_new_base,
   output logic [SIMDS*WAVE_SLOTS-1:0]                  fetch_return,
+  output logic [SIMDS*WAVE_SLOTS-1:0]                  fetch_arriving,
 
   // Buffer write
   output logic                                         buffer_write,
@@ -299,8 +300,11 @@ module fetch_unit
   assign buffer_write      = return_valid_q & ~return_cancel_q;
   assign buffer_write_simd = return_wave_q[5:4];
 
+  // A line taken at the port now is written in the next cycle. The waves'
+  // readiness looks ahead to it, cancelled or not.
   for (genvar i = 0; i < WAVES; i++) begin : g_return
-    assign fetch_return[i] = buffer_write & (return_wave_q == {2'(i / W), 4'(i % W)});
+    assign fetch_return[i]   = buffer_write & (return_wave_q == {2'(i / W), 4'(i % W)});
+    assign fetch_arriving[i] = tag_pop & (tag_wave[head_index] == {2'(i / W), 4'(i % W)});
   end
 
 endmodule

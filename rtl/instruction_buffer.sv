@@ -28,6 +28,8 @@ module instruction_buffer
   // Reads landing this cycle
   output logic [SIMDS*WAVE_SLOTS-1:0]               fill_even,
   output logic [SIMDS*WAVE_SLOTS-1:0]               fill_odd,
+  output logic [SIMDS-1:0]                          reading_even,
+  output logic [SIMDS-1:0]                          reading_odd,
   output logic [SIMDS-1:0]                          landing_even,
   output logic [SIMDS-1:0]                          landing_odd,
   output logic [SIMDS-1:0][WORD_BITS-1:0]           fill_data_even,
@@ -75,6 +77,9 @@ module instruction_buffer
       .grant        (grant_odd[s*W +: W])
     );
   end
+
+  assign reading_even = read_even;
+  assign reading_odd  = read_odd;
 
   always_ff @(posedge clk) begin
     if (reset) begin

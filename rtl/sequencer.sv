@@ -191,12 +191,15 @@ module sequencer
   logic [WAVES-1:0]                   fetch_fire;
   logic [LINE_BITS-1:0]               fetch_new_base;
   logic [WAVES-1:0]                   fetch_return;
+  logic [WAVES-1:0]                   fetch_arriving;
   logic                               buffer_write;
   logic [1:0]                         buffer_write_simd;
   logic [IBUF_ADDR_BITS-1:0]          buffer_write_address;
   logic [127:0]                       buffer_write_data;
   logic [WAVES-1:0]                   fill_even;
   logic [WAVES-1:0]                   fill_odd;
+  logic [SIMDS-1:0]                   reading_even;
+  logic [SIMDS-1:0]                   reading_odd;
   logic [SIMDS-1:0]                   landing_even;
   logic [SIMDS-1:0]                   landing_odd;
   logic [SIMDS-1:0][WORD_BITS-1:0]    fill_data_even;
@@ -301,6 +304,7 @@ module sequencer
     .fetch_fire           (fetch_fire),
     .fetch_new_base       (fetch_new_base),
     .fetch_return         (fetch_return),
+    .fetch_arriving       (fetch_arriving),
     .buffer_write         (buffer_write),
     .buffer_write_simd    (buffer_write_simd),
     .buffer_write_address (buffer_write_address),
@@ -331,6 +335,8 @@ module sequencer
     .odd_row              (odd_row),
     .fill_even            (fill_even),
     .fill_odd             (fill_odd),
+    .reading_even         (reading_even),
+    .reading_odd          (reading_odd),
     .landing_even         (landing_even),
     .landing_odd          (landing_odd),
     .fill_data_even       (fill_data_even),
@@ -373,8 +379,11 @@ module sequencer
     .fetch_fire         (fetch_fire),
     .fetch_new_base     (fetch_new_base),
     .fetch_return       (fetch_return),
+    .fetch_arriving     (fetch_arriving),
     .fill_even          (fill_even),
     .fill_odd           (fill_odd),
+    .reading_even       (reading_even),
+    .reading_odd        (reading_odd),
     .landing_even       (landing_even),
     .landing_odd        (landing_odd),
     .fill_data_even     (fill_data_even),

@@ -36,9 +36,13 @@ module wave_slot
   input  logic                         fetch_fire,
   input  logic [LINE_BITS-1:0]         fetch_new_base,
   input  logic                         fetch_return,
+  input  logic                         fetch_arriving,
   input  logic                         simd_dispatch,
 
-  // Buffer reads landing this cycle, for this wave or any wave of the SIMD
+  // Buffer reads of the SIMD asked now and landing now, the latter for
+  // this wave or any wave of the SIMD
+  input  logic                         reading_even,
+  input  logic                         reading_odd,
   input  logic                         fill_even,
   input  logic                         fill_odd,
   input  logic                         landing_even,
@@ -550,14 +554,22 @@ module wave_slot
   // SIMD that will be current. A wave that did not advance since the SIMD's
   // last dispatch also waits for the word after its head once that word's
   // line is in the buffer or being written, unless the word loads from the
-  // write now, so that its dispatch never adds a rank 0 read.
-  logic next_in_buffer;
-  logic next_load;
+  // write now. It also waits while the line is at the cache port and a read
+  // of the word's macro is asked now, since the read would take the fill
+  // bus from the line's write in the select cycle and leave the word to a
+  // rank 0 read at the dispatch beside another wave's.
+  logic [OFFSET_BITS-1:0] next_line;
+  logic [OFFSET_BITS-1:0] written_lines;
+  logic                   next_in_buffer;
+  logic                   next_arriving;
+  logic                   next_load;
 
-  assign next_in_buffer = (OFFSET_BITS'(head_offset) + OFFSET_BITS'(head_parity))
-                        < (returned_lines + OFFSET_BITS'(fetch_return));
+  assign next_line      = OFFSET_BITS'(head_offset) + OFFSET_BITS'(head_parity);
+  assign written_lines  = returned_lines + OFFSET_BITS'(fetch_return);
+  assign next_in_buffer = next_line < written_lines;
+  assign next_arriving  = fetch_arriving & (next_line == written_lines) & (head_parity ? reading_even : reading_odd);
   assign next_load      = head_parity ? load_even : load_odd;
-  assign head_ready     = active & head_valid & (chained | next_valid | next_load | ~next_in_buffer);
+  assign head_ready     = active & head_valid & (chained | next_valid | next_load | ~(next_in_buffer | next_arriving));
   assign hazard_clear   = (valu_pending == 2'd0) & (hazard_countdown == 3'd0);
   assign end_ready      = standby & (vmem_count == '0) & (lds_count == '0) & (export_count == '0) & (valu_pending == 2'd0);
 
