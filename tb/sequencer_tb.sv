@@ -1366,7 +1366,7 @@ module sequencer_tb;
     ready_slots_pass(1'b0);
     memory_loops_pass();
     for (int run = 1; run <= RANDOM_LOOP_RUNS; run++) random_loops_pass(RANDOM_LOOP_SEED + run);
-    even_loops_pass(EVEN_LOOP_SEED);
+    foreach (EVEN_LOOP_SEEDS[run]) even_loops_pass(EVEN_LOOP_SEEDS[run]);
     for (int run = 0; run < STEP_RUNS; run++) step_loops_pass(run);
   endtask
 
@@ -1419,8 +1419,9 @@ module sequencer_tb;
 
   // Each slot in turn is left open beside parked waves and takes new waves
   // whose marker is on the odd or the even word of a line. An odd marker's
-  // word after it comes in the next line. Each wanted word loads with its
-  // line's write and takes no buffer read, so the marker must be selected in
+  // word after it comes in the next line. With the other waves parked no
+  // read lands on the fill buses, so each wanted word loads with its line's
+  // write and takes no buffer read, and the marker must be selected in
   // the first slot of its SIMD 3 cycles or more after its line returned.
   // Four fixed line latencies put the return in each cycle of a slot.
   task automatic idle_heads();
@@ -1501,7 +1502,7 @@ module sequencer_tb;
   localparam int RANDOM_LOOP_SEED   = 5100;
   localparam int RANDOM_LOOP_RUNS   = 4;
   localparam int EVEN_LOOP_LENGTH   = BUFFER_WORDS - 4 < 8 ? BUFFER_WORDS - 4 : 8;
-  localparam int EVEN_LOOP_SEED     = 6549;
+  localparam int EVEN_LOOP_SEEDS [2] = '{6549, 7012};
 
   // Passes for most of the straight-line run. The straight-line waves take
   // about 5.6 cycles for each instruction of one SIMD's share, and a pass
