@@ -366,10 +366,20 @@ module wave_slot
     end
   end
 
-  assign need_even = ~request_hold & even_missing & (even_line < returned_lines);
-  assign need_odd  = ~request_hold & odd_missing & (odd_line < returned_lines);
-  assign load_even = ~load_hold & ~landing_even & even_missing & fetch_return & (even_line == returned_lines);
-  assign load_odd  = ~load_hold & ~landing_odd & odd_missing & fetch_return & (odd_line == returned_lines);
+  logic even_in_buffer;
+  logic odd_in_buffer;
+  logic even_written;
+  logic odd_written;
+
+  assign even_in_buffer = even_line < returned_lines;
+  assign odd_in_buffer  = odd_line < returned_lines;
+  assign even_written   = fetch_return & (even_line == returned_lines);
+  assign odd_written    = fetch_return & (odd_line == returned_lines);
+
+  assign need_even = ~request_hold & even_missing & even_in_buffer;
+  assign need_odd  = ~request_hold & odd_missing & odd_in_buffer;
+  assign load_even = ~load_hold & ~landing_even & even_missing & even_written;
+  assign load_odd  = ~load_hold & ~landing_odd & odd_missing & odd_written;
 
   // Read classes
   //
@@ -554,20 +564,20 @@ module wave_slot
   // SIMD that will be current. A wave that did not advance since the SIMD's
   // last dispatch also waits for the word after its head once that word's
   // line is in the buffer or being written, unless the word loads from the
-  // write now. It also waits while the line is at the cache port and a read
-  // of the word's macro is asked now, since the read would take the fill
-  // bus from the line's write in the select cycle and leave the word to a
-  // rank 0 read at the dispatch beside another wave's.
-  logic [OFFSET_BITS-1:0] next_line;
-  logic [OFFSET_BITS-1:0] written_lines;
-  logic                   next_in_buffer;
-  logic                   next_arriving;
-  logic                   next_load;
+  // write now. It also waits while a line of its own is at the cache port
+  // and a read of the word's macro is asked now, since the read would take
+  // the fill bus from the line's write in the select cycle and leave the
+  // word to a rank 0 read at the dispatch beside another wave's. The
+  // arbiter takes the readiness in the cycle before the SIMD's select, in
+  // which no issue or branch resolution changes the wanted words, so the
+  // word after the head is the wanted word of the other parity. With the
+  // head in, a line at the port that is not yet written is that word's.
+  logic next_in_buffer;
+  logic next_arriving;
+  logic next_load;
 
-  assign next_line      = OFFSET_BITS'(head_offset) + OFFSET_BITS'(head_parity);
-  assign written_lines  = returned_lines + OFFSET_BITS'(fetch_return);
-  assign next_in_buffer = next_line < written_lines;
-  assign next_arriving  = fetch_arriving & (next_line == written_lines) & (head_parity ? reading_even : reading_odd);
+  assign next_in_buffer = head_parity ? (even_in_buffer | even_written) : (odd_in_buffer | odd_written);
+  assign next_arriving  = fetch_arriving & (head_parity ? reading_even : reading_odd);
   assign next_load      = head_parity ? load_even : load_odd;
   assign head_ready     = active & head_valid & (chained | next_valid | next_load | ~(next_in_buffer | next_arriving));
   assign hazard_clear   = (valu_pending == 2'd0) & (hazard_countdown == 3'd0);
