@@ -778,7 +778,31 @@ same form as above.
        shape run from 100 other seeds outside the bench gave late selects
        in 12 seeds at each size on ce8952c and none in 300 seeds at 8
        slots and 200 at 12 on f5b4927. The implementation runs are listed
-       in runs/README.rst
+       in runs/README.rst. DR47 replaces the line-write load.
+   * - DR47
+     - high
+     - The line-write load of DR46 put a 2:1 select of 58 bits in front of
+       both word registers of every wave. Synthesis grew to 80,513 cells
+       and 13,898 um2, the floorplan to 45.0% of the L against 42% +- 2,
+       and R29's cell area (13,137 um2 against 12,250) and power (31.413
+       mW against 30) over their goals.
+     - Each SIMD's fill bus carries the line being written in a cycle in
+       which no read lands, and the line's wave loads a wanted word from
+       it; a word that is not loaded is read (commit 3e27421). The waits
+       and ranks keep the count of DR46 with these reads: a wave that
+       skipped a slot also waits while the word after its head is being
+       written and does not load, or is at the cache port while its macro
+       is read (commit f5775e2); a head still missing after a branch
+       resolved not taken takes rank 3; a taken branch's target words
+       keep rank 1 up to the SIMD's next dispatch and rank 0 in it
+       (commit 4d79ec8). The proof is in specification 4.2.
+     - bench at 8 slots and ``make bench-slots12``; the even-loops and
+       random-loops shapes from further seeds outside the bench; the
+       floorplan check in CI; the base and reduced runs of the new RTL
+     - open: the bench passes at 8 and 12 slots, the two shapes gave no
+       late select in 120 and 66 seeds at 8 slots, and without the wait
+       for a word being written the even-loops shape gave one late select
+       in 30 seeds. The implementation runs are listed in runs/README.rst
 
 4 Checked Without Finding
 =========================

@@ -320,9 +320,11 @@ the credits allow it.
 A wave is ready for its head instruction's issue type when:
 
 * its head word is in the wave's register (below),
-* it also holds the word after its head, unless that word's line has not
-  returned or the wave issued in the SIMD's previous slot (a taken branch
-  there does not count),
+* it also holds the word after its head, or loads it with its line's write
+  in cycle n - 1, when that word's line returned by cycle n - 2, or in
+  cycle n - 1 while a read of that word's macro is asked in n - 1, unless
+  the wave issued in the SIMD's previous slot (a taken branch there does
+  not count),
 * a WAIT head's thresholds are met, and the head's counter is below its
   maximum,
 * a VMEM, LDS or EXPORT head has no VALU packet of the same wave that the
@@ -332,44 +334,53 @@ A wave is ready for its head instruction's issue type when:
   entry is free.
 
 For a select in cycle n, the head's line must have returned by cycle n - 3
-(below), a completion strobe must arrive by n - 3, a scalar-load return by
-n - 7 when no earlier return of the same SIMD waits to be written, and the
-credit of the wave's last VALU packet by n - 6.
+when the head loads with the line's write, and its word must otherwise have
+been read by n - 3 (below). A completion strobe must arrive by n - 3, a
+scalar-load return by n - 7 when no earlier return of the same SIMD waits
+to be written, and the credit of the wave's last VALU packet by n - 6.
 
 Each wave holds its head word and the word after it, one in a register for
 each parity, from the SIMD's two instruction-buffer macros (even and odd
 words). The words that a wave wants are judged on the state that the
-cycle's dispatch or branch resolution leaves. A wanted word whose line
-returns in cycle r is loaded with the line's write into the buffer and is
-in the wave's register for the selects from cycle r + 3. A wanted word
-whose line returned earlier is read from its macro, and a word read in
-cycle g is in the register for the selects from g + 3. Each macro serves
-one read per cycle, lowest rank first and lowest slot first within a rank,
-with the ranks of the table below. An advance is a dispatch or a branch
-resolved not taken.
+cycle's dispatch or branch resolution leaves. A line that returns in cycle
+r is written into the buffer in cycle r + 1. In that cycle each macro's
+fill bus to the waves of the line's SIMD carries the line's word for that
+macro, unless a read of the macro lands then, and a wanted word on the bus
+is loaded and is in the wave's register for the selects from cycle r + 3.
+A wanted word that is not loaded is read from its macro from cycle r + 2,
+and a word read in cycle g is in the register for the selects from g + 3.
+Each macro serves one read per cycle, lowest rank first and lowest slot
+first within a rank, with the ranks of the table below. An advance is a
+dispatch or a branch resolved not taken.
 
 ====  =====================================================================
 Rank  Read
 ====  =====================================================================
-0     a head that an advance left missing, until it is read; the word after
-      a branch, in the branch's dispatch; a taken branch's target and the
-      word after it, in the resolution cycle, except on the macro that the
-      branch's dispatch read
+0     the head that a dispatch left missing, until it is read; the word
+      after a branch, in the branch's dispatch; a taken branch's target and
+      the word after it, in the resolution cycle and in the SIMD's next
+      dispatch
 1     the word after the head of a wave that advanced since the SIMD's
-      previous dispatch, until the SIMD's next dispatch
-2     a taken branch's target or the word after it, still missing after
-      the resolution cycle
-3     any other word
+      previous dispatch, until the SIMD's next dispatch; a taken branch's
+      target and the word after it, between the resolution cycle and the
+      SIMD's next dispatch
+2     a taken branch's target or the word after it at other times, and
+      always on the macro that the branch's dispatch read
+3     any other word, a head still missing after a branch resolved not
+      taken among them
 ====  =====================================================================
 
 Each winner of a slot adds at most one read of ranks 0 and 1 to each
-macro, and these reads fit the five cycles from its dispatch to the SIMD's
-next dispatch. A wave that issued in the SIMD's previous slot is therefore
-ready for its head in its next slot, whatever the other waves of its SIMD
-do, when the head's line returned by cycle n - 3 and its waits, counters,
-credits and the VGPR rule allow it. Reads of ranks 2 and 3 wait while their
-macro has reads of ranks 0 and 1, and this specification gives no bound
-for that wait. They serve waves that skipped a slot, and a taken branch
+macro between its dispatch and the SIMD's next dispatch. A line written in
+that time releases at most one more of these reads in each cycle, since the
+block writes one line per cycle, so they fit the five cycles from one
+dispatch to the next. A wave that issued in the SIMD's previous slot is
+therefore ready for its head in its next slot, whatever the other waves of
+its SIMD do, when the head's line returned by cycle n - 5 and its waits,
+counters, credits and the VGPR rule allow it. Reads of ranks 2 and 3 wait
+while their macro has reads of ranks 0 and 1, and this specification gives
+no bound for that wait. They serve heads after a launch, a line return or
+a branch out of the window, waves that skipped a slot, and a taken branch
 whose dispatch read its target's macro.
 
 5.2 Credits
@@ -415,12 +426,13 @@ SALU                ---                      SGPR written at the end of n + 5
 SLOAD               request queued at n + 5  ---
 BRANCH              ---                      next instruction in slot n + 4
                                              when not taken and the next word's
-                                             line returned by cycle n + 1,
+                                             line returned by cycle n - 1,
                                              in slot n + 8 when taken, the
-                                             target's line returned by cycle
-                                             n + 5 and the branch's dispatch
-                                             read no word, otherwise as the
-                                             reads of section 5.1 allow
+                                             lines of the target and the word
+                                             after it returned by cycle n + 1
+                                             and the branch's dispatch read no
+                                             word, otherwise as the reads of
+                                             section 5.1 allow
 ==================  =======================  ====================================
 
 A scalar result, SCC or exec mask is seen by the same wave's instruction in

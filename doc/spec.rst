@@ -195,46 +195,56 @@ VALU hazard                   no         unstarted VALU packets, countdown
 A wave issues only its head. The head and the word after it have opposite
 parity, so each wave holds one register for an even word and one for an odd
 word, and the head parity says which of them is the head. Each register
-loads from its SIMD's macro of the same parity or from the same half of the
-line being written into the buffer, through one 2:1 select in the wave.
-When the head issues, the head parity flips at E(n+1), the other register
-becomes the head, and the consumed register is free for the word after it.
-After a branch the head waits for the resolution at E(n+2).
+loads from its SIMD's fill bus of the same parity. When the head issues, the
+head parity flips at E(n+1), the other register becomes the head, and the
+consumed register is free for the word after it. After a branch the head
+waits for the resolution at E(n+2).
 
 Each SIMD's two buffer macros hold its even and odd words, and each can
-serve one read per cycle. A wave wants the head and the word after it on
-the state that the cycle's issue or branch resolution leaves. A wanted word
-whose line is written in this cycle loads from the write bus and takes no
-read, so launches, line returns and branches out of the window need no
-read at all. A wanted word whose line is already in the buffer is read,
-and a refill scheduler for each macro picks one wave of its SIMD every
-cycle by the ranks of the interface specification (section 5.1). The word
-after an odd head is the first word of the next row, so each wave gives
-each scheduler the row of the word it asks for. The read data is written
-into the register of its parity at the following edge.
+serve one read per cycle. A wave wants the head and the word after it on the
+state that the cycle's issue or branch resolution leaves. Each macro's read
+data reaches the waves of its SIMD on a fill bus, one word a cycle. In a
+cycle in which no read lands, the bus carries the same half of the line
+being written into the buffer, and the line's wave loads a wanted word from
+it, so a launch, a line return or a branch out of the window often needs no
+read. Every other wanted word is read once its line is in the buffer, and a
+refill scheduler for each macro picks one wave of its SIMD every cycle by
+the ranks of the interface specification (section 5.1). The word after an
+odd head is the first word of the next row, so each wave gives each
+scheduler the row of the word it asks for. The read data is written into the
+register of its parity at the following edge.
 
-Ranks 0 and 1 are never late. Take one macro and a select in cycle n. At
-the dispatch E(n+1) at most one rank 1 read of the previous slot is still
-owed for a wave that the select took again, and it is the only rank 0 read
-of that cycle. That wave's next read falls on the other macro, since
-consecutive words alternate parity. Every other winner adds at most one
-read of rank 0 or 1 to this macro: the word after its new head from
-E(n+1), or for a branch the word after it at E(n+1), the word after the
-fall-through from E(n+2) or one target word at E(n+2). A wave that did not
-advance since the previous dispatch is selected only when it holds the
-word after its head or that word's line is not yet in the buffer, and a
-line written later loads straight into the register, so no dispatch adds a
-read that is needed in its own cycle. At most five reads of ranks 0 and 1
-thus fall in the five cycles E(n+1) to E(n+5), at most one of them
-released at E(n+2), and all are done by E(n+5). A read done at E(n+5) is
-the single owed read of the next slot. A branch whose dispatch read this
-macro gives its target word here rank 2, since that read already took the
-branch's share of the cycles.
+Ranks 0 and 1 are never late. Take one macro and a select in cycle n. At the
+dispatch E(n+1) at most one read of the previous slot is still owed, for a
+wave that the select took again or for one whose head's line was written at
+E(n), and it is the only rank 0 read of that cycle. That wave's next read
+falls on the other macro, since consecutive words alternate parity. Every
+other winner adds at most one read of rank 0 or 1 to this macro: the word
+after its new head from E(n+1), or for a branch the word after it at E(n+1),
+the word after the fall-through from E(n+2) or one target word from E(n+2).
+A wave that did not advance since the previous dispatch is selected only
+when it holds the word after its head, loads it at E(n-1), or that word's
+line is written at E(n) and loads then or is written later, so its dispatch
+adds no read of the previous slot. The readiness looks ahead to a line at
+the cache port for this, since a read asked at E(n-1) takes the fill bus at
+E(n). A read is released once its line is in the buffer, and the block
+writes one line per cycle, so after E(n+1) at most one of these reads is
+released in each cycle. The reads keep rank 1, or rank 0 at E(n+5), from
+their release, so the scheduler serves one of them in every cycle while any
+is pending. At most five of them thus fall in the five cycles E(n+1) to
+E(n+5), no more than k in the last k cycles, and all are done by E(n+5). A
+read done at E(n+5) is the single owed read of the next slot. A head still
+missing when a branch resolves not taken at E(n+2) was not released by
+E(n+1), would be one read too many, and takes rank 3. A branch whose
+dispatch read this macro gives its target word here rank 2, since that read
+already took the branch's share of the cycles.
 
-Each wave keeps five flags for the ranks: advanced since the SIMD's last
-dispatch, a head still owed, target words still owed, and the macro that a
-branch's dispatch read (one flag for each parity). The same advanced flag
-exempts the wave from the wait for the word after its head.
+Each wave keeps six flags for the ranks: advanced since the SIMD's last
+dispatch, a head still owed, target words still owed, inside the target's
+window (from the jump to the SIMD's next dispatch), and the macro that a
+branch's dispatch read (one flag for each parity, held until the next
+branch). The same advanced flag exempts the wave from the wait for the word
+after its head.
 
 4.3 Window
 ----------
@@ -577,11 +587,9 @@ on the ring node's it cut hold between the clocks (R13), and on
 The table gives the synthesized size at each accepted value of
 ``WAVE_SLOTS``, from a flat mapping of the RTL of the area round onto the
 library's LVT cells (12 macros included, buffers excluded). The flow's own
-synthesis of the delivered block at W = 8 (commit f5b4927, run R29) gives
-80,513 cells including buffers, 15,781 flip-flops and 228 clock gates, in
-13,898 um2 with the macros. The 2:1 selects that load each wave's word
-registers from the line write (section 4.2) take most of the 9,738 cells
-added since commit ce8952c.
+synthesis of the delivered block at W = 8 (commit ee0ae56, run R30) gives
+73,094 cells including buffers, 15,817 flip-flops and 228 clock gates, in
+13,297 um2 with the macros, and 43.3% of the L at the floorplan.
 
 ==========  ========  ===========  ============
 W           Cells     Flip-flops   Clock gates
@@ -837,7 +845,9 @@ has the fourth pass's shape with loops of VMEMs, VMEMs and LDSs from an
 even word and lines returning 12 to 15 cycles after each request, so that
 straight-line waves that skipped a slot issue beside loops that issue in
 consecutive slots, and the LDS loop is in the youngest slot, which loses
-every tie of a lowest-slot-first order. The seventh runs five loops on
+every tie of a lowest-slot-first order. It runs from two fixed seeds, the
+second of which selects a straight-line wave while the word after its head
+is being written. The seventh runs five loops on
 each SIMD that fall into step on one word parity, in sets that make the
 youngest loops branch or skip a slot while a read is still owed, and
 checks that every VALU, VMEM and LDS that follows one of the same wave

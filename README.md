@@ -300,21 +300,31 @@ The list below gives what is not done, and the weaknesses found so far.
   lists it among the data outputs it does not judge; on the synthesized
   netlist it is tied low.
 - The sustained workload reaches 1.000 on all five types at 8 and 12
-  slots (commit 6c0284b's bench, and on commit f5b4927). Its SIMDs 2 and 3 run seven copies of the
+  slots (commit 6c0284b's bench, and on commit ee0ae56). Its SIMDs 2 and 3 run seven copies of the
   loop VALU, S_SUB, VMEM, LDS, EXPORT, VALU, S_NOP, VMEM, LDS,
   S_CBRANCH_SCC0 beside one straight-line wave of the same instructions;
   SIMDs 0 and 1 run waves of one or two issue types. The same ten-instruction
   loop on all 32 waves (`+test=workload +waves=VcMLEVNMLB` repeated eight
-  times) gives 1.000 on all five types on commits 248db2b and f5b4927 and
+  times) gives 1.000 on all five types on commits 248db2b and ee0ae56 and
   0.961 on the RTL before commit 248db2b.
 - Reads of ranks 2 and 3 (interface 5.1) wait while their macro has reads
   of ranks 0 and 1, and the specification gives no bound for that wait.
-  They serve waves that skipped a slot and a taken branch whose dispatch
-  read its target's macro. With the shared mix's seven loops held back
-  until their first export completes (`+test=workload` with each
-  `VcMLEVNMLB` of the shared mix written `^VcMLEVNMLB`), the five rates
-  are 1.000 on commit f5b4927, against 0.995 on commit ce8952c, so no slot
-  is lost there.
+  They serve heads after a launch, a line return or a branch out of the
+  window, waves that skipped a slot and a taken branch whose dispatch read
+  its target's macro. With the shared mix's seven loops held back until
+  their first export completes (`+test=workload` with each `VcMLEVNMLB` of
+  the shared mix written `^VcMLEVNMLB`), the rates on commit ee0ae56 are
+  0.992 for VALU, VMEM and LDS and 0.991 for SALU and export, below the
+  0.995 of commit ce8952c (and the 1.000 of commit f5b4927, whose waves
+  loaded every line write). On an RTL copy without the readiness wait
+  for the word after the head (interface 5.1) the same run gives 1.000
+  for all five types, so every lost slot comes from that wait, which
+  keeps the reads that a wave issuing in consecutive slots needs within
+  the cycles between two dispatches. The one lost slot traced (on commit
+  3e27421, SIMD 2) is the shared mix's straight-line wave: the line with
+  the word after its head was written while a read landed on that macro,
+  so the word was read later instead of loaded, and no other wave of the
+  SIMD had a VALU head meanwhile.
 - Two of the 30 mutants that `signoff` draws on the current RTL survive
   the bench (28 caught, 2 judged equivalent; the control draw catches 20
   of 20; run on commit ff39b87). In `refill_scheduler.sv` the rank compare
