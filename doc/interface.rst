@@ -321,10 +321,10 @@ A wave is ready for its head instruction's issue type when:
 
 * its head word is in the wave's register (below),
 * it also holds the word after its head, or loads it with its line's write
-  in cycle n - 1, when that word's line returned by cycle n - 2, or in
-  cycle n - 1 while a read of that word's macro is asked in n - 1, unless
-  the wave issued in the SIMD's previous slot (a taken branch there does
-  not count),
+  in cycle n - 1, when that word's line returned by cycle n - 2 or returns
+  in cycle n - 1 while a read of that word's macro is asked; a wave that
+  issued in the SIMD's previous slot (a taken branch there does not count)
+  is exempt,
 * a WAIT head's thresholds are met, and the head's counter is below its
   maximum,
 * a VMEM, LDS or EXPORT head has no VALU packet of the same wave that the
