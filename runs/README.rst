@@ -43,6 +43,7 @@ R26    d1b3eba    sign-off run     +16.3     0          +4.8 (FF)       0       
 R27    e7f3ea2    sign-off run     +5.5      0          +2.4 (FF)       0           1      base FAIL (slew, DRC, goals), 30.22 mW
 R28    daff1aa    sign-off run     +14.1     0          +6.1            0           0      base FAIL (one clock pin), 29.61 mW
 R29    f5b4927    sign-off run     -4.8      -8.9       +6.0            0           0      base FAIL (slack, clocks, goals), 31.41 mW
+R30    ee0ae56    ECO route        +10.6     0          +6.05           0           0      73,094 cells, 43.3% at the floorplan
 =====  =========  ===============  ========  =========  ==============  ==========  =====  ===========================
 
 R03's overflow is that of a global route of the placed database. R05 ran
@@ -151,3 +152,9 @@ on the final database (runs/R28).
 R29 is the base outline on the RTL of commit f5b4927 (the read ranks),
 from R28's ``build/``. Its setup figures are those of its sign-off run,
 its hold the ECO's repaired figure (runs/R29).
+
+R30 is the base outline on the RTL of commit ee0ae56 (the fill-bus line
+load), from R29's ``build/``. Its timing figures are the ECO's repaired
+figures on its own extraction, and its DRC count is that of the detailed
+route before the ECO; the ECO route had not ended when the row was
+written (runs/R30).

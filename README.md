@@ -21,19 +21,23 @@ outline's picture is `runs/route.png`.
 
 **Status.** The RTL changed after release 1.0.1: the refill of the
 instruction-buffer word registers let a ready wave lose its slot
-(doc/design_review.rst, DR44 to DR46), and commits 248db2b, 30fc6d6,
-ce8952c and f5b4927 repair it. RTL is frozen at commit f5b4927. Run R29
-built the base outline on it and ran its sign-off (runs/R29): `SIGNOFF
-FAIL sequencer (not signed off): 25 passed; failed: slack, clocks, goals,
-faults`. Setup misses by 4.8 ps at SS on 3 endpoints, 4 clock pins reach
-64.8 ps at TT against 60 ps, the cell area is 13,137 um2 against 12,250
-and the power 31.413 mW against 30, and the floorplan check fails on
-utilization (45.0% against 42% +- 2), which also makes the faults check
-err. The larger cell area comes from the selects that load the word
-registers from the line write. The reduced outline has not been built on
-this RTL, so the current RTL is not signed off at either level. The table
-below still gives release 1.0.1's figures, on the RTL before the repair,
-and runs/R28 and R29 give the later runs'.
+(doc/design_review.rst, DR44 to DR47), and commits 248db2b, 30fc6d6,
+ce8952c, f5b4927, 3e27421, 4d79ec8, f5775e2 and ee0ae56 repair it. RTL is
+frozen at commit ee0ae56. Run R29 built the base outline on commit f5b4927
+and failed its sign-off on setup (-4.8 ps at SS), clock-pin slew (64.8 ps
+at TT), the cell area and power goals (13,137 um2, 31.413 mW) and the
+floorplan utilization (45.0% against 42% +- 2), the last three from the
+selects that loaded every wave's word registers from the line write.
+Commit 3e27421 loads the line write through one select on each SIMD's
+fill bus instead, and on commit ee0ae56 the floorplan is at 43.3%
+(runs/R30, layout picture of its routed database `runs/route_r30.png`). Run R30
+builds the base outline on commit ee0ae56: detailed routing ended with no
+violation, and its ECO repaired setup to +10.64 ps and hold to +6.05 ps
+on its own extraction and was routing its 661 changed nets when this was
+written; the ECO route, the final stage and the sign-off of R30 have no
+result yet. Neither level is signed off on the current RTL. The table below still gives release
+1.0.1's figures, on the RTL before the repair, and runs/R28 to R30 give
+the later runs'.
 
 Release 1.0.1 (commit 665f440, tag `v1.0.1`; a tag can be lost, so the
 commit is named here) signed off both levels on the RTL before the repair
@@ -97,11 +101,10 @@ banks stand 8.64 um higher by design (doc/spec.rst, 9.6).
 
 ## RTL Freeze
 
-RTL is frozen at commit f5b4927 with `WAVE_SLOTS` = 8, the accepted value
-nearest the planned 50,000 cells: 80,513 cells in the flow's synthesis
-(R29, doc/spec.rst 9.1), against 70,775 at commit ce8952c and 66,461 for
-the RTL before the refill repair. Most of the rise since ce8952c is the
-2:1 select that loads each wave's word registers from the line write. The
+RTL is frozen at commit ee0ae56 with `WAVE_SLOTS` = 8, the accepted value
+nearest the planned 50,000 cells: 73,094 cells in the flow's synthesis
+(R30, doc/spec.rst 9.1), against 80,513 at commit f5b4927, 70,775 at
+commit ce8952c and 66,461 for the RTL before the refill repair. The
 design is neither padded nor cut to meet the estimate.
 
 ## Repository
@@ -192,13 +195,15 @@ bad input and expects the check to fail with its message.
 The list below gives what is not done, and the weaknesses found so far.
 `signoff/pending` holds the open sign-off items with their figures.
 
-- R29's misses (see Status and `signoff/pending`) and the reduced
-  outline on the current RTL are open. The area, power and utilization
-  misses follow from the RTL's size, so the next step is a cheaper path
-  from the line write into the word registers or area recovered
-  elsewhere. The own checks other than the floorplan check were not run
-  on R29's final database. Review rows DR43 to DR46 stay open until both
-  levels pass.
+- The base and reduced outlines on the current RTL are not signed off:
+  R30 has not finished its ECO route, so the base has no final database,
+  sign-off or own-check run on this RTL, and the reduced outline has not
+  been built on it. The final cell area and power of this RTL are not
+  yet known; R30 places 12,280 um2 of cells against R29's 12,945, and
+  R28's final area on commit ce8952c was 12,121.6 um2 against the goal of
+  12,250, so the cell area goal may be missed. R29's misses on commit f5b4927 stay in `signoff/pending`
+  until a run of the current RTL replaces them. Review rows DR43 to DR47
+  stay open until both levels pass.
 - Release 1.1 (the clock tree and hold recovery of R21 to R26) was
   signed off on the base in R26, on the RTL before the refill repair, and
   its reduced level had no verdict. Its figures are kept in runs/R26; R27
@@ -325,17 +330,22 @@ The list below gives what is not done, and the weaknesses found so far.
   the word after its head was written while a read landed on that macro,
   so the word was read later instead of loaded, and no other wave of the
   SIMD had a VALU head meanwhile.
-- Two of the 30 mutants that `signoff` draws on the current RTL survive
-  the bench (28 caught, 2 judged equivalent; the control draw catches 20
-  of 20; run on commit ff39b87). In `refill_scheduler.sv` the rank compare
-  inverted in SIMD 2's odd scheduler reorders reads that the ranks leave
-  room for. The loops-in-step pass of ready_slots (added after that run)
-  kills 33 of the 43 variants of that compare tried on RTL copies; 8 of
-  the rest change nothing the interface specification bounds, and 2
-  (slot 2, ranks 2 and 3) need a case no pass builds. The draw has not
-  been run again. The scalar ALU's
-  SLOAD class compare with one bit stuck at 0 survived on earlier RTL too.
-  Two control mutants that stopped the line-write load of one wave
-  survived on commit a0f88d9 and are caught since commit ff39b87, by the
-  idle-heads check in every slot and the far-branch sweep of
-  `fetch_cancel`.
+- The mutant draw on commit ee0ae56 (`signoff run --only
+  lock,design,bench,coverage,mutants`) catches 30 of the 31 mutants of
+  its draw, the other judged equivalent, and 19 of the 21 of its control
+  draw, one judged equivalent and one surviving: in `wave_slot.sv` the
+  condition that sets SIMD 3 slot 2's flag for a branch dispatch that
+  read the odd macro, stuck at 0. The flag only moves a taken branch's
+  target word from rank 2 to rank 0 and 1 on that macro, which costs a
+  wave a slot only when the odd macro's five cycles between two
+  dispatches are full in that very slot. A search of about 1,500 loop and
+  straight-line mixes on SIMD 3 outside the bench never made slot 2's
+  branch read its fall-through word at its dispatch, and a count of the
+  waves such a case needs comes to 11 for slot 2 at 8 slots, so no pass
+  has been found that kills it; the flag stuck at 0 in all 32 waves also
+  passes `ready_slots`. The same search found no case for three other
+  rules of DR47 (the port wait, the not-taken head at rank 3 and the
+  target words' rank 1), which no bench pass shows either. On commit
+  ff39b87 the rank compare inverted in SIMD 2's odd scheduler survived, and
+  the scalar ALU's SLOAD class compare with one bit stuck at 0 survived on
+  earlier RTL; neither is in the current draw.
