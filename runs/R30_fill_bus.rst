@@ -129,7 +129,9 @@ with two endpoints under it. The layout picture of the routed database is
 Not done
 --------
 
-The ECO route was in its second pass when this record was written, so
-R30 has no final database yet. The final stage, ``make signoff-base``, the
+The ECO route had 4,581 and 2,467 violations after its passes 0 and 1
+and was in pass 2 when this record was written (R29's ECO route went from
+6,408 after pass 0 to none after pass 5), so R30 has no final database
+yet. The final stage, ``make signoff-base``, the
 own checks, the reduced outline and its pin comparison were not run on
 this RTL.
